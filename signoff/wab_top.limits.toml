@@ -1,0 +1,59 @@
+# Write-ahead buffer top level: limits of the specification
+kind = "block"
+kit = "asap7"
+cells = 20000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Scan shift ports and all other ports in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Functional budgets: host inputs 40%, read response and media outputs 45%.
+# This entry binds in func only, since shift is matched above. It names no
+# mode so that a later change can tighten a port group ahead of it.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Sustained workload, addresses spread over the banks
+[[goal]]
+figure = "bench_write_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_drain_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_lookup_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_lookup_latency_max"
+max = 8
