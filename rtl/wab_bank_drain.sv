@@ -1,0 +1,184 @@
+// Drain buffer and drain bus output of a log bank
+//
+// A slot read for draining lands in a two-line buffer one cycle after its macro read, and a
+// grant moves the oldest buffered line to the drain output register. We also note the index
+// set of every drained slot, because its release may have to clear that set's way.
+module wab_bank_drain
+  import wab_pkg::*;
+#(
+  parameter int SLOT_W = $clog2(SLOTS),
+  parameter int SET_W = $clog2(SETS)
+) (
+  input  logic               clk,
+  input  logic               rst_q,
+  input  logic               scan_en,
+  input  logic [SEED_W-1:0]  seed,
+
+  // drain read issued at this edge
+  input  logic               drain_go,
+  input  logic [SLOT_W-1:0]  drain_slot,
+  input  logic [LINE_W-1:0]  line_rdata,
+  input  logic [63:0]        meta_rdata,
+
+  // lines in the buffer or on their way into it
+  output logic [1:0]         drain_lines,
+
+  input  logic               grant_q,
+
+  // set of the slot being released
+  input  logic [SLOT_W-1:0]  release_slot,
+  output logic [SET_W-1:0]   release_set,
+
+  // bank outputs
+  output logic               drain_ready,
+  output logic               drain_valid,
+  output logic               drain_kind,
+  output logic [LADDR_W-1:0] drain_line_addr,
+  output logic [ID_W-1:0]    drain_id,
+  output logic [LINE_W-1:0]  drain_data
+);
+
+  localparam int SETS_HELD = 16;
+  localparam int HELD_W = $clog2(SETS_HELD);
+
+  // fill one cycle after the read
+  logic fill;
+  logic [HELD_W-1:0] fill_slot;
+  logic buffer_head;
+  logic buffer_tail;
+  logic [1:0] buffer_count;
+  logic drain_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      fill <= 1'b0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
+      buffer_count <= '0;
+      drain_ready_q <= 1'b0;
+    end else begin
+      fill <= drain_go;
+      drain_ready_q <= fill;
+      if (fill) begin
+        buffer_tail <= !buffer_tail;
+      end
+      if (grant_q) begin
+        buffer_head <= !buffer_head;
+      end
+      buffer_count <= buffer_count + 2'(fill) - 2'(grant_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot <= drain_slot[HELD_W-1:0];
+  end
+
+  assign drain_lines = buffer_count + 2'(fill);
+  assign drain_ready = drain_ready_q;
+
+  // buffer lines
+  logic [LADDR_W-1:0] line_addr [DRAIN_LINES];
+  logic [ID_W-1:0] line_id [DRAIN_LINES];
+  logic line_kind [DRAIN_LINES];
+  logic [LINE_W-1:0] line_data [DRAIN_LINES];
+
+  for (genvar b = 0; b < DRAIN_LINES; b++) begin : g_line
+    logic load;
+    logic gated_clk;
+    logic [LADDR_W-1:0] addr_q;
+    logic [ID_W-1:0] id_q;
+    logic kind_q;
+    logic [LINE_W-1:0] data_q;
+
+    assign load = fill && (buffer_tail == 1'(b));
+
+    wab_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      addr_q <= meta_rdata[LADDR_W-1:0];
+      id_q <= meta_rdata[LADDR_W +: ID_W];
+      kind_q <= meta_rdata[LADDR_W + ID_W + EIDX_W];
+      data_q <= line_rdata;
+    end
+
+    assign line_addr[b] = addr_q;
+    assign line_id[b] = id_q;
+    assign line_kind[b] = kind_q;
+    assign line_data[b] = data_q;
+  end
+
+  // sets of drained, unreleased slots, indexed by the low slot bits
+  logic [SET_W-1:0] held_set [SETS_HELD];
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      held_set[fill_slot] <= set_of(meta_rdata[LADDR_W-1:0], seed);
+    end
+  end
+
+  assign release_set = held_set[release_slot[HELD_W-1:0]];
+
+  // drain bus output register
+  logic drain_valid_q;
+  logic out_load;
+  logic out_clk;
+  logic drain_kind_q;
+  logic [LADDR_W-1:0] drain_addr_q;
+  logic [ID_W-1:0] drain_id_q;
+  logic [LINE_W-1:0] drain_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      drain_valid_q <= 1'b0;
+    end else begin
+      drain_valid_q <= grant_q;
+    end
+  end
+
+  // The payload loads zero in the cycle after a grant and during reset, so the bus is zero
+  // whenever it is not valid.
+  assign out_load = grant_q || drain_valid_q || !rst_q;
+
+  wab_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (grant_q && rst_q) begin
+      drain_kind_q <= line_kind[buffer_head];
+      drain_addr_q <= line_addr[buffer_head];
+      drain_id_q <= line_id[buffer_head];
+      drain_data_q <= line_data[buffer_head];
+    end else begin
+      drain_kind_q <= 1'b0;
+      drain_addr_q <= '0;
+      drain_id_q <= '0;
+      drain_data_q <= '0;
+    end
+  end
+
+  assign drain_valid = drain_valid_q;
+  assign drain_kind = drain_kind_q;
+  assign drain_line_addr = drain_addr_q;
+  assign drain_id = drain_id_q;
+  assign drain_data = drain_data_q;
+
+  // drain checks
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      assert (!(grant_q && (buffer_count == '0)))
+        else $error("drain: grant with an empty drain buffer");
+      assert (!(fill && (buffer_count == 2'd2)))
+        else $error("drain: line read into a full drain buffer");
+    end
+  end
+
+endmodule

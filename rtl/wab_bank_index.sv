@@ -1,0 +1,272 @@
+// Index of a log bank: index-work queue, set update and way state
+//
+// Redo records enter the index-work queue at their log write and are installed one at a time
+// in log order: a set read, then a set write that replaces the way holding the same line or
+// takes a free way. A record stays at the queue head until its set write, so the lookup
+// compare sees it throughout. Way valid bits and each slot's way and indexed bit are flops, so
+// a release clears a way without touching the macro.
+module wab_bank_index
+  import wab_pkg::*;
+#(
+  parameter int SLOT_W = $clog2(SLOTS),
+  parameter int SET_W = $clog2(SETS),
+  parameter int WAY_W = $clog2(WAYS),
+  parameter int IQ_W = $clog2(IQ_RECORDS)
+) (
+  input  logic               clk,
+  input  logic               rst_q,
+  input  logic [SEED_W-1:0]  seed,
+
+  // records entering the index-work queue
+  input  logic               push,
+  input  logic [LADDR_W-1:0] push_line_addr,
+  input  logic [SLOT_W-1:0]  push_slot,
+  output logic               queue_full,
+  output logic               head_valid,
+  output logic [SLOT_W-1:0]  head_slot,
+
+  // lookup side, lk_busy means the lookup takes the macro at the next edge
+  input  logic               lk_busy,
+  input  logic [LADDR_W-1:0] lk_line_addr,
+  input  logic [SET_W-1:0]   lk_set,
+  output logic               lk_match,
+  output logic [SLOT_W-1:0]  lk_match_slot,
+  output logic [WAYS-1:0]    lk_way_valid,
+
+  // release of a drained slot
+  input  logic               release_valid,
+  input  logic [SLOT_W-1:0]  release_slot,
+  input  logic [SET_W-1:0]   release_set,
+
+  // drain reads, checked against the queued records
+  input  logic               drain_go,
+  input  logic [SLOT_W-1:0]  drain_slot,
+
+  // own macro accesses
+  output logic               index_ce,
+  output logic               index_we,
+  output logic [SET_W-1:0]   index_addr,
+  output logic [64*WAYS-1:0] index_wdata,
+  input  logic [64*WAYS-1:0] index_rdata,
+
+  // index work waiting for the macro, and the macro cycles it needs
+  output logic               work_waiting,
+  output logic [1:0]         work_cycles
+);
+
+  localparam int WAY_BITS = LADDR_W + SLOT_W;
+
+  // index-work queue
+  logic [IQ_W-1:0] queue_head;
+  logic [IQ_W-1:0] queue_tail;
+  logic [IQ_RECORDS-1:0] queue_valid;
+  logic [LADDR_W-1:0] queue_addr [IQ_RECORDS];
+  logic [SLOT_W-1:0] queue_slot [IQ_RECORDS];
+  logic pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_valid <= '0;
+    end else begin
+      if (push) begin
+        queue_tail <= queue_tail + 1'b1;
+        queue_valid[queue_tail] <= 1'b1;
+      end
+      if (pop) begin
+        queue_head <= queue_head + 1'b1;
+        queue_valid[queue_head] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_addr[queue_tail] <= push_line_addr;
+      queue_slot[queue_tail] <= push_slot;
+    end
+  end
+
+  assign queue_full = queue_valid[queue_tail];
+  assign head_valid = queue_valid[queue_head];
+  assign head_slot = queue_slot[queue_head];
+
+  // newest matching queued record
+  logic [IQ_RECORDS-1:0] match;
+  logic [IQ_RECORDS-1:0] match_young;
+  logic [IQ_RECORDS-1:0] match_pick;
+
+  always_comb begin
+    for (int i = 0; i < IQ_RECORDS; i++) begin
+      match[i] = queue_valid[i] && (queue_addr[i] == lk_line_addr);
+      match_young[i] = match[i] && (IQ_W'(i) < queue_head);
+    end
+    match_pick = (match_young != '0) ? match_young : match;
+    lk_match = (match != '0);
+    lk_match_slot = '0;
+    for (int i = 0; i < IQ_RECORDS; i++) begin
+      if (match_pick[i]) begin
+        lk_match_slot = queue_slot[i];
+      end
+    end
+  end
+
+  // way state
+  logic [WAYS-1:0] way_valid [SETS];
+  logic [WAY_W-1:0] slot_way [SLOTS];
+  logic [SLOTS-1:0] slot_indexed;
+
+  assign lk_way_valid = way_valid[lk_set];
+
+  // set update steps
+  logic step_read;
+  logic step_held;
+  logic [LADDR_W-1:0] work_addr;
+  logic [SLOT_W-1:0] work_slot;
+  logic [SET_W-1:0] work_set;
+  logic [WAY_BITS-1:0] held_way [WAYS];
+  logic read_go;
+  logic write_go;
+
+  assign read_go = !step_read && !step_held && head_valid && !lk_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      step_read <= 1'b0;
+      step_held <= 1'b0;
+    end else begin
+      step_read <= read_go;
+      if (write_go) begin
+        step_held <= 1'b0;
+      end else if (step_read) begin
+        step_held <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      work_addr <= queue_addr[queue_head];
+      work_slot <= queue_slot[queue_head];
+      work_set <= set_of(queue_addr[queue_head], seed);
+    end
+  end
+
+  // supersede check and way choice
+  logic [WAY_BITS-1:0] word_way [WAYS];
+  logic [WAYS-1:0] live;
+  logic [WAYS-1:0] same_line;
+  logic [WAYS-1:0] free;
+  logic [WAYS-1:0] first_free;
+  logic [WAYS-1:0] chosen;
+  logic [WAY_W-1:0] chosen_way;
+  logic supersede;
+  logic [SLOT_W-1:0] old_slot;
+  logic can_write;
+
+  always_comb begin
+    live = way_valid[work_set];
+    for (int w = 0; w < WAYS; w++) begin
+      word_way[w] = step_read ? index_rdata[64*w +: WAY_BITS] : held_way[w];
+      same_line[w] = live[w] && (word_way[w][LADDR_W-1:0] == work_addr);
+    end
+    free = ~live;
+    first_free = free & (~free + 1'b1);
+    supersede = (same_line != '0);
+    chosen = supersede ? same_line : first_free;
+    can_write = (step_read || step_held) && (chosen != '0);
+    chosen_way = '0;
+    old_slot = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (chosen[w]) begin
+        chosen_way = WAY_W'(w);
+      end
+      if (same_line[w]) begin
+        old_slot = word_way[w][LADDR_W +: SLOT_W];
+      end
+    end
+  end
+
+  assign write_go = can_write && !lk_busy;
+  assign pop = write_go;
+
+  always_ff @(posedge clk) begin
+    if (step_read) begin
+      for (int w = 0; w < WAYS; w++) begin
+        held_way[w] <= word_way[w];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      index_wdata[64*w +: 64] = {(64 - WAY_BITS)'(0), chosen[w] ? {work_slot, work_addr} : word_way[w]};
+    end
+  end
+
+  assign index_ce = read_go || write_go;
+  assign index_we = write_go;
+  assign index_addr = read_go ? set_of(queue_addr[queue_head], seed) : work_set;
+
+  // way valid and slot flops
+  // A release and a set write can meet on one way when the write supersedes the released
+  // record. The write comes last here, so the way stays valid.
+  logic release_indexed;
+  logic [WAY_W-1:0] release_way;
+
+  assign release_indexed = release_valid && slot_indexed[release_slot];
+  assign release_way = slot_way[release_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      for (int s = 0; s < SETS; s++) begin
+        way_valid[s] <= '0;
+      end
+      slot_indexed <= '0;
+    end else begin
+      if (release_indexed) begin
+        way_valid[release_set][release_way] <= 1'b0;
+        slot_indexed[release_slot] <= 1'b0;
+      end
+      if (write_go) begin
+        if (supersede) begin
+          slot_indexed[old_slot] <= 1'b0;
+        end
+        way_valid[work_set][chosen_way] <= 1'b1;
+        slot_indexed[work_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go) begin
+      slot_way[work_slot] <= chosen_way;
+    end
+  end
+
+  // waiting work
+  assign work_waiting = (!step_read && !step_held && head_valid) || can_write;
+  assign work_cycles = (step_read || step_held) ? 2'd1 : 2'd2;
+
+  // index checks
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      assert (!(push && queue_full))
+        else $error("index: record pushed into a full index-work queue");
+      if (write_go) begin
+        assert ((same_line & (same_line - 1'b1)) == '0)
+          else $error("index: two valid ways of set %0d hold one line", work_set);
+        assert (supersede || !live[chosen_way])
+          else $error("index: way %0d of set %0d allocated twice", chosen_way, work_set);
+        assert (!slot_indexed[work_slot])
+          else $error("index: slot %0d indexed twice", work_slot);
+      end
+      for (int i = 0; i < IQ_RECORDS; i++) begin
+        assert (!(drain_go && queue_valid[i] && (queue_slot[i] == drain_slot)))
+          else $error("index: slot %0d drained before its index update", drain_slot);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,215 @@
+// Log store control of a bank: slot pointers, macro arbitration and read hold
+//
+// The log is a ring of slots written at the tail in arrival order, read for draining at the
+// drain pointer and freed at the release pointer. Every data and metadata macro cycle goes to
+// a lookup hit first, then to the log write of the write-queue head, then to a drain read.
+// When waiting work has yielded to lookups four cycles in a row, we ask the top to hold reads
+// off for as many cycles as that work needs.
+module wab_bank_log
+  import wab_pkg::*;
+#(
+  parameter int SLOT_W = $clog2(SLOTS)
+) (
+  input  logic              clk,
+  input  logic              rst_q,
+
+  // write-queue head and index-work queue
+  input  logic              head_valid,
+  input  logic              head_kind,
+  input  logic              work_full,
+  input  logic              work_head_valid,
+  input  logic [SLOT_W-1:0] work_head_slot,
+
+  // lookups
+  input  logic              lk_busy,
+  input  logic              lk_line_read,
+  input  logic [SLOT_W-1:0] lk_line_slot,
+  input  logic              lk_line_claim,
+
+  // index work waiting for the index macro
+  input  logic              index_waiting,
+  input  logic [1:0]        index_cycles,
+
+  // drain and release
+  input  logic              drain_req_q,
+  input  logic [1:0]        drain_lines,
+  input  logic              release_q,
+
+  output logic              log_go,
+  output logic [SLOT_W-1:0] log_slot,
+  output logic              drain_go,
+  output logic [SLOT_W-1:0] drain_slot,
+  output logic [SLOT_W-1:0] release_slot,
+
+  // data and metadata macros
+  output logic              line_ce,
+  output logic              line_we,
+  output logic [SLOT_W-1:0] line_addr,
+  output logic              meta_ce,
+  output logic              meta_we,
+  output logic [SLOT_W-1:0] meta_addr,
+
+  // bank outputs
+  output logic              wr_credit,
+  output logic              rd_hold
+);
+
+  localparam int PTR_W = SLOT_W + 1;
+  localparam int SETS_HELD = 16;
+
+  // Pointers carry one extra wrap bit. A freed slot is counted for reuse three cycles after
+  // its release, so a lookup that read its index before the release still reads the old line.
+  logic [PTR_W-1:0] log_tail;
+  logic [PTR_W-1:0] drain_ptr;
+  logic [PTR_W-1:0] release_ptr;
+  logic [PTR_W-1:0] reuse_ptr;
+  logic release_d1;
+  logic release_d2;
+  logic [PTR_W-1:0] drain_requests;
+
+  logic log_full;
+  logic log_ready;
+  logic slot_done;
+  logic drain_ready_work;
+  logic [PTR_W-1:0] drained_unreleased;
+
+  assign log_full = (log_tail[SLOT_W] != reuse_ptr[SLOT_W]) && (log_tail[SLOT_W-1:0] == reuse_ptr[SLOT_W-1:0]);
+  assign log_ready = head_valid && !log_full && (head_kind || !work_full);
+  assign log_go = log_ready && !lk_line_claim;
+
+  // The index-work queue holds slots in log order, so the oldest undrained slot is not done
+  // exactly when it is at the head of that queue.
+  assign slot_done = (drain_ptr != log_tail) && !(work_head_valid && (work_head_slot == drain_ptr[SLOT_W-1:0]));
+  assign drained_unreleased = drain_ptr - release_ptr;
+  assign drain_ready_work = (drain_requests != '0) && slot_done && (drain_lines < 2'd2) && (drained_unreleased < PTR_W'(SETS_HELD));
+  assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
+
+  assign log_slot = log_tail[SLOT_W-1:0];
+  assign drain_slot = drain_ptr[SLOT_W-1:0];
+  assign release_slot = release_ptr[SLOT_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      log_tail <= '0;
+      drain_ptr <= '0;
+      release_ptr <= '0;
+      reuse_ptr <= '0;
+      release_d1 <= 1'b0;
+      release_d2 <= 1'b0;
+      drain_requests <= '0;
+    end else begin
+      if (log_go) begin
+        log_tail <= log_tail + 1'b1;
+      end
+      if (drain_go) begin
+        drain_ptr <= drain_ptr + 1'b1;
+      end
+      if (release_q) begin
+        release_ptr <= release_ptr + 1'b1;
+      end
+      release_d1 <= release_q;
+      release_d2 <= release_d1;
+      if (release_d2) begin
+        reuse_ptr <= reuse_ptr + 1'b1;
+      end
+      drain_requests <= drain_requests + PTR_W'(drain_req_q) - PTR_W'(drain_go);
+    end
+  end
+
+  // macro ports
+  assign line_ce = lk_line_read || log_go || drain_go;
+  assign line_we = log_go;
+  assign meta_ce = log_go || drain_go;
+  assign meta_we = log_go;
+
+  always_comb begin
+    if (lk_line_read) begin
+      line_addr = lk_line_slot;
+    end else if (log_go) begin
+      line_addr = log_slot;
+    end else begin
+      line_addr = drain_slot;
+    end
+  end
+
+  assign meta_addr = log_go ? log_slot : drain_slot;
+
+  // write credit
+  logic wr_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      wr_credit_q <= 1'b0;
+    end else begin
+      wr_credit_q <= log_go;
+    end
+  end
+
+  assign wr_credit = wr_credit_q;
+
+  // read hold
+  logic log_yield;
+  logic drain_yield;
+  logic index_yield;
+  logic yield;
+  logic [1:0] line_cycles;
+  logic [1:0] hold_cycles;
+  logic [1:0] yield_run;
+  logic [1:0] hold_left;
+  logic hold_start;
+  logic rd_hold_q;
+
+  assign log_yield = log_ready && lk_line_claim;
+  assign drain_yield = drain_ready_work && lk_line_claim;
+  assign index_yield = index_waiting && lk_busy;
+  assign yield = log_yield || drain_yield || index_yield;
+  assign line_cycles = 2'(log_yield) + 2'(drain_yield);
+  assign hold_cycles = (index_yield && (index_cycles > line_cycles)) ? index_cycles : line_cycles;
+  assign hold_start = yield && (yield_run == 2'd3) && !rd_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      yield_run <= '0;
+      hold_left <= '0;
+      rd_hold_q <= 1'b0;
+    end else begin
+      if (!yield || rd_hold_q || hold_start) begin
+        yield_run <= '0;
+      end else begin
+        yield_run <= yield_run + 1'b1;
+      end
+      if (hold_start) begin
+        rd_hold_q <= 1'b1;
+        hold_left <= hold_cycles - 1'b1;
+      end else if (hold_left != '0) begin
+        rd_hold_q <= 1'b1;
+        hold_left <= hold_left - 1'b1;
+      end else begin
+        rd_hold_q <= 1'b0;
+      end
+    end
+  end
+
+  assign rd_hold = rd_hold_q;
+
+  // log checks
+  logic [PTR_W-1:0] sent_ptr;
+
+  assign sent_ptr = drain_ptr - PTR_W'(drain_lines);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      if (drain_go) begin
+        assert (slot_done)
+          else $error("log: drain pointer passed slot %0d before it was done", drain_slot);
+      end
+      if (release_q) begin
+        assert (sent_ptr != release_ptr)
+          else $error("log: release of slot %0d, which was not drained", release_slot);
+      end
+      assert (!(drain_req_q && (drain_requests == '1)))
+        else $error("log: drain request count overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+// Line write queue of a log bank
+//
+// Records from the top land straight in a free entry, so the entry flops are the bank's write
+// input register. The head leaves when it is logged. Lookups compare against every waiting redo
+// entry, and one shared line read port serves both the log write and a lookup hit on an entry
+// that is not logged yet.
+module wab_bank_write_queue
+  import wab_pkg::*;
+#(
+  parameter int ENTRY_W = $clog2(WQ_LINES)
+) (
+  input  logic               clk,
+  input  logic               rst_q,
+  input  logic               scan_en,
+
+  // arriving records
+  input  logic               wr_valid,
+  input  logic               wr_kind,
+  input  logic [LADDR_W-1:0] wr_line_addr,
+  input  logic [ID_W-1:0]    wr_id,
+  input  logic [EIDX_W-1:0]  wr_eidx,
+  input  logic [LINE_W-1:0]  wr_data,
+
+  // head record
+  input  logic               pop,
+  output logic               head_valid,
+  output logic [ENTRY_W-1:0] head_entry,
+  output logic               head_kind,
+  output logic [LADDR_W-1:0] head_line_addr,
+  output logic [ID_W-1:0]    head_id,
+  output logic [EIDX_W-1:0]  head_eidx,
+
+  // shared line read port
+  input  logic [ENTRY_W-1:0] line_entry,
+  output logic [LINE_W-1:0]  line_data,
+
+  // lookup compare
+  input  logic [LADDR_W-1:0] lk_line_addr,
+  output logic               lk_match,
+  output logic [ENTRY_W-1:0] lk_match_entry
+);
+
+  logic [ENTRY_W-1:0] head;
+  logic [ENTRY_W-1:0] tail;
+  logic [WQ_LINES-1:0] entry_valid;
+  logic [WQ_LINES-1:0] entry_kind;
+  logic [LADDR_W-1:0] entry_addr [WQ_LINES];
+  logic [ID_W-1:0] entry_id [WQ_LINES];
+  logic [EIDX_W-1:0] entry_eidx [WQ_LINES];
+  logic [LINE_W-1:0] entry_data [WQ_LINES];
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    if (entry == ENTRY_W'(WQ_LINES - 1)) begin
+      return '0;
+    end
+    return entry + 1'b1;
+  endfunction
+
+  // pointers and valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      head <= '0;
+      tail <= '0;
+      entry_valid <= '0;
+    end else begin
+      if (wr_valid) begin
+        tail <= next_entry(tail);
+        entry_valid[tail] <= 1'b1;
+      end
+      if (pop) begin
+        head <= next_entry(head);
+        entry_valid[head] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      entry_kind[tail] <= wr_kind;
+    end
+  end
+
+  // payload, one clock gate per entry
+  for (genvar e = 0; e < WQ_LINES; e++) begin : g_entry
+    logic load;
+    logic gated_clk;
+    logic [LADDR_W-1:0] addr_q;
+    logic [ID_W-1:0] id_q;
+    logic [EIDX_W-1:0] eidx_q;
+    logic [LINE_W-1:0] data_q;
+
+    assign load = wr_valid && (tail == ENTRY_W'(e));
+
+    wab_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    // The gate is the only load enable, which keeps wr_valid off the data inputs.
+    always_ff @(posedge gated_clk) begin
+      addr_q <= wr_line_addr;
+      id_q <= wr_id;
+      eidx_q <= wr_eidx;
+      data_q <= wr_data;
+    end
+
+    assign entry_addr[e] = addr_q;
+    assign entry_id[e] = id_q;
+    assign entry_eidx[e] = eidx_q;
+    assign entry_data[e] = data_q;
+  end
+
+  // head fields
+  assign head_entry = head;
+  assign head_valid = entry_valid[head];
+
+  always_comb begin
+    head_kind = 1'b0;
+    head_line_addr = '0;
+    head_id = '0;
+    head_eidx = '0;
+    for (int e = 0; e < WQ_LINES; e++) begin
+      if (head == ENTRY_W'(e)) begin
+        head_kind = entry_kind[e];
+        head_line_addr = entry_addr[e];
+        head_id = entry_id[e];
+        head_eidx = entry_eidx[e];
+      end
+    end
+  end
+
+  // line read port
+  always_comb begin
+    line_data = '0;
+    for (int e = 0; e < WQ_LINES; e++) begin
+      if (line_entry == ENTRY_W'(e)) begin
+        line_data = entry_data[e];
+      end
+    end
+  end
+
+  // newest matching redo entry
+  // Once the queue has wrapped, entries below the head are younger than those at or above it.
+  logic [WQ_LINES-1:0] match;
+  logic [WQ_LINES-1:0] match_young;
+  logic [WQ_LINES-1:0] match_pick;
+
+  always_comb begin
+    for (int e = 0; e < WQ_LINES; e++) begin
+      match[e] = entry_valid[e] && !entry_kind[e] && (entry_addr[e] == lk_line_addr);
+      match_young[e] = match[e] && (ENTRY_W'(e) < head);
+    end
+    match_pick = (match_young != '0) ? match_young : match;
+    lk_match = (match != '0);
+    lk_match_entry = '0;
+    for (int e = 0; e < WQ_LINES; e++) begin
+      if (match_pick[e]) begin
+        lk_match_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  // queue checks
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      assert (!(wr_valid && entry_valid[tail]))
+        else $error("write queue: record arrived with no free entry");
+      assert (!(pop && !entry_valid[head]))
+        else $error("write queue: pop of an empty queue");
+    end
+  end
+
+endmodule
