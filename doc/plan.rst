@@ -1,0 +1,673 @@
+=======================================
+Write-ahead persistence buffer: design
+=======================================
+
+The write-ahead buffer (WAB) sits in the persistence domain of a CXL
+persistent-memory controller. Hosts flush 64-byte lines into it as undo or redo
+records, each tagged with a 16-bit epoch number. The top level steers every
+record by its line address to one of four identical log banks. The epoch
+sequencer drains the records to the media controller strictly in epoch order,
+one line per cycle. Reads look up the newest redo record of a line and either
+return it or forward the read to media, in at most 8 cycles. Configuration
+arrives as in-band packets on the write channel.
+
+With addresses spread over the banks, the block takes one line in, drains one
+line and serves one read lookup in every cycle, about 70 GB/s each way at
+1.1 GHz. Everything that is seen at the ports, including the ordering rules, is
+specified in the interface specification (``interface.rst``).
+
+Levels and units
+================
+
+The block is built in ASAP7 at 1.1 GHz (909 ps) as three hardened levels. The
+bank is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 46 26
+
+   * - Level
+     - Instances
+     - Units
+     - Macros
+   * - ``wab_top``
+     - (top)
+     - host write front end (input register, kind decode, epoch check, bank
+       hash, credit counters), host read front end (bank select, ID and
+       address delay line), config registers, steering spine (write and lookup
+       broadcast, response and drain OR reduction), output registers, reset
+       synchronizer
+     - none
+   * - ``wab_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - write queue, index-work queue, log store (slot pointers, done bits,
+       macro arbitration), index (hash, set read-modify-write, way flops,
+       lookup compare, forwarding from queued writes), lookup pipeline, drain
+       buffer and release
+     - 4 x ``fakeram_256x128`` (line data), 1 x ``fakeram_256x64``
+       (metadata), 1 x ``fakeram7_64x256`` (index)
+   * - ``wab_seq``
+     - ``u_seq``
+     - epoch table, descriptor rings with pair bypass, drain selector, drain
+       bus grant, reorder buffer, media write port, release return, durable
+       epoch
+     - 2 x ``fakeram7_256x32`` (descriptors)
+
+There is one clock, ``clk`` (909 ps in the ``func`` mode, 10 ns in ``shift``),
+and one reset, ``rst_n``. Every level has ``scan_en``, ``scan_in`` and
+``scan_out``. The sizes of the design are localparams of the package
+``wab_pkg``.
+
+Every macro sits behind its own wrapper (``wab_sram_line``, ``wab_sram_meta``,
+``wab_sram_index``, ``wab_sram_desc``), as do the clock gate
+(``wab_clock_gate``, an ``ICGx2`` cell with ``scan_en`` on its test enable) and
+the reset synchronizer (``wab_reset_sync``). A macro has one port. Address and
+data are sampled at the rising edge where ``ce`` is high, and the read word is
+valid in the following cycle only. A write replaces the whole word. The
+platform's simulation models OR a new word into the old one, so the project
+keeps its own overwrite models of the four macros for simulation. The macros'
+Liberty is typical only, so their timing (clock to output 218 ps, setup 50 ps)
+is an estimate and carries a 10% derate in every budget below.
+
+Memories and traffic
+====================
+
+Log bank
+--------
+
+Each bank keeps a circular log of 256 slots in arrival order. A slot holds its
+line in the four data macros (``u_data0`` holds bits [127:0], ``u_data3`` bits
+[511:384]) and its metadata in one 64-bit word of ``u_meta``.
+
+.. list-table:: Metadata word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [39:0]
+     - line address (byte address bits [45:6])
+   * - [55:40]
+     - transaction ID
+   * - [60:56]
+     - epoch index (entry of the sequencer's epoch table)
+   * - [61]
+     - kind (0 redo, 1 undo)
+   * - [63:62]
+     - zero
+
+The index ``u_index`` holds 64 sets of four ways, one way per redo line held in
+the bank. Way ``w`` of a set word sits at bits [64w+63:64w] and holds the line
+address tag in [39:0] and the slot in [47:40]. The way valid bits, and each
+slot's way number and indexed bit, are flops, so a release never touches the
+index macro. Undo records are logged and drained, but they are never indexed
+and never returned to a read.
+
+At full load each bank sees a quarter of the traffic. Per bank and cycle that
+is 0.75 accesses on the index (a set read and a set write for each redo write,
+one set read for each lookup), 0.75 on the data macros (log write, drain read,
+hit read) and 0.5 on the metadata macro (log write, drain read). A lookup never
+waits once accepted, so lookups have priority on every macro. After lookups,
+the log write of a queued record comes before a drain read.
+
+If a bank's write or drain work has yielded to lookups in four cycles in a row,
+the bank raises ``rd_hold`` and the top holds ``host_rd_ready`` low for as many
+cycles as the waiting work needs (two for a set read and write). Only yields to
+lookups count.
+
+Sequencer
+---------
+
+The sequencer keeps one 16-bit descriptor per record (epoch index in [4:0],
+kind in [5], zero above) in four per-bank rings of 256. Each ``fakeram7_256x32``
+serves two banks with 128 rows each and two descriptors per row. ``u_desc0``
+holds the rings of banks 0 and 1, and ``u_desc1`` those of banks 2 and 3.
+Descriptors are paired in flops before a row is written, and each bank has a
+two-row prefetch in flops, so the selector sees every bank's head descriptor in
+every cycle. When a ring holds no full row, its head comes straight from the
+pair flops, so a lone descriptor is never stranded.
+
+The epoch table has ``EPOCHS`` entries in ring order. Each entry holds the
+16-bit epoch number, a closed flag and the count of records not yet selected.
+
+Operation
+=========
+
+Writes
+------
+
+``host_wr_ready`` comes from a register, so it cannot depend on the bank of the
+next write. The top keeps credits for every bank's write queue (``WQ_LINES``
+each), every bank's descriptor ring (256 each) and the epoch table
+(``EPOCHS``). Ready is high only if, after counting the write that sits in the
+input register, every bank still has a write-queue and a descriptor credit and
+an epoch entry is free. An accepted write therefore never waits in the top.
+
+A write is accepted at edge 0 into the top's input register. In that cycle the
+front end decodes its kind and checks its epoch against the current one (see
+`Epochs`_). A record that passes reaches its bank's input register and its
+descriptor (bank, epoch index, kind) reaches the sequencer at edge 1. A record
+that fails the check is dropped here, before anything goes to a bank or the
+sequencer.
+
+The bank moves the record into its write queue and logs the line and metadata
+at its log tail at the first macro cycle that lookups leave free. The queue
+entry is then freed and ``wr_credit`` is pulsed. For a redo record the bank
+also queues index work (line address and slot) in its index-work queue of
+``IQ_RECORDS`` entries. The index work reads the set, replaces the way that
+holds the same line (the supersede check) or takes a free way, and writes the
+set back. Every set write sets the way's valid flop and the slot's way and
+indexed flops, and the choice of a free way skips ways reserved by set writes
+still in flight. A full set holds only the index update, never the log write,
+until a release frees one of its ways.
+
+A slot is done when its line, its metadata and (for a redo record) its index
+update are all written. A write stays in the lookup compare set from its
+arrival in the bank until it is done.
+
+Epochs
+------
+
+The epoch check is made in the top's write front end, which keeps the current
+epoch number, whether it is closed, and its table entry. The first record after
+reset opens its epoch without an age check. A record with a newer epoch opens a
+new table entry (``ep_open``), which closes the current epoch if it is still
+open. A close packet for the current open epoch closes it (``ep_close``). A
+record with an older or closed epoch, and a close packet that does not name the
+current open epoch, are dropped with a ``stat_error`` bit. The exact rules and
+their examples are in the interface specification.
+
+Drain
+-----
+
+In every cycle the selector takes the oldest table entry that still has
+unselected records and picks one bank whose head descriptor belongs to it,
+rotating among the eligible banks. It decrements that entry's count, advances
+the bank's ring head, pulses ``drain_req`` to the bank and ``desc_free`` to the
+top, and takes a reorder buffer entry in which it records the 16-bit epoch
+number. Selection needs a free reorder buffer entry. A fixed priority would
+cost 10 to 20% of the drain rate, which is why the selector rotates.
+
+Once the oldest entry is closed and has no unselected records, it retires
+(``ep_retire``) and selection moves on to the next entry in the same cycle.
+Retirement is a state, so an entry that drained to zero while open retires
+when it closes. The oldest epoch drains even while it is open, because nothing
+older remains, so draining never waits on the write channel. Lines in flight
+carry their own epoch number, so a retired entry can be reused at once.
+
+A bank reads the selected slot into its two-line drain buffer
+(``DRAIN_LINES``) and pulses ``drain_ready``. Its drain pointer never passes a
+slot that is not done. The bank drives the drain bus only in a cycle that the
+sequencer grants, and the sequencer grants one bank per cycle, the one whose
+oldest outstanding selection is oldest. The granted line reaches the
+sequencer's drain input register two cycles after the grant leaves it, and the
+sequencer knows which reorder buffer entry it fills. The reorder buffer
+(``ROB_LINES`` = 12) sends lines to the media output register in selection
+order.
+
+``media_wr_ready`` drives the media output register enable and the reorder
+buffer pop directly (see `Timing budgets`_). When media accepts a line, the
+sequencer pulses ``release`` to the line's bank. The bank frees its oldest
+drained slot and clears the index way if that slot is still the indexed one. A
+slot is reused no sooner than the lookup pipeline's depth after its release.
+
+The durable epoch is kept by the sequencer. It is the newest closed epoch
+whose records, and those of every earlier epoch, have all been accepted by
+media. The line in the media output register counts as not accepted until its
+acceptance edge. The sequencer keeps the numbers of retired epochs in a FIFO,
+and moves the head into the durable register once no record of that epoch or
+an older one is left in the reorder buffer or the media output register.
+
+Reads
+-----
+
+A read is accepted at edge 0 into the top's input register and goes to one
+bank, chosen by the same hash as the writes. The bank reads the set, compares
+the tags and checks the writes that are queued or between set read and set
+write. The newest match wins. A hit reads the slot (or takes the queued line)
+and returns it on ``host_rsp``. A miss goes out on ``media_rd``. The top keeps
+the read's ID and address in a delay line and ORs the four banks' results into
+the ``host_rsp`` and ``media_rd`` output registers. The latencies are in the
+interface specification.
+
+Queue depths
+------------
+
+The write queue is sized for the credit loop. Because ``host_wr_ready`` is
+registered, it cannot know the bank of the next write, so every bank must hold
+a credit for it. A credit spent by a write accepted at edge 0 comes back about
+4 cycles later (bank input register at edge 1, log write from edge 2,
+``wr_credit`` output register, top counter), and one more write is accepted
+before the registered ready can react. The loop is thus 5 cycles, and up to 5
+writes can be on their way to one bank before its credit returns. With addresses spread over
+the banks, a bank gets all 5 of them in about 0.4% of windows, but log writes
+also yield to lookup hits on the data macros, which stretches the loop. With
+two lines the channel stalls whenever two of the last few writes go to one
+bank, which limits writes to about half the rate.
+
+The reference model's cycle model (``model/credit_model.py``) offers a write
+and a read in every cycle, with half the reads hitting, and gives these write
+rates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``WQ_LINES``
+     - loop of 5 cycles
+     - 6 cycles
+     - 7 cycles
+   * - 2
+     - 54.3%
+     - 46.5%
+     - 40.6%
+   * - 4
+     - 98.1%
+     - 94.5%
+     - 89.1%
+   * - 6
+     - 100.0%
+     - 100.0%
+     - 99.8%
+
+Four lines would do at the planned loop of 5 cycles but fall below 95% if the
+loop turns out one or two cycles longer, so we set ``WQ_LINES`` = 6. The workload run
+measures the rate on the RTL.
+
+The other depths follow the same aim of at least 95% on each channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``WQ_LINES``
+     - 6
+     - credit round trip of about 4 cycles plus the write accepted before
+       ready falls, with margin for yields to lookups
+   * - ``IQ_RECORDS``
+     - 8
+     - redo records waiting for their index update while lookups win the
+       index (6 gave 94% of the write rate in the review's model, 8 gave 99%)
+   * - ``DRAIN_LINES``
+     - 2
+     - lets a bank read ahead while a lookup hit delays its next drain read
+   * - ``ROB_LINES``
+     - 12
+     - covers the grant and drain bus loop (10 gave 95%, 12 gave 98%)
+   * - Drain requests
+     - 12 per bank
+     - each bank's drain request queue is as deep as the reorder buffer, so a
+       selection never waits for a bank
+   * - ``EPOCHS``
+     - 16
+     - see below
+
+Epoch table size
+----------------
+
+``EPOCHS`` sets the number of epochs that can be open or waiting to drain. It
+is 16 until the first synthesis, and may be set anywhere from 8 to 24 without a
+change in throughput, because a write that finds the table full only waits for
+the oldest entry to retire, which happens at the drain rate. The epoch index
+field stays 5 bits wide. The value is chosen from the cell count of the first
+synthesis and recorded in ``runs/``.
+
+Floorplan
+=========
+
+The top is a rectangle 2.2 times as wide as it is high. The host ports are on
+the west edge, the media ports on the south half of the east edge, and clock,
+reset and scan at the southwest corner.
+
+::
+
+    x=0  33                 258 270               495 507      577  590
+    +----+------------------+---+-----------------+---+--------+----+ y=268
+    |    | u_bank2 (R0)     |   | u_bank3 (R0)    |   | spare  |    |
+    |host| pins on south    |   | pins on south   |   | area   | e  |
+    |    | edge             |   | edge            |   +--------+ a  | y=201
+    |rsp +------------------+---+-----------------+---+ u_seq  | s  |
+    |    | spine (68 um): write and lookup broadcast, | drain  | t  |
+    |stat| response and drain OR reduction            | pins W |    |
+    |    +------------------+---+-----------------+---+ media  | s  |
+    |    | u_bank0 (MX)     |   | u_bank1 (MX)    |   | pins E | t  |
+    |    | pins on north    |   | pins on north   |   +--------+ r  | y=67
+    |clk*| edge             |   | edge            |   | media  | i  |
+    |    |                  |   |                 |   | ports  | p  |
+    +----+------------------+---+-----------------+---+--------+----+ y=0
+
+The banks form a 2 by 2 array on each side of a horizontal spine of top logic
+that carries the 512-bit buses. The south banks are mirrored copies (MX), so
+every bank faces the spine with its bus pins. Over the banks the top owns only
+M7, which is vertical, so every east-west wire of the top stays in the spine.
+The host front end is a strip along the west edge. The sequencer sits across
+the middle of the die height, east of the banks, with a strip of top area
+between it and the east edge. Its media wires run in that strip to the south
+half of the east edge, and after the change order to the north half.
+
+Sizes
+-----
+
+The sizes below are first estimates. Each partition's outline is set again from
+its first synthesis at 53% utilization, and the figures are recorded in
+``runs/``.
+
+The spine is sized from the wires that cross it between the two bank columns.
+
+.. list-table:: Wires at the cut between the bank columns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Direction
+     - Wires
+   * - write broadcast to the east banks (payload 574, two valids)
+     - east
+     - 576
+   * - lookup broadcast (address 40, two valids)
+     - east
+     - 42
+   * - response reduction of the east banks (data 512, hit and miss)
+     - west
+     - 516
+   * - drain reduction of the west banks (valid, kind, address, ID, data)
+     - east
+     - 570
+   * - media read forward (valid, address 40, ID)
+     - east
+     - 57
+   * - descriptors and epoch events to the sequencer
+     - east
+     - 27
+   * - hash seed, credits, holds, drain control of the west banks, status,
+       reset fan-out
+     - both
+     - about 60
+   * - Total
+     -
+     - about 1,850
+
+East-west wires use M4 (48 nm pitch) and M6 (64 nm pitch), 36.5 tracks per um
+together. We allow 75% of them for signals, leaving the rest to power straps
+and detours, which gives 27.3 wires per um. The spine is therefore about
+1,850 / 27.3 = 68 um high.
+
+A bank is sized from its flops and its macros. The flop count follows from the
+queue depths above.
+
+.. list-table:: Flops in one bank
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Flops
+   * - write input register
+     - 575
+   * - write queue, 6 lines of 574 bits
+     - 3,444
+   * - drain buffer, 2 lines of 569 bits
+     - 1,138
+   * - drain bus output register
+     - 570
+   * - lookup output register (data, hit, miss)
+     - 514
+   * - index-work queue, 8 x (address 40, slot 8)
+     - 384
+   * - way valid (256), slot done, indexed and way number (4 x 256)
+     - 1,280
+   * - lookup pipeline, pointers, counters and control
+     - about 500
+   * - Total
+     - about 8,400
+
+.. list-table:: Partition areas at 53%
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Bank
+     - Sequencer
+     - Notes
+   * - Macros
+     - 7,876 um2
+     - 702 um2
+     - 4 x 1,404, 702 and 1,556 um2, 2 x 351 um2
+   * - Scan flops at 0.36 um2
+     - 8,400: 3,060 um2
+     - 9,700: 3,540 um2
+     - ``SDFHx1``
+   * - Other cells at about 0.08 um2
+     - 13,600: 1,090 um2
+     - 9,300: 740 um2
+     - of 22,000 and 19,000 cells
+   * - Total at 53%
+     - 22,700 um2
+     - 9,400 um2
+     -
+   * - Outline
+     - about 225 x 100 um
+     - about 70 x 135 um
+     -
+
+The sequencer's flops are mostly its reorder buffer (12 lines of 585 bits,
+7,020 flops), its drain input register (570) and its media output register
+(586). Note that the flops and macros alone would fill 53% of a 190 x 106 um bank
+(the first estimate, from about 3,300 flops) and more than 53% of a 70 x 100 um
+sequencer, so neither can be that small. The banks are 100 um high and take the extra area in
+width.
+
+The top's height is two banks and the spine, 2 x 100 + 68 = 268 um, and at
+2.2:1 its width is 590 um. From west to east it holds the host strip (33 um), a
+bank column (225 um), a channel (12 um), the second bank column (225 um), a
+channel (12 um), the sequencer (70 um) and the east strip (at least 13 um). The
+channels between partitions are plain and at most 12 um wide. If the first
+synthesis makes the banks wider, the host strip gives up its width first, and
+after that the outline grows in both directions at 2.2:1.
+
+The east strip carries the 593 media write wires from the sequencer's east edge
+to their pins. At the sequencer's south edge they all run north to south on the
+vertical layers M3, M5 and M7, which give 27.8 + 20.8 + 15.6 = 64.2 tracks per
+um, or 48 wires per um at 75%. The 593 wires need 12.3 um, so the strip is at
+least 13 um wide. The same width carries them north after the change order.
+
+Macro placement
+---------------
+
+In a bank the six macros stand upright (pins on their long side) along the edge
+away from the spine, in pairs that face each other's pins across a shared
+channel: ``u_data0`` with ``u_data1``, ``u_data2`` with ``u_data3``, and
+``u_meta`` with ``u_index``. Every macro pin edge thus faces logic. The logic
+lies between the macros and the spine edge, and room for about five hold
+buffers per macro input is left beside the pins. The bank's bus pins are on its
+spine edge, and its clock pin is at the middle of that edge.
+
+The sequencer puts its two macros against its west edge. Its drain bus pins are
+on the west edge and its media pins on the east edge, facing the east strip.
+
+Clocking
+========
+
+There is one clock domain. The clock enters at the southwest corner. A trunk on
+upper layers with a non-default rule runs to the middle of the spine and
+branches to each partition's clock pin, which is placed at the middle of the
+partition's spine edge (the west edge for the sequencer). The longest branch
+runs to the sequencer, about 510 um east and 135 um north of the corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Limit
+   * - Insertion delay, pin to any sink
+     - 595 ps
+   * - of which in the top
+     - 320 ps
+   * - of which inside a partition
+     - 220 ps
+   * - Skew, flat over all levels
+     - 100 ps, aimed at 60 ps
+
+The two parts leave 55 ps of margin. The top's own registers are balanced to the
+partitions' registers, not to the partition pins. The macros' clock pins are
+sinks of the same tree as the flops and are balanced with them. Clock gates
+(``wab_clock_gate``) sit on the wide load-enabled register groups (write queue,
+drain buffer, reorder buffer, input and output data registers), one gate per
+group, and count in the part of their own level. Insertion delay and skew are measured
+on the flat design by the project's own scripts.
+
+Reset and scan
+==============
+
+``rst_n`` is asynchronous and active low. It passes the two-stage synchronizer
+in the top (``rst_meta_q``, ``rst_sync_q``) and one fan-out register
+(``rst_fanout_q``) that drives the ``rst_n`` pin of every partition. Each
+partition registers it once more (``rst_q``), and that register clears every
+other flop synchronously. The top's own flops use a local ``rst_q`` fed from
+``rst_fanout_q`` in the same way. Every flop at every level is thus four
+registers away from the pin, and no part leaves reset before another. The ``rst_q`` of a partition fans out to several thousand flops in one
+cycle, and this net is timed and buffered as a normal path.
+
+The reset is synchronous because the ASAP7 scan flops have no asynchronous
+reset. Only valids, pointers, counters and control state are reset. Data
+registers and macro contents are not, and the design never uses a macro word
+that it has not written. Valid and control bits never sit behind a clock gate,
+so a gated group still resets.
+
+The readys and the output valids of the top are ANDed with ``rst_sync_q``, so
+they fall at the synchronizer's output edge. The minimum reset length and the
+behaviour of transfers around a reset are given in the interface
+specification.
+
+Full scan uses muxed scan flops. Each partition has two chains and the top two
+of its own, twelve in all, brought out as ``scan_in[11:0]`` and
+``scan_out[11:0]``. Chains are stitched by location after the first global
+placement. A chain never ends on the synchronizer's first stage, so that stage
+drives only the second stage and has a whole cycle to settle. In the ``shift``
+mode ``scan_en`` is 1 and ``rst_n`` is 1 by case analysis, and ``scan_en`` is
+also the test enable of every clock gate. With the flop counts above the
+longest chains are the sequencer's, at about 4,900 flops.
+
+Power grid and IR drop
+======================
+
+Partitions bring their power out as pins on M6, and the top joins them with M7
+straps and M6 to M7 vias. Macros have VDD and VSS on M4, crossed by M5 straps.
+
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V. The drops of the two
+levels add, so the limit is split as 1% (6.3 mV) inside a partition and 2%
+(12.6 mV) in the top grid. For the drop analysis each macro is given a fixed
+power, and the standard cells take their activity from the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power each
+     - Per bank
+     - Per sequencer
+   * - ``fakeram_256x128``
+     - 3 mW
+     - 12 mW
+     -
+   * - ``fakeram_256x64``
+     - 1.5 mW
+     - 1.5 mW
+     -
+   * - ``fakeram7_64x256``
+     - 1.5 mW
+     - 1.5 mW
+     -
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     -
+     - 3 mW
+   * - Total
+     -
+     - 15 mW
+     - 3 mW
+
+All macros together draw 63 mW, or 100 mA at 0.63 V.
+
+Timing budgets
+==============
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Period
+     - 909 ps
+     - 1.1 GHz
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold
+     -
+   * - Partition side of a path between partitions
+     - 180 ps
+     - 20% of the period, for clock to output or for setup at the
+       partition's edge register
+   * - Top wire between partitions
+     - about 520 ps
+     - 909 - 2 x 180 - 27 = 522 ps, for the spine wire and the OR reduction
+   * - Host write and read inputs
+     - 40%
+     - 364 ps outside, 518 ps left for the wire to the input register
+   * - Every output (read response, status, readys, media)
+     - 45%
+     - 409 ps outside, 473 ps left from the output register
+   * - ``media_wr_ready``
+     - 40%
+     - 518 ps from the pin to the sequencer's output register enable and
+       reorder buffer pop
+   * - Macro read
+     - 218 ps clock to output, 50 ps setup
+     - plus a 10% derate, since the Liberty is typical only
+
+Every partition input and output is registered at the partition edge, so
+every path between partitions is one register-to-register cycle through the
+top. ``media_wr_ready`` is the one exception. A registered ready would arrive
+one cycle late, and the output register would then either send an accepted
+line again or let a younger line overtake it. Inside the sequencer it gets the
+518 ps less the top's short wire across the east strip. No timing exception
+is planned. ``rst_n`` takes the input budget like any other input, which its
+first synchronizer stage meets easily.
+
+Vt mix and routing layers
+=========================
+
+SLVT cells are used only on paths that need them, and they must stay at or
+below 28% of the cells at each level. LVT is not limited. Partitions route on M1 to M6 and the top on
+M1 to M7.
+
+Change order readiness
+======================
+
+After base sign-off the top-level owner makes two changes, and both revisions
+are delivered:
+
+- the host input budget tightens from 40% to 52% of the period,
+- the media write bus moves to the north half of the east edge.
+
+The clock tree stays frozen (no clock buffer or gate is added, resized or
+moved), the partition pins stay fixed, at most 2% of the instances (about
+2,340 of 117,000) may change, and the result must be proven equivalent to the
+unchanged RTL. The media read forward stays on the south half.
+
+We prepare for this from the first floorplan. Every host input goes straight
+into a register placed within 20 um of its pin, so the base design already
+meets 52%, which leaves 436 ps before uncertainty for that short wire. The
+media write outputs leave the sequencer from registers at its east edge at the
+middle of the die height, so the new pins are about as far from them as the
+old ones. The east strip and the area north of the sequencer are kept free of
+cells, and spare buffers are placed there after global placement for the
+longer wires to the new pins. Moving the 593 media write wires with up to two
+buffers each changes at most about 1,200 instances, half of what is allowed.
