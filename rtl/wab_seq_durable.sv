@@ -18,9 +18,11 @@ module wab_seq_durable
   output logic [EPOCH_W-1:0]  stat_durable_epoch
 );
 
-  localparam int DEPTH = 16;
-  localparam int PTR_W = $clog2(DEPTH);
-  localparam int SEQ_W = 6;
+  // Entries hold distinct marks, so the queue never holds more than the lines in flight (the
+  // reorder buffer, the media register and the registered acceptance) plus one.
+  localparam int PTR_W = $clog2(ROB_LINES + 3);
+  localparam int DEPTH = 2 ** PTR_W;
+  localparam int SEQ_W = PTR_W + 2;
 
   logic [SEQ_W-1:0]   alloc_seq_q;
   logic [SEQ_W-1:0]   accept_seq_q;
@@ -54,8 +56,8 @@ module wab_seq_durable
     end
   end
 
-  // Lines in flight never exceed the reorder buffer plus the media register, so a mark is at
-  // most 13 ahead of the acceptance count and a reached mark waits at most DEPTH cycles.
+  // A mark is never more than the lines in flight ahead of the acceptance count, and a reached
+  // mark waits at most DEPTH cycles, so half the counter range tells the two apart.
   logic [SEQ_W-1:0] distance;
   logic             reached;
   logic             pull;
