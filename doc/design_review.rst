@@ -2,15 +2,14 @@
 Write-ahead persistence buffer: design review record
 ====================================================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and read only the requirements and the plan. They worked concrete cases
-through it, recomputed its budgets and reported only faults they could show.
-Cases 1 to 19 come from that review, and the plan was fixed for each of them.
-After the write queue, the epoch front end and the durable epoch had changed,
-the plan was reviewed again in the same way, which gave cases 20 to 23. The
-review found no fault in the change order's plan: the host input registers
-meet 52% with 436 ps left, and the media write registers sit at the middle of
-the east edge.
+The plan was reviewed before any design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported only faults they could show. Cases 1 to
+19 come from that review, and the plan was fixed for each of them. After the
+write queue, the epoch front end and the durable epoch had changed, the plan
+was reviewed again in the same way, which gave cases 20 to 23. The review found
+no fault in the change order's plan: the host input registers meet 52% with 436
+ps left, and the media write registers sit at the middle of the east edge.
 
 The last column names the bench run (``+test=NAME``) or layout run that covers
 each case. Their results are kept in ``runs/``.
@@ -30,7 +29,7 @@ each case. Their results are kept in ``runs/``.
        reached the bank first and returned the old line or missed.
      - serious
      - ``host_wr_ready`` comes from registered credits for every bank, the
-       descriptor rings and the epoch table, so an accepted write never waits
+       descriptor rings and the epoch table, so an accepted write does not wait
        in the top. A write stays in the lookup compare set until its slot is
        done.
      - ``+test=capacity``: one bank (and, separately, the epoch table) filled
@@ -45,9 +44,9 @@ each case. Their results are kept in ``runs/``.
      - Each bank keeps a two-line drain buffer and drives the bus only in a
        cycle that the sequencer grants. The reorder buffer restores selection
        order.
-     - ``+test=workload`` and ``+test=backpressure``, with hits on the
-       draining banks and a scoreboard on every media line, and the
-       sequencer's assertion that at most one bank is granted in a cycle
+     - ``+test=workload`` and ``+test=backpressure``, with hits on the draining
+       banks and a scoreboard on every media line, and the sequencer's
+       assertion that at most one bank is granted in a cycle
    * - 3
      - One write to bank 2, a close, then the host waited for the durable
        epoch. The descriptor sat in the pair flops, no row was written, the
@@ -59,18 +58,18 @@ each case. Their results are kept in ``runs/``.
        durable epoch under a watchdog
    * - 4
      - ``media_wr_ready`` was registered at the partition edge and arrived a
-       cycle late, so the output register either sent an accepted line again
-       or let a younger epoch overtake.
+       cycle late, so the output register either sent an accepted line again or
+       let a younger epoch overtake.
      - serious
      - ``media_wr_ready`` drives the output register enable and the reorder
        buffer pop directly, with 518 ps from the pin.
-     - ``+test=backpressure``: random ``media_wr_ready`` in every cycle, with
-       a scoreboard for loss, duplicates and epoch order.
+     - ``+test=backpressure``: random ``media_wr_ready`` in every cycle, with a
+       scoreboard for loss, duplicates and epoch order.
    * - 5
      - A full set held a fifth redo write ahead of its log write, or lookups
-       kept a bank's data macros busy. The drain read that slot first, sent
-       the slot's previous record to media and released it, and the new
-       record was never drained.
+       kept a bank's data macros busy. The drain read that slot first, sent the
+       slot's previous record to media and released it, and the new record was
+       never drained.
      - serious
      - Records are logged at once, and only the index update waits for a way.
        The drain pointer never passes a slot that is not done (see 16).
@@ -78,8 +77,8 @@ each case. Their results are kept in ``runs/``.
        all reads to one bank while it drains
    * - 6
      - With media stalled and the epoch table full, an epoch retired when its
-       last record was selected and its entry was reused before media took
-       the lines. Lines in flight then carried the new epoch's index, and the
+       last record was selected and its entry was reused before media took the
+       lines. Lines in flight then carried the new epoch's index, and the
        durable epoch was reported early. An epoch drained to zero while open
        never retired after it closed.
      - serious
@@ -89,8 +88,8 @@ each case. Their results are kept in ``runs/``.
        10 to 40% of throughput with one-line epochs in the review's model. The
        durable epoch was defined again in 20 and 22.
      - ``+test=epochs``: a full table with media stalled for a long time, an
-       epoch drained to zero while open and then closed, and the durable
-       epoch checked against media acceptances in every run
+       epoch drained to zero while open and then closed, and the durable epoch
+       checked against media acceptances in every run
    * - 7
      - The valid bits of clock-gated groups were reset only through the gated
        clock, whose enable came from those valids, so they left reset unknown.
@@ -100,26 +99,26 @@ each case. Their results are kept in ``runs/``.
      - four-state simulation after reset (no control output unknown), and the
        gate-level runs from random start states
    * - 8
-     - The readys stayed high through the synchronizer and fan-out cycles
-       after ``rst_n`` fell, and the top left reset a cycle before a bank. A
-       write went into a bank still in reset and its credit was lost.
+     - The readys stayed high through the synchronizer and fan-out cycles after
+       ``rst_n`` fell, and the top left reset a cycle before a bank. A write
+       went into a bank still in reset and its credit was lost.
      - serious
-     - Readys fall at the synchronizer's output edge, every flop sees the same
-       reset depth, and the interface specification states what happens in
-       the synchronizer window.
+     - Readys fall at the synchronizer's output edge, all flops see the same
+       reset depth, and the interface specification states what happens in the
+       synchronizer window.
      - ``+test=reset``: reset in mid-traffic at the minimum length from a
        random start state, an access in the first cycle after reset, and an
        assertion that no handshake completes in reset.
    * - 9
      - After reset the current epoch was 0, so a host resuming at epoch 0x9000
-       counted as older and its writes were dropped. The durable epoch showed
-       a value before any record existed.
+       counted as older and its writes were dropped. The durable epoch showed a
+       value before any record existed.
      - serious
      - The first record after reset opens its epoch with no age check, and
        ``stat_durable_valid`` qualifies the durable epoch.
-     - ``+test=reset`` and ``+test=epochs``: first record after reset at
-       0x9000 and at 0xFFFF, durable valid low until the first closed epoch is
-       fully accepted.
+     - ``+test=reset`` and ``+test=epochs``: first record after reset at 0x9000
+       and at 0xFFFF, durable valid low until the first closed epoch is fully
+       accepted.
    * - 10
      - With reads hammering one bank, a one-cycle read hold freed one index
        access, but a redo write needs two.
@@ -131,23 +130,23 @@ each case. Their results are kept in ``runs/``.
      - The platform's simulation models OR a write into the old word, so the
        first reuse of a slot read corrupt data.
      - minor
-     - Each macro has our own overwrite model for simulation.
+     - The project keeps overwrite models of the macros for simulation.
      - ``+test=capacity``: more than 256 writes to one bank with every read
        checked, and the gate-level runs with the corrected macro models
    * - 12
-     - At the cut between the bank columns the spine carries about 1,780
-       wires, against 1,640 M4 and M6 tracks in the 45 um first planned,
-       before power straps.
+     - At the cut between the bank columns the spine carries about 1,780 wires,
+       against 1,640 M4 and M6 tracks in the 45 um first planned, before power
+       straps.
      - serious
      - The spine is sized from its wire count at 75% of the M4 and M6 tracks,
        and the top grows with it.
      - top global route with no overflow in the spine, and its congestion map
    * - 13
-     - At 190 x 100 um and 53%, the bank left 0.053 um2 for each cell after
-       its 3,300 scan flops, less than the smallest gate.
+     - At 190 x 100 um and 53%, the bank left 0.053 um2 for each cell after its
+       3,300 scan flops, less than the smallest gate.
      - serious
-     - The bank is sized from its flop count and its macros, and from the
-       first synthesis after that.
+     - The bank is sized from its flop count and its macros, and from the first
+       synthesis after that.
      - cell area of the first synthesis, and the utilization script at 53%
    * - 14
      - Partition sides budgeted at half a period each left nothing for the
@@ -177,8 +176,8 @@ each case. Their results are kept in ``runs/``.
      - serious
      - A slot is done only when its index update is written, and the drain
        pointer never passes a slot that is not done. Every set write sets the
-       way's valid flop and the slot's way and indexed flops, and the choice
-       of a free way skips ways reserved by set writes in flight.
+       way's valid flop and the slot's way and indexed flops, and the choice of
+       a free way skips ways reserved by set writes in flight.
      - ``+test=sets``: one set filled and rewritten while its ways drain, and
        random supersedes mixed with releases
    * - 17
@@ -192,18 +191,18 @@ each case. Their results are kept in ``runs/``.
        and a rotating selector.
      - ``+test=workload`` and its goals
    * - 18
-     - With media busy and distinct redo lines, the first full index set
-       blocks its bank and, through the in-order front end, every bank, at a
-       median of 237 of the 1,024 records.
+     - With media busy and distinct redo lines, the first full index set blocks
+       its bank and, through the in-order front end, every bank, at a median of
+       237 of the 1,024 records.
      - minor
-     - The interface specification states this effective capacity, and the
-       set hash uses no bank-select bits.
+     - The interface specification states this effective capacity, and the set
+       hash uses no bank-select bits.
      - ``+test=capacity``: media stalled, counting the lines accepted before
        ``host_wr_ready`` stays low
    * - 19
-     - Ordering rule 1 spoke of any write, but undo records are never
-       returned to a read. The read hold also counted yields to drains and
-       writes, not only to lookups.
+     - Ordering rule 1 spoke of any write, but undo records are never returned
+       to a read. The read hold also counted yields to drains and writes, not
+       only to lookups.
      - minor
      - Rule 1 speaks of redo writes, and the hold counts only yields to
        lookups.
@@ -212,32 +211,31 @@ each case. Their results are kept in ``runs/``.
      - ``stat_durable_epoch`` reported an epoch as durable while its last line
        waited in the media output register with ``media_wr_ready`` low.
      - serious
-     - Fixed. The line in the media output register counts as not accepted,
-       and the durable epoch is the newest closed epoch whose records, and
-       those of every earlier epoch, are all accepted.
+     - Fixed. The line in the media output register counts as not accepted, and
+       the durable epoch is the newest closed epoch whose records, and those of
+       every earlier epoch, are all accepted.
      - ``+test=epochs``: the last line of a closed epoch held in the media
        output register
    * - 21
      - A write dropped for its epoch was still logged by its bank, which
-       shifted every later drain of that bank.
+       shifted all later drains of that bank.
      - serious
-     - Fixed. The drop is decided in the top's write front end, which keeps
-       the current epoch and its closed flag, before anything goes to a bank
-       or the sequencer.
+     - Fixed. The drop is decided in the top's write front end, which keeps the
+       current epoch and its closed flag, before anything goes to a bank or the
+       sequencer.
      - ``+test=epochs``: a late write to a closed epoch, then a newer write to
        the same bank. ``+test=errors``: stale writes.
    * - 22
-     - Once the last closed epoch had drained, the durable epoch was
-       undefined.
+     - Once the last closed epoch had drained, the durable epoch was undefined.
      - serious
      - Fixed. The status reports the newest closed, fully accepted epoch, and
        never an open one.
      - ``+test=epochs``: an epoch drained while open, then closed
    * - 23
      - Write queues of two lines limited host writes to about half the rate,
-       because a registered ready needs a credit in every bank for a write
-       whose bank it cannot see.
+       because a registered ready needs a credit in each bank for a write whose
+       bank it cannot see.
      - serious
-     - Fixed. ``WQ_LINES`` is 6 per bank, sized for the credit round trip
-       plus the write accepted before ready falls.
+     - Fixed. ``WQ_LINES`` is 6 per bank, sized for the credit round trip plus
+       the write accepted before ready falls.
      - ``+test=workload`` and the reference model's cycle model

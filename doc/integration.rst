@@ -29,8 +29,8 @@ The host and media sides must meet these rules:
 Placement and pins
 ==================
 
-The block is a rectangle of about 590 x 268 um at the first estimate, 2.2
-times as wide as it is high. The final size is in the LEF of each revision.
+The block is a rectangle of about 590 x 268 um at the first estimate, 2.2 times
+as wide as it is high. The final size is in the LEF of each revision.
 
 .. list-table::
    :header-rows: 1
@@ -49,17 +49,17 @@ times as wide as it is high. The final size is in the LEF of each revision.
 
 The block routes on M1 to M7, and the chip may route over it on M8 and above.
 Power enters on the block's M7 straps. The block's static drop budget of 3% per
-rail is counted from those straps, so the chip's own drop up to them comes on
-top.
+rail is counted from those straps, so the drop in the chip's grid up to them
+comes on top.
 
 Clock
 =====
 
-``clk`` enters at the southwest corner and is the only clock. Its period is
-909 ps in functional use and 10 ns in scan shift. The insertion delay from the
+``clk`` enters at the southwest corner and is the only clock. Its period is 909
+ps in functional use and 10 ns in scan shift. The insertion delay from the
 ``clk`` pin to every sink inside the block, macros included, is at most 595 ps,
-to match the neighbouring blocks, and the skew inside the block is at most
-100 ps. The chip's clock tree balances to this insertion delay.
+to match the neighbouring blocks, and the skew inside the block is at most 100
+ps. The chip's clock tree balances to this insertion delay.
 
 Port timing
 ===========
@@ -81,9 +81,8 @@ Port timing
      - 45% (409 ps)
      - 45%
 
-The percentages are the share of the 909 ps period that the chip takes
-outside the block. Scan ports have the
-same shares of the 10 ns shift period.
+The percentages are the share of the 909 ps period that the chip takes outside
+the block. Scan ports have the same shares of the 10 ns shift period.
 
 Reset and scan
 ==============
@@ -94,7 +93,7 @@ during that time. The block clears its state synchronously, so a reset without
 a running clock has no effect.
 
 The block has full scan in twelve chains, two for each partition and two for
-the top's own flops. Every chain starts and ends at the top ports.
+the remaining flops of the top. All chains start and end at the top ports.
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +115,10 @@ the top's own flops. Every chain starts and ends at the top ports.
      - ``u_seq``
 
 In shift, ``scan_en`` is 1 and ``rst_n`` must be held at 1. ``scan_en`` also
-enables every clock gate, so the whole block shifts on every edge. In
-functional use ``scan_en`` must be 0. The longest chains are the sequencer's,
-with about 4,900 flops at the first estimate. The netlist of each revision
-gives the exact chain order and lengths.
+enables all clock gates, so the whole block shifts on each edge. In functional
+use ``scan_en`` must be 0. The longest chains are the sequencer's, with about
+4,900 flops at the first estimate. The netlist of each revision gives the exact
+chain order and lengths.
 
 Hand-off views
 ==============
@@ -149,5 +148,5 @@ change order:
 The change order revision differs only in the host input budget, the position
 of the media write pins and the cells that these needed. Its clock tree and
 partition pins are those of the base revision, and it is equivalent to the same
-RTL. The macros' Liberty is typical only, so every timing figure that involves
-a macro, and the block's own Liberty, is an estimate.
+RTL. The macros' Liberty is typical only, so all timing figures that involve a
+macro, and the Liberty view of the block, are estimates.

@@ -194,23 +194,23 @@ Handshakes
 A transfer on a valid/ready channel takes place at a rising edge at which valid
 and ready are both high.
 
-``host_wr_ready`` and ``host_rd_ready`` come from registers and never depend on
-the valid of the same cycle. The host may offer, change or withdraw a transfer
-in any cycle, and an offer that has not been accepted has no effect. Ready may
-fall while valid is high. ``host_wr_ready`` falls when any bank's write queue,
-any bank's descriptor ring or the epoch table could not take one more write, so
-it can fall even for a write whose own bank has room. ``host_rd_ready`` falls
-while a bank asks for cycles for its waiting write or drain work, for as many
-cycles as that work needs (two for an index update).
+``host_wr_ready`` and ``host_rd_ready`` come from registers and do not depend
+on the valid of the same cycle. The host may offer, change or withdraw a
+transfer in any cycle, and an offer that has not been accepted has no effect.
+Ready may fall while valid is high. ``host_wr_ready`` falls when any bank's
+write queue, any bank's descriptor ring or the epoch table could not take one
+more write, so it can fall even for a write whose bank has room.
+``host_rd_ready`` falls while a bank asks for cycles for its waiting write or
+drain work, for as many cycles as that work needs (two for an index update).
 
 ``media_wr_valid`` comes from the media output register. Once a record is
 offered, it stays offered with the same payload until media accepts it.
 ``media_wr_ready`` may change in any cycle, also while valid is low. It is used
-without a register, so a record is accepted exactly at the edge at which both
-are high, and the next record may be offered in the following cycle.
+without a register, so a record is accepted at the edge at which both are high,
+and the next record may be offered in the following cycle.
 
-``host_rsp`` and ``media_rd`` have no ready. Each can carry one transfer in
-every cycle, and the receiver must take every transfer.
+``host_rsp`` and ``media_rd`` have no ready. Each can carry one transfer per
+cycle, and the receiver must take each one.
 
 Write channel
 =============
@@ -230,8 +230,8 @@ Write channel
        reads of its line.
    * - 1
      - undo
-     - address, ID, epoch, data. Logged and drained to media, never returned
-       by a read.
+     - address, ID, epoch, data. Logged and drained to media, not returned by a
+       read.
    * - 2
      - config
      - register number in ``host_wr_addr[13:6]``, value in
@@ -242,7 +242,7 @@ Write channel
 
 A redo or undo transfer is called a record. Every accepted record that is not
 dropped for its epoch reaches media exactly once, unless a reset comes first.
-Config and close packets never reach media.
+Config and close packets do not reach media.
 
 Bank and set hash
 -----------------
@@ -254,7 +254,7 @@ seed ``s``::
     bank = a[1:0] ^ s[1:0]
     set  = a[7:2] ^ a[13:8] ^ a[19:14] ^ s[7:2]
 
-The set hash leaves out the bank-select bits, so every set of a bank is used.
+The set hash leaves out the bank-select bits, so all sets of a bank are used.
 Seed bits [15:8] have no effect. A set has four ways, so a bank holds at most
 four different redo lines of one set at a time. For example, with seed 0 the
 line addresses 0x0, 0x4100 and 0x8200 (byte addresses 0x0, 0x104000 and
@@ -278,8 +278,8 @@ A config packet writes one register. The registers cannot be read back.
      - ``HASH_SEED``
      - [15:0]
      - 0
-     - sets the hash seed, only while the buffer is empty. Otherwise the
-       packet is dropped and ``stat_error[1]`` is set.
+     - sets the hash seed, only while the buffer is empty. Otherwise the packet
+       is dropped and ``stat_error[1]`` is set.
    * - 1
      - ``ERROR_CLEAR``
      - [3:0]
@@ -291,11 +291,10 @@ A config packet writes one register. The registers cannot be read back.
      -
      - the packet is dropped and ``stat_error[2]`` is set
 
-Value bits above those listed are ignored. A config packet takes effect for
-every write and read accepted after it, and after every write accepted before
-it.
+Value bits above those listed are ignored. A config packet takes effect for the
+writes and reads accepted after it, and after all writes accepted before it.
 
-The buffer is empty when every record accepted before the packet has been
+The buffer is empty when all records accepted before the packet have been
 accepted by media. A ``HASH_SEED`` packet accepted 4 or more cycles after media
 accepted the last such record is applied. One accepted while any such record is
 still waiting for media is dropped. In the cycles in between either outcome may
@@ -314,8 +313,8 @@ Status
      - Set when
    * - 0
      - a record is dropped for its epoch: it is older than the current epoch,
-       equal to the current epoch after that epoch was closed, or exactly
-       2^15 away from it
+       equal to the current epoch after that epoch was closed, or exactly 2^15
+       away from it
    * - 1
      - a ``HASH_SEED`` packet is dropped because the buffer is not empty
    * - 2
@@ -328,16 +327,18 @@ Status
 The bits are sticky. They are cleared by reset and by ``ERROR_CLEAR``, and if a
 bit is set and cleared in the same cycle it ends up set. A bit is set no later
 than 2 cycles after the edge that accepted the offending transfer. A dropped
-transfer completes its handshake and has no other effect.
+transfer completes its handshake and has no other effect. The top decides the
+drop before anything reaches a bank or the sequencer, so a dropped record is
+not logged, drained or returned to a read, and it does not count as held in the
+buffer.
 
 Epochs
 ======
 
 Epoch numbers are 16 bits wide and compared modulo 2^16 within half the range.
 An epoch ``E`` is newer than the current epoch ``C`` if ``(E - C) mod 2^16``
-lies between 1 and 2^15 - 1. The host must never let its epoch numbers
-decrease in this sense. The buffer keeps one current epoch, which is open or
-closed.
+lies between 1 and 2^15 - 1. The host must not let its epoch numbers decrease
+in this sense. The buffer keeps one current epoch, which is open or closed.
 
 .. list-table:: Outcome of a record with epoch ``E``
    :header-rows: 1
@@ -364,8 +365,8 @@ closed.
      - Outcome
    * - ``E`` equals the current epoch, which is open
      - the current epoch closes
-   * - no epoch since reset, the current epoch is closed, or ``E`` differs
-       from the current epoch
+   * - no epoch since reset, the current epoch is closed, or ``E`` differs from
+       the current epoch
      - dropped, ``stat_error[3]``, the current epoch is unchanged
 
 For example, after reset a record with epoch 0x9000 opens epoch 0x9000. A
@@ -389,23 +390,23 @@ Durable epoch
 ``stat_durable_epoch`` is the newest closed epoch ``E`` such that every record
 of ``E`` and of every earlier epoch has been accepted by media. A record in the
 media output register counts as not accepted until the edge at which media
-accepts it. ``stat_durable_valid`` is low from reset until such an epoch exists.
-An open epoch is never reported, even when all its records have been accepted.
-Once valid, the durable epoch only moves forward, and it stays valid until the
-next reset.
+accepts it. ``stat_durable_valid`` is low from reset until such an epoch
+exists. An open epoch is not reported, even when all its records have been
+accepted. Once valid, the durable epoch only moves forward, and it stays valid
+until the next reset.
 
-The status never runs ahead of media. It may lag, but it reaches ``E`` (or a
+The status does not run ahead of media. It may lag, but it reaches ``E`` (or a
 newer epoch) no later than 4 cycles after the later of two edges: the edge at
 which media accepted the last record of ``E`` or of an earlier epoch, and the
-edge after the host channel accepted the transfer that closed ``E`` (its close
-packet or the first record of the next epoch).
+edge at which the host channel accepted the transfer that closed ``E`` (its
+close packet or the first record of the next epoch). Reaching ``E`` at edge
+``t`` means that the status shows ``E`` when sampled at edge ``t + 1``.
 
 For example, the host writes three records in epoch 7, then one in epoch 8,
 then closes epoch 8. Once media has accepted the three records of epoch 7 and
 the record of epoch 8 has closed it, the status becomes 7. It becomes 8 once
-the record of epoch 8 is accepted as well. If
-media accepts that record before the close packet arrives, the status moves to
-8 only after the close.
+the record of epoch 8 is accepted as well. If media accepts that record before
+the close packet arrives, the status moves to 8 only after the close.
 
 Ordering rules
 ==============
@@ -420,7 +421,7 @@ follows.
    line accepted after the read. The order between a read and a write accepted
    in a later cycle is free until the read's result is out. A read of a line
    with no redo record in the buffer misses, unless it meets such a later
-   write. Undo records are never returned.
+   write. Undo records are not returned.
 
 2. **Drain order.** No record of an epoch reaches media before every record of
    every earlier epoch. Records of one line reach media in the order in which
@@ -428,29 +429,28 @@ follows.
    in any order.
 
 3. **Readable until accepted.** A redo record stays readable until media has
-   accepted it, so a read accepted before that edge hits. A read accepted
-   later may hit or miss. A miss is forwarded on ``media_rd`` only after media
-   has accepted every redo record of that line that the read must see, and
-   media must order the forwarded read after every write that it accepted
-   earlier.
+   accepted it, so a read accepted before that edge hits. A read accepted later
+   may hit or miss. A miss is forwarded on ``media_rd`` only after media has
+   accepted every redo record of that line that the read must see, and media
+   must order the forwarded read after every write that it accepted earlier.
 
 4. **Slot reuse.** A hit always returns a line of the address that was read,
-   never the data of a slot that was freed and reused.
+   not the data of a slot that was freed and reused.
 
-5. **Config.** A config packet takes effect after every earlier write and
-   before every later write or read (see `Config registers`_). The hash seed
-   changes only while the buffer is empty.
+5. **Config.** A config packet takes effect after all earlier writes and before
+   all later writes and reads (see `Config registers`_). The hash seed changes
+   only while the buffer is empty.
 
 6. **Reset.** A reset clears the whole buffer, as described in `Reset`_.
 
-7. **No unknown state.** After the synchronizer's output edge every valid and
-   ready output is low, never unknown, until the cleared state drives it.
+7. **No unknown state.** After the synchronizer's output edge all valid and
+   ready outputs are low, not unknown, until the cleared state drives them.
 
 Read latency
 ============
 
 A read is accepted at edge 0. A hit is sampled by the host at edge 7 and a miss
-by media at edge 5, inside the limit of 8. Every accepted read gives exactly one
+by media at edge 5, inside the limit of 8. Every accepted read gives one
 result, either on ``host_rsp`` or on ``media_rd``, with its ID and (on a miss)
 its address. Results on each port leave in the order in which the reads were
 accepted.
@@ -490,7 +490,7 @@ Reset
 
 ``rst_n`` may fall at any time. It must stay low for at least 8 rising edges of
 ``clk``, which covers the two synchronizer stages, the fan-out register, each
-level's own reset register and the clearing of every pipeline and handshake.
+level's reset register and the clearing of all pipelines and handshakes.
 
 The readys and the output valids (``host_wr_ready``, ``host_rd_ready``,
 ``host_rsp_valid``, ``media_rd_valid``, ``media_wr_valid``,
@@ -500,11 +500,11 @@ that edge may still be accepted. It is then lost with the rest of the buffer,
 so the host must not count on it. No port accepts a transfer while the logic
 behind it is in reset.
 
-A reset loses every buffered record: records not yet accepted by media never
+A reset loses all buffered records. Records not yet accepted by media do not
 reach it, and reads not yet answered get no result. A record that media
-accepted at or before the synchronizer's output edge has reached media. After reset
-the hash seed and ``stat_error`` are zero, ``stat_durable_valid`` is low, and
-no epoch is current, so the next record opens its epoch with no age check.
+accepted at or before the synchronizer's output edge has reached media. After
+reset the hash seed and ``stat_error`` are zero, ``stat_durable_valid`` is low,
+and no epoch is current, so the next record opens its epoch with no age check.
 
 After ``rst_n`` rises, the readys rise no earlier than the fourth and no later
 than the eighth edge at which ``rst_n`` is sampled high. The first write or
@@ -523,7 +523,7 @@ With media stalled (``media_wr_ready`` low) and distinct redo lines spread at
 random, the first full set comes long before the logs fill. The write channel
 then stops at a median of about 237 of the 1,024 records that the logs could
 hold. The channel may stop for good once a fifth unaccepted redo line arrives
-for one set. Before that, with no reads offered, ``host_wr_ready`` is never low
+for one set. Before that, with no reads offered, ``host_wr_ready`` is not low
 for more than 8 cycles in a row unless a log, a descriptor ring or the epoch
 table is full. Writes to lines that are already held (supersedes) and undo
 records take no new way.
@@ -531,7 +531,7 @@ records take no new way.
 Workload figures
 ================
 
-The sustained workload run offers a write and a read in every cycle with
+The sustained workload run offers a write and a read in each cycle with
 addresses spread over the banks, and keeps ``media_wr_ready`` high. Over a
 steady window of at least 2,000 cycles it prints these lines, with ``N`` an
 integer:
@@ -571,8 +571,8 @@ one event. Every partition also has ``clk``, ``rst_n``, ``scan_en``,
 Log bank
 --------
 
-The top drives each bank's own valid and pulse inputs, and broadcasts the
-payload buses to all four banks.
+The top drives the valid and pulse inputs of each bank separately, and
+broadcasts the payload buses to all four banks.
 
 .. list-table:: ``wab_bank`` (``u_bank0`` to ``u_bank3``)
    :header-rows: 1
@@ -689,16 +689,16 @@ Sequencer
      - media output register at the east edge, ``addr[5:0]`` zero
    * - ``media_wr_ready``
      - in
-     - not registered: enables the media output register and the reorder
-       buffer pop directly
+     - not registered: enables the media output register and the reorder buffer
+       pop directly
    * - ``stat_durable_valid``, ``stat_durable_epoch[15:0]``
      - out
      - durable epoch (registered)
 
 In one cycle ``ep_open`` or ``ep_close`` acts before ``desc_valid``, so a
-descriptor that arrives with ``ep_open`` belongs to the new epoch. The top sends
-a record to its bank and its descriptor to the sequencer in the same cycle, and
-never sends ``ep_open`` and ``ep_close`` together. A granted line reaches the
-sequencer's drain input register two cycles after the grant leaves the
-sequencer (bank input register, bank drain output register, sequencer input
+descriptor that arrives with ``ep_open`` belongs to the new epoch. The top
+sends a record to its bank and its descriptor to the sequencer in the same
+cycle, and does not send ``ep_open`` and ``ep_close`` together. A granted line
+reaches the sequencer's drain input register two cycles after the grant leaves
+the sequencer (bank input register, bank drain output register, sequencer input
 register).

@@ -4,7 +4,7 @@ Write-ahead persistence buffer: design
 
 The write-ahead buffer (WAB) sits in the persistence domain of a CXL
 persistent-memory controller. Hosts flush 64-byte lines into it as undo or redo
-records, each tagged with a 16-bit epoch number. The top level steers every
+records, each tagged with a 16-bit epoch number. The top level steers each
 record by its line address to one of four identical log banks. The epoch
 sequencer drains the records to the media controller strictly in epoch order,
 one line per cycle. Reads look up the newest redo record of a line and either
@@ -12,8 +12,8 @@ return it or forward the read to media, in at most 8 cycles. Configuration
 arrives as in-band packets on the write channel.
 
 With addresses spread over the banks, the block takes one line in, drains one
-line and serves one read lookup in every cycle, about 70 GB/s each way at
-1.1 GHz. Everything that is seen at the ports, including the ordering rules, is
+line and serves one read lookup per cycle, about 70 GB/s each way at 1.1 GHz.
+Everything that is seen at the ports, including the ordering rules, is
 specified in the interface specification (``interface.rst``).
 
 Levels and units
@@ -33,8 +33,8 @@ bank is hardened once and placed four times.
    * - ``wab_top``
      - (top)
      - host write front end (input register, kind decode, epoch check, bank
-       hash, credit counters), host read front end (bank select, ID and
-       address delay line), config registers, steering spine (write and lookup
+       hash, credit counters), host read front end (bank select, ID and address
+       delay line), config registers, steering spine (write and lookup
        broadcast, response and drain OR reduction), output registers, reset
        synchronizer
      - none
@@ -44,8 +44,8 @@ bank is hardened once and placed four times.
        macro arbitration), index (hash, set read-modify-write, way flops,
        lookup compare, forwarding from queued writes), lookup pipeline, drain
        buffer and release
-     - 4 x ``fakeram_256x128`` (line data), 1 x ``fakeram_256x64``
-       (metadata), 1 x ``fakeram7_64x256`` (index)
+     - 4 x ``fakeram_256x128`` (line data), 1 x ``fakeram_256x64`` (metadata),
+       1 x ``fakeram7_64x256`` (index)
    * - ``wab_seq``
      - ``u_seq``
      - epoch table, descriptor rings with pair bypass, drain selector, drain
@@ -58,16 +58,16 @@ and one reset, ``rst_n``. Every level has ``scan_en``, ``scan_in`` and
 ``scan_out``. The sizes of the design are localparams of the package
 ``wab_pkg``.
 
-Every macro sits behind its own wrapper (``wab_sram_line``, ``wab_sram_meta``,
+Each macro sits behind a wrapper (``wab_sram_line``, ``wab_sram_meta``,
 ``wab_sram_index``, ``wab_sram_desc``), as do the clock gate
 (``wab_clock_gate``, an ``ICGx2`` cell with ``scan_en`` on its test enable) and
 the reset synchronizer (``wab_reset_sync``). A macro has one port. Address and
 data are sampled at the rising edge where ``ce`` is high, and the read word is
 valid in the following cycle only. A write replaces the whole word. The
 platform's simulation models OR a new word into the old one, so the project
-keeps its own overwrite models of the four macros for simulation. The macros'
-Liberty is typical only, so their timing (clock to output 218 ps, setup 50 ps)
-is an estimate and carries a 10% derate in every budget below.
+keeps overwrite models of the four macros for simulation. The macros' Liberty
+is typical only, so their timing (clock to output 218 ps, setup 50 ps) is an
+estimate and carries a 10% derate in the budgets below.
 
 Memories and traffic
 ====================
@@ -99,15 +99,15 @@ line in the four data macros (``u_data0`` holds bits [127:0], ``u_data3`` bits
 The index ``u_index`` holds 64 sets of four ways, one way per redo line held in
 the bank. Way ``w`` of a set word sits at bits [64w+63:64w] and holds the line
 address tag in [39:0] and the slot in [47:40]. The way valid bits, and each
-slot's way number and indexed bit, are flops, so a release never touches the
-index macro. Undo records are logged and drained, but they are never indexed
-and never returned to a read.
+slot's way number and indexed bit, are flops, so a release does not touch the
+index macro. Undo records are logged and drained, but they are not indexed and
+not returned to a read.
 
 At full load each bank sees a quarter of the traffic. Per bank and cycle that
 is 0.75 accesses on the index (a set read and a set write for each redo write,
 one set read for each lookup), 0.75 on the data macros (log write, drain read,
-hit read) and 0.5 on the metadata macro (log write, drain read). A lookup never
-waits once accepted, so lookups have priority on every macro. After lookups,
+hit read) and 0.5 on the metadata macro (log write, drain read). An accepted
+lookup does not wait, so lookups have priority on all macros. After lookups,
 the log write of a queued record comes before a drain read.
 
 If a bank's write or drain work has yielded to lookups in four cycles in a row,
@@ -119,13 +119,13 @@ Sequencer
 ---------
 
 The sequencer keeps one 16-bit descriptor per record (epoch index in [4:0],
-kind in [5], zero above) in four per-bank rings of 256. Each ``fakeram7_256x32``
-serves two banks with 128 rows each and two descriptors per row. ``u_desc0``
-holds the rings of banks 0 and 1, and ``u_desc1`` those of banks 2 and 3.
-Descriptors are paired in flops before a row is written, and each bank has a
-two-row prefetch in flops, so the selector sees every bank's head descriptor in
-every cycle. When a ring holds no full row, its head comes straight from the
-pair flops, so a lone descriptor is never stranded.
+kind in [5], zero above) in four per-bank rings of 256. Each
+``fakeram7_256x32`` serves two banks with 128 rows each and two descriptors per
+row. ``u_desc0`` holds the rings of banks 0 and 1, and ``u_desc1`` those of
+banks 2 and 3. Descriptors are paired in flops before a row is written, and
+each bank has a two-row prefetch in flops, so the selector sees the head
+descriptor of each bank in each cycle. When a ring holds no full row, its head
+comes straight from the pair flops, so a lone descriptor cannot be stranded.
 
 The epoch table has ``EPOCHS`` entries in ring order. Each entry holds the
 16-bit epoch number, a closed flag and the count of records not yet selected.
@@ -137,11 +137,12 @@ Writes
 ------
 
 ``host_wr_ready`` comes from a register, so it cannot depend on the bank of the
-next write. The top keeps credits for every bank's write queue (``WQ_LINES``
-each), every bank's descriptor ring (256 each) and the epoch table
-(``EPOCHS``). Ready is high only if, after counting the write that sits in the
-input register, every bank still has a write-queue and a descriptor credit and
-an epoch entry is free. An accepted write therefore never waits in the top.
+next write. The top keeps credits for the write queue of each bank
+(``WQ_LINES`` each), the descriptor ring of each bank (256 each) and the epoch
+table (``EPOCHS``). Ready is high only if, after counting the write that sits
+in the input register, each bank still has a write-queue and a descriptor
+credit and an epoch entry is free. An accepted write therefore does not wait in
+the top.
 
 A write is accepted at edge 0 into the top's input register. In that cycle the
 front end decodes its kind and checks its epoch against the current one (see
@@ -180,7 +181,7 @@ their examples are in the interface specification.
 Drain
 -----
 
-In every cycle the selector takes the oldest table entry that still has
+In each cycle the selector takes the oldest table entry that still has
 unselected records and picks one bank whose head descriptor belongs to it,
 rotating among the eligible banks. It decrements that entry's count, advances
 the bank's ring head, pulses ``drain_req`` to the bank and ``desc_free`` to the
@@ -190,20 +191,19 @@ cost 10 to 20% of the drain rate, which is why the selector rotates.
 
 Once the oldest entry is closed and has no unselected records, it retires
 (``ep_retire``) and selection moves on to the next entry in the same cycle.
-Retirement is a state, so an entry that drained to zero while open retires
-when it closes. The oldest epoch drains even while it is open, because nothing
-older remains, so draining never waits on the write channel. Lines in flight
-carry their own epoch number, so a retired entry can be reused at once.
+Retirement is a state, so an entry that drained to zero while open retires when
+it closes. The oldest epoch drains even while it is open, because nothing older
+remains, so draining never waits on the write channel. Lines in flight carry
+their epoch number, so a retired entry can be reused at once.
 
-A bank reads the selected slot into its two-line drain buffer
-(``DRAIN_LINES``) and pulses ``drain_ready``. Its drain pointer never passes a
-slot that is not done. The bank drives the drain bus only in a cycle that the
-sequencer grants, and the sequencer grants one bank per cycle, the one whose
-oldest outstanding selection is oldest. The granted line reaches the
-sequencer's drain input register two cycles after the grant leaves it, and the
-sequencer knows which reorder buffer entry it fills. The reorder buffer
-(``ROB_LINES`` = 12) sends lines to the media output register in selection
-order.
+A bank reads the selected slot into its two-line drain buffer (``DRAIN_LINES``)
+and pulses ``drain_ready``. Its drain pointer never passes a slot that is not
+done. The bank drives the drain bus only in a cycle that the sequencer grants,
+and the sequencer grants one bank per cycle, the one whose oldest outstanding
+selection is oldest. The granted line reaches the sequencer's drain input
+register two cycles after the grant leaves it, and the sequencer knows which
+reorder buffer entry it fills. The reorder buffer (``ROB_LINES`` = 12) sends
+lines to the media output register in selection order.
 
 ``media_wr_ready`` drives the media output register enable and the reorder
 buffer pop directly (see `Timing budgets`_). When media accepts a line, the
@@ -211,12 +211,12 @@ sequencer pulses ``release`` to the line's bank. The bank frees its oldest
 drained slot and clears the index way if that slot is still the indexed one. A
 slot is reused no sooner than the lookup pipeline's depth after its release.
 
-The durable epoch is kept by the sequencer. It is the newest closed epoch
-whose records, and those of every earlier epoch, have all been accepted by
-media. The line in the media output register counts as not accepted until its
-acceptance edge. The sequencer keeps the numbers of retired epochs in a FIFO,
-and moves the head into the durable register once no record of that epoch or
-an older one is left in the reorder buffer or the media output register.
+The durable epoch is kept by the sequencer. It is the newest closed epoch whose
+records, and those of every earlier epoch, have all been accepted by media. The
+line in the media output register counts as not accepted until its acceptance
+edge. The sequencer keeps the numbers of retired epochs in a FIFO, and moves
+the head into the durable register once no record of that epoch or an older one
+is left in the reorder buffer or the media output register.
 
 Reads
 -----
@@ -234,19 +234,19 @@ Queue depths
 ------------
 
 The write queue is sized for the credit loop. Because ``host_wr_ready`` is
-registered, it cannot know the bank of the next write, so every bank must hold
-a credit for it. A credit spent by a write accepted at edge 0 comes back about
-4 cycles later (bank input register at edge 1, log write from edge 2,
+registered, it cannot know the bank of the next write, so each bank must hold a
+credit for it. A credit spent by a write accepted at edge 0 comes back about 4
+cycles later (bank input register at edge 1, log write from edge 2,
 ``wr_credit`` output register, top counter), and one more write is accepted
 before the registered ready can react. The loop is thus 5 cycles, and up to 5
-writes can be on their way to one bank before its credit returns. With addresses spread over
-the banks, a bank gets all 5 of them in about 0.4% of windows, but log writes
-also yield to lookup hits on the data macros, which stretches the loop. With
-two lines the channel stalls whenever two of the last few writes go to one
-bank, which limits writes to about half the rate.
+writes can be on their way to one bank before its credit returns. With
+addresses spread over the banks, a bank gets all 5 of them in about 0.4% of
+windows, but log writes also yield to lookup hits on the data macros, which
+stretches the loop. With two lines the channel stalls whenever two of the last
+few writes go to one bank, which limits writes to about half the rate.
 
 The reference model's cycle model (``model/credit_model.py``) offers a write
-and a read in every cycle, with half the reads hitting, and gives these write
+and a read in each cycle, with half the reads hitting, and gives these write
 rates:
 
 .. list-table::
@@ -271,8 +271,8 @@ rates:
      - 99.8%
 
 Four lines would do at the planned loop of 5 cycles but fall below 95% if the
-loop turns out one or two cycles longer, so we set ``WQ_LINES`` = 6. The workload run
-measures the rate on the RTL.
+loop turns out one or two cycles longer, so we set ``WQ_LINES`` = 6. The
+workload run measures the rate on the RTL.
 
 The other depths follow the same aim of at least 95% on each channel.
 
@@ -285,12 +285,12 @@ The other depths follow the same aim of at least 95% on each channel.
      - Reason
    * - ``WQ_LINES``
      - 6
-     - credit round trip of about 4 cycles plus the write accepted before
-       ready falls, with margin for yields to lookups
+     - credit round trip of about 4 cycles plus the write accepted before ready
+       falls, with margin for yields to lookups
    * - ``IQ_RECORDS``
      - 8
-     - redo records waiting for their index update while lookups win the
-       index (6 gave 94% of the write rate in the review's model, 8 gave 99%)
+     - redo records waiting for their index update while lookups win the index
+       (6 gave 94% of the write rate in the review's model, 8 gave 99%)
    * - ``DRAIN_LINES``
      - 2
      - lets a bank read ahead while a lookup hit delays its next drain read
@@ -300,7 +300,7 @@ The other depths follow the same aim of at least 95% on each channel.
    * - Drain requests
      - 12 per bank
      - each bank's drain request queue is as deep as the reorder buffer, so a
-       selection never waits for a bank
+       selection does not wait for a bank
    * - ``EPOCHS``
      - 16
      - see below
@@ -341,12 +341,12 @@ reset and scan at the southwest corner.
 
 The banks form a 2 by 2 array on each side of a horizontal spine of top logic
 that carries the 512-bit buses. The south banks are mirrored copies (MX), so
-every bank faces the spine with its bus pins. Over the banks the top owns only
-M7, which is vertical, so every east-west wire of the top stays in the spine.
-The host front end is a strip along the west edge. The sequencer sits across
-the middle of the die height, east of the banks, with a strip of top area
-between it and the east edge. Its media wires run in that strip to the south
-half of the east edge, and after the change order to the north half.
+all four banks face the spine with their bus pins. Over the banks the top owns
+only M7, which is vertical, so all east-west wires of the top stay in the
+spine. The host front end is a strip along the west edge. The sequencer sits
+across the middle of the die height, east of the banks, with a strip of top
+area between it and the east edge. Its media wires run in that strip to the
+south half of the east edge, and after the change order to the north half.
 
 Sizes
 -----
@@ -392,8 +392,8 @@ The spine is sized from the wires that cross it between the two bank columns.
 
 East-west wires use M4 (48 nm pitch) and M6 (64 nm pitch), 36.5 tracks per um
 together. We allow 75% of them for signals, leaving the rest to power straps
-and detours, which gives 27.3 wires per um. The spine is therefore about
-1,850 / 27.3 = 68 um high.
+and detours, which gives 27.3 wires per um. The spine is therefore about 1,850
+/ 27.3 = 68 um high.
 
 A bank is sized from its flops and its macros. The flop count follows from the
 queue depths above.
@@ -454,10 +454,10 @@ queue depths above.
 
 The sequencer's flops are mostly its reorder buffer (12 lines of 585 bits,
 7,020 flops), its drain input register (570) and its media output register
-(586). Note that the flops and macros alone would fill 53% of a 190 x 106 um bank
-(the first estimate, from about 3,300 flops) and more than 53% of a 70 x 100 um
-sequencer, so neither can be that small. The banks are 100 um high and take the extra area in
-width.
+(586). Note that the flops and macros alone would fill 53% of a 190 x 106 um
+bank (the first estimate, from about 3,300 flops) and more than 53% of a 70 x
+100 um sequencer, so neither can be that small. The banks are 100 um high and
+take the extra area in width.
 
 The top's height is two banks and the spine, 2 x 100 + 68 = 268 um, and at
 2.2:1 its width is 590 um. From west to east it holds the host strip (33 um), a
@@ -511,45 +511,45 @@ runs to the sequencer, about 510 um east and 135 um north of the corner.
    * - Skew, flat over all levels
      - 100 ps, aimed at 60 ps
 
-The two parts leave 55 ps of margin. The top's own registers are balanced to the
-partitions' registers, not to the partition pins. The macros' clock pins are
-sinks of the same tree as the flops and are balanced with them. Clock gates
-(``wab_clock_gate``) sit on the wide load-enabled register groups (write queue,
-drain buffer, reorder buffer, input and output data registers), one gate per
-group, and count in the part of their own level. Insertion delay and skew are measured
-on the flat design by the project's own scripts.
+The two parts leave 55 ps of margin. The registers of the top itself are
+balanced to the partitions' registers, not to the partition pins. The macros'
+clock pins are sinks of the same tree as the flops and are balanced with them.
+Clock gates (``wab_clock_gate``) sit on the wide load-enabled register groups
+(write queue, drain buffer, reorder buffer, input and output data registers),
+one gate per group, and count in the budget of their level. Insertion delay and
+skew are measured on the flat design by the project's scripts.
 
 Reset and scan
 ==============
 
 ``rst_n`` is asynchronous and active low. It passes the two-stage synchronizer
 in the top (``rst_meta_q``, ``rst_sync_q``) and one fan-out register
-(``rst_fanout_q``) that drives the ``rst_n`` pin of every partition. Each
-partition registers it once more (``rst_q``), and that register clears every
-other flop synchronously. The top's own flops use a local ``rst_q`` fed from
-``rst_fanout_q`` in the same way. Every flop at every level is thus four
-registers away from the pin, and no part leaves reset before another. The ``rst_q`` of a partition fans out to several thousand flops in one
-cycle, and this net is timed and buffered as a normal path.
+(``rst_fanout_q``) that drives the ``rst_n`` pin of each partition. Each
+partition registers it once more (``rst_q``), and that register clears the
+other flops synchronously. The remaining flops of the top use a local ``rst_q``
+fed from ``rst_fanout_q`` in the same way. All flops at all levels are thus
+four registers away from the pin, and no part leaves reset before another. The
+``rst_q`` of a partition fans out to several thousand flops in one cycle, and
+this net is timed and buffered as a normal path.
 
 The reset is synchronous because the ASAP7 scan flops have no asynchronous
 reset. Only valids, pointers, counters and control state are reset. Data
-registers and macro contents are not, and the design never uses a macro word
-that it has not written. Valid and control bits never sit behind a clock gate,
-so a gated group still resets.
+registers and macro contents are not, and the design does not use a macro word
+before writing it. Valid and control bits do not sit behind a clock gate, so a
+gated group still resets.
 
 The readys and the output valids of the top are ANDed with ``rst_sync_q``, so
 they fall at the synchronizer's output edge. The minimum reset length and the
-behaviour of transfers around a reset are given in the interface
-specification.
+behaviour of transfers around a reset are given in the interface specification.
 
-Full scan uses muxed scan flops. Each partition has two chains and the top two
-of its own, twelve in all, brought out as ``scan_in[11:0]`` and
+Full scan uses muxed scan flops. Each partition has two chains and the top has
+two more, twelve in all, brought out as ``scan_in[11:0]`` and
 ``scan_out[11:0]``. Chains are stitched by location after the first global
-placement. A chain never ends on the synchronizer's first stage, so that stage
+placement. No chain ends on the synchronizer's first stage, so that stage
 drives only the second stage and has a whole cycle to settle. In the ``shift``
 mode ``scan_en`` is 1 and ``rst_n`` is 1 by case analysis, and ``scan_en`` is
-also the test enable of every clock gate. With the flop counts above the
-longest chains are the sequencer's, at about 4,900 flops.
+also the test enable of all clock gates. With the flop counts above the longest
+chains are the sequencer's, at about 4,900 flops.
 
 Power grid and IR drop
 ======================
@@ -613,8 +613,8 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
      -
    * - Partition side of a path between partitions
      - 180 ps
-     - 20% of the period, for clock to output or for setup at the
-       partition's edge register
+     - 20% of the period, for clock to output or for setup at the partition's
+       edge register
    * - Top wire between partitions
      - about 520 ps
      - 909 - 2 x 180 - 27 = 522 ps, for the spine wire and the OR reduction
@@ -632,21 +632,21 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
      - 218 ps clock to output, 50 ps setup
      - plus a 10% derate, since the Liberty is typical only
 
-Every partition input and output is registered at the partition edge, so
-every path between partitions is one register-to-register cycle through the
-top. ``media_wr_ready`` is the one exception. A registered ready would arrive
-one cycle late, and the output register would then either send an accepted
-line again or let a younger line overtake it. Inside the sequencer it gets the
-518 ps less the top's short wire across the east strip. No timing exception
-is planned. ``rst_n`` takes the input budget like any other input, which its
-first synchronizer stage meets easily.
+Every partition input and output is registered at the partition edge, so each
+path between partitions is one register-to-register cycle through the top.
+``media_wr_ready`` is the one exception. A registered ready would arrive one
+cycle late, and the output register would then either send an accepted line
+again or let a younger line overtake it. Inside the sequencer it gets the 518
+ps less the top's short wire across the east strip. No timing exception is
+planned. ``rst_n`` takes the input budget like any other input, which its first
+synchronizer stage meets easily.
 
 Vt mix and routing layers
 =========================
 
 SLVT cells are used only on paths that need them, and they must stay at or
-below 28% of the cells at each level. LVT is not limited. Partitions route on M1 to M6 and the top on
-M1 to M7.
+below 28% of the cells at each level. LVT is not limited. Partitions route on
+M1 to M6 and the top on M1 to M7.
 
 Change order readiness
 ======================
@@ -658,16 +658,16 @@ are delivered:
 - the media write bus moves to the north half of the east edge.
 
 The clock tree stays frozen (no clock buffer or gate is added, resized or
-moved), the partition pins stay fixed, at most 2% of the instances (about
-2,340 of 117,000) may change, and the result must be proven equivalent to the
+moved), the partition pins stay fixed, at most 2% of the instances (about 2,340
+of 117,000) may change, and the result must be proven equivalent to the
 unchanged RTL. The media read forward stays on the south half.
 
 We prepare for this from the first floorplan. Every host input goes straight
 into a register placed within 20 um of its pin, so the base design already
 meets 52%, which leaves 436 ps before uncertainty for that short wire. The
 media write outputs leave the sequencer from registers at its east edge at the
-middle of the die height, so the new pins are about as far from them as the
-old ones. The east strip and the area north of the sequencer are kept free of
-cells, and spare buffers are placed there after global placement for the
-longer wires to the new pins. Moving the 593 media write wires with up to two
-buffers each changes at most about 1,200 instances, half of what is allowed.
+middle of the die height, so the new pins are about as far from them as the old
+ones. The east strip and the area north of the sequencer are kept free of
+cells, and spare buffers are placed there after global placement for the longer
+wires to the new pins. Moving the 593 media write wires with up to two buffers
+each changes at most about 1,200 instances, half of what is allowed.
