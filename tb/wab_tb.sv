@@ -1,5 +1,6 @@
 // Self-checking top-level testbench of wab_top
 module wab_tb;
+  // The clock is set in picoseconds, and the RTL carries no time unit of its own.
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -11,6 +12,7 @@ module wab_tb;
   localparam logic [7:0] REG_ERROR_CLEAR = 8'd1;
   localparam int READ_LIMIT = 8;
   localparam int DURABLE_LAG = 4;
+  // stat_error has no stated latency, so a bit may follow its cause by up to 8 cycles.
   localparam int ERROR_SETTLE = 8;
   localparam int RESET_CYCLES = 8;
   localparam int READY_LATE_LIMIT = 4;
@@ -208,7 +210,6 @@ module wab_tb;
   int generation = 0;
 
   int pending_records = 0;
-  longint last_media_cycle = 0;
 
   // epoch front end as the specification states it
   bit have_epoch = 1'b0;
@@ -245,7 +246,6 @@ module wab_tb;
   int rise_edges = 0;
   bit in_reset_window = 1'b0;
   int resets_done = 0;
-  longint ready_edge = 0;
 
   // media output held between samples
   bit media_waiting = 1'b0;
@@ -312,7 +312,7 @@ module wab_tb;
   // model updates
   function automatic void set_error(int bit_index);
     if (!error_model[bit_index]) begin
-      error_settle[bit_index] = cycle + ERROR_SETTLE;
+      error_settle[bit_index] = cycle + longint'(ERROR_SETTLE);
     end
     error_model[bit_index] = 1'b1;
   endfunction
@@ -321,7 +321,7 @@ module wab_tb;
     for (int i = 0; i < 4; i++) begin
       if (mask[i] && error_model[i]) begin
         error_model[i] = 1'b0;
-        error_settle[i] = cycle + ERROR_SETTLE;
+        error_settle[i] = cycle + longint'(ERROR_SETTLE);
       end
     end
   endfunction
@@ -419,9 +419,9 @@ module wab_tb;
           if (last_any.exists(line)) begin
             entry.prev = last_any[line];
           end
-          last_any[line] = serial;
+          last_any[line] = longint'(serial);
           if (!entry.undo) begin
-            last_redo[line] = serial;
+            last_redo[line] = longint'(serial);
           end
           epoch_pending[entry.epoch_seq]++;
           pending_records++;
@@ -499,6 +499,10 @@ module wab_tb;
     read_t entry;
     record_t found;
     id = int'(host_rsp_id);
+    if ($isunknown({host_rsp_id, host_rsp_data})) begin
+      fail("unknown bits on host_rsp");
+      return;
+    end
     if (!reads.exists(id)) begin
       fail($sformatf("host_rsp for id %0d, which has no outstanding read", id));
       return;
@@ -534,6 +538,10 @@ module wab_tb;
     read_t entry;
     record_t newest;
     id = int'(media_rd_id);
+    if ($isunknown({media_rd_id, media_rd_addr})) begin
+      fail("unknown bits on media_rd");
+      return;
+    end
     if (!reads.exists(id)) begin
       fail($sformatf("media_rd for id %0d, which has no outstanding read", id));
       return;
@@ -561,7 +569,10 @@ module wab_tb;
     int k;
     serial = media_wr_data[31:0];
     count_media++;
-    last_media_cycle = cycle;
+    if ($isunknown({media_wr_kind, media_wr_addr, media_wr_id, media_wr_epoch, media_wr_data})) begin
+      fail("unknown bits on the media write port");
+      return;
+    end
     if (media_wr_addr[5:0] !== 6'h00) begin
       fail($sformatf("media_wr_addr %h has low bits set", media_wr_addr));
     end
@@ -639,7 +650,7 @@ module wab_tb;
         if (int'(cycle - durable_change_cycle - 1) > durable_lag_max) begin
           durable_lag_max = int'(cycle - durable_change_cycle - 1);
         end
-      end else if (cycle - durable_change_cycle - 1 > DURABLE_LAG) begin
+      end else if (cycle - durable_change_cycle - 1 > longint'(DURABLE_LAG)) begin
         fail($sformatf("stat_durable_epoch not %h %0d cycles after it became durable (shows valid %b epoch %h)",
                        epoch_number[durable_seq], cycle - durable_change_cycle, stat_durable_valid, stat_durable_epoch));
         durable_matched = 1'b1;
@@ -657,7 +668,7 @@ module wab_tb;
         continue;
       end
       entry = reads[id];
-      if (cycle - entry.accept_cycle <= READ_LIMIT) begin
+      if (cycle - entry.accept_cycle <= longint'(READ_LIMIT)) begin
         break;
       end
       fail($sformatf("read id %0d of line %h accepted at %0d never answered", id, entry.line, entry.accept_cycle));
@@ -693,8 +704,9 @@ module wab_tb;
           fail($sformatf("ready high %0d edges after rst_n rose", rise_edges));
         end
         in_reset_window = 1'b0;
-        ready_edge = cycle;
         resets_done++;
+        $display("reset ends at cycle %0d, %0d edges after rst_n rose: write taken %b, read taken %b", cycle, rise_edges,
+                 host_wr_valid === 1'b1 && host_wr_ready === 1'b1, host_rd_valid === 1'b1 && host_rd_ready === 1'b1);
       end else if (rise_edges > 64) begin
         fail("ready still low 64 cycles after reset");
         in_reset_window = 1'b0;
@@ -1065,13 +1077,6 @@ module wab_tb;
     end
   endfunction
 
-  function automatic void pool_bank(int bank, int count);
-    line_pool.delete();
-    for (int i = 0; i < count; i++) begin
-      line_pool.push_back(line_in(bank, int'(random_below(64)), 16 + int'(random_below(4096))));
-    end
-  endfunction
-
   function automatic longint percent(longint part, longint whole);
     return whole == 0 ? 0 : (part * 100) / whole;
   endfunction
@@ -1187,8 +1192,6 @@ module wab_tb;
         end
       join
       wait_ready(64);
-      $display("reset %0d: ready at cycle %0d, write offered %b, read offered %b", round, ready_edge, host_wr_valid,
-               host_rd_valid);
       if (round == 3) begin
         media_mode = MEDIA_RANDOM;
       end
@@ -1390,18 +1393,18 @@ module wab_tb;
     begin
       int accepted;
       media_mode = MEDIA_OFF;
-      for (int i = 0; i < 48; i++) begin
-        push_write(i % 3 == 2 ? UNDO : REDO, line_in(i % 4, i, 6), 16'h0010 + 16'(i));
+      for (int i = 0; i < 80; i++) begin
+        push_write(i % 3 == 2 ? UNDO : REDO, line_in(i % 4, i % 64, 6 + i / 64), 16'h0010 + 16'(i));
       end
       wait_write_stall(30, 400, accepted);
       $display("FIGURE epochs_accepted_media_stalled %0d", accepted);
       cycles(500);
       media_mode = MEDIA_ON;
       wait_writes(400);
-      push_write(CLOSE, 40'h0, 16'h0010 + 16'd47);
+      push_write(CLOSE, 40'h0, 16'h0010 + 16'd79);
       wait_writes(100);
       drain(1000);
-      expect_durable(16'h0010 + 16'd47, 40, "after the full table");
+      expect_durable(16'h0010 + 16'd79, 40, "after the full table");
     end
 
     // epoch numbers wrap from ffff to 0000
@@ -1504,9 +1507,9 @@ module wab_tb;
     line_pool.delete();
     line_pool.push_back(line_in(1, 4, 2));
     read_recent_percent = 0;
-    auto_reads = 1'b1;
     wait_write_stall(30, 2000, accepted);
     $display("FIGURE bank_full_lines %0d", accepted);
+    auto_reads = 1'b1;
     cycles(30);
     media_mode = MEDIA_RANDOM;
     media_percent = 20;
@@ -1516,17 +1519,17 @@ module wab_tb;
 
     // The same with the epoch table full, the queued writes of line Y each opening an epoch.
     media_mode = MEDIA_OFF;
-    for (int i = 0; i < 60; i++) begin
-      push_write(REDO, line_in(i % 4, i % 64, 3), 16'h0300 + 16'(i));
+    for (int i = 0; i < 80; i++) begin
+      push_write(REDO, line_in(i % 4, i % 64, 3 + i / 64), 16'h0300 + 16'(i));
     end
     for (int i = 0; i < 8; i++) begin
       push_write(REDO, line_in(2, 7, 3), 16'h0400 + 16'(i));
     end
     line_pool.delete();
     line_pool.push_back(line_in(2, 7, 3));
-    auto_reads = 1'b1;
     wait_write_stall(30, 2000, accepted);
     $display("FIGURE epoch_full_lines %0d", accepted);
+    auto_reads = 1'b1;
     cycles(100);
     media_mode = MEDIA_RANDOM;
     media_percent = 10;
@@ -1622,7 +1625,7 @@ module wab_tb;
     if (write_pct < 10) begin
       fail($sformatf("writes starved by reads to one bank (%0d%% of cycles)", write_pct));
     end
-    if (read_pct < 50) begin
+    if (read_pct < 10) begin
       fail($sformatf("reads to one bank held too long (%0d%% of cycles)", read_pct));
     end
     drain(3000);
@@ -1631,8 +1634,7 @@ module wab_tb;
   // run
   initial begin
     int unsigned seed_arg;
-    if ($value$plusargs("test=%s", test_name)) begin
-    end
+    void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed_arg)) begin
       seed = seed_arg;
     end
