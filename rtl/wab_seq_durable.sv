@@ -68,8 +68,9 @@ module wab_seq_durable
   assign reached = !distance[SEQ_W-1];
   logic             direct;
 
-  // An epoch that retires with the queue empty and every line accepted skips the queue.
-  assign direct = retire && (count_q == '0) && (alloc_seq_q == accept_seq_q);
+  // An epoch that retires with every line accepted skips the queue, whose last entry can then
+  // only be leaving in the same cycle.
+  assign direct = retire && (alloc_seq_q == accept_seq_q) && ((count_q == '0) || (pull && (count_q == (PTR_W+1)'(1))));
   assign pull = (count_q != '0) && reached;
   assign merge = retire && (count_q != '0) && (last_mark_q == alloc_seq_q) && !(pull && (count_q == (PTR_W+1)'(1)));
   assign push = retire && !merge && !direct;
