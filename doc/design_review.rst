@@ -5,11 +5,11 @@ Write-ahead persistence buffer: design review record
 The plan was reviewed before any design work by reviewers who had no part in it
 and read only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only faults they could show. Cases 1 to
-19 come from that review, and the plan was fixed for each of them. After the
-write queue, the epoch front end and the durable epoch had changed, the plan
-was reviewed again in the same way, which gave cases 20 to 23. The review found
-no fault in the change order's plan: the host input registers meet 52% with 436
-ps left, and the media write registers sit at the middle of the east edge.
+19 come from that review, and the plan was fixed for each of them. A second
+review of the same kind, made after those fixes, gave cases 20 to 23, and the
+plan was fixed again. The review found no fault in the change order's plan: the
+host input registers meet 52% with 436 ps left, and the media write registers
+sit at the middle of the east edge.
 
 The last column names the bench run (``+test=NAME``) or layout run that covers
 each case. Their results are kept in ``runs/``.

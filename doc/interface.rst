@@ -698,7 +698,8 @@ Sequencer
 In one cycle ``ep_open`` or ``ep_close`` acts before ``desc_valid``, so a
 descriptor that arrives with ``ep_open`` belongs to the new epoch. The top
 sends a record to its bank and its descriptor to the sequencer in the same
-cycle, and does not send ``ep_open`` and ``ep_close`` together. A granted line
-reaches the sequencer's drain input register two cycles after the grant leaves
-the sequencer (bank input register, bank drain output register, sequencer input
-register).
+cycle, and does not send ``ep_open`` and ``ep_close`` together. A grant that
+leaves the sequencer's output register at edge ``g`` is taken by the bank's
+input register at ``g + 1``. The bank drives the line from its drain output
+register at ``g + 2``, so the line is on the drain bus two cycles after the
+grant, and the sequencer's drain input register captures it at ``g + 3``.

@@ -200,10 +200,10 @@ A bank reads the selected slot into its two-line drain buffer (``DRAIN_LINES``)
 and pulses ``drain_ready``. Its drain pointer never passes a slot that is not
 done. The bank drives the drain bus only in a cycle that the sequencer grants,
 and the sequencer grants one bank per cycle, the one whose oldest outstanding
-selection is oldest. The granted line reaches the sequencer's drain input
-register two cycles after the grant leaves it, and the sequencer knows which
-reorder buffer entry it fills. The reorder buffer (``ROB_LINES`` = 12) sends
-lines to the media output register in selection order.
+selection is oldest. The granted line reaches the sequencer a fixed number of
+cycles after the grant, and the sequencer knows which reorder buffer entry it
+fills. The reorder buffer (``ROB_LINES`` = 12) sends lines to the media output
+register in selection order.
 
 ``media_wr_ready`` drives the media output register enable and the reorder
 buffer pop directly (see `Timing budgets`_). When media accepts a line, the
@@ -309,11 +309,12 @@ Epoch table size
 ----------------
 
 ``EPOCHS`` sets the number of epochs that can be open or waiting to drain. It
-is 16 until the first synthesis, and may be set anywhere from 8 to 24 without a
-change in throughput, because a write that finds the table full only waits for
-the oldest entry to retire, which happens at the drain rate. The epoch index
-field stays 5 bits wide. The value is chosen from the cell count of the first
-synthesis and recorded in ``runs/``.
+is 16 until the first synthesis, and may be set anywhere from 8 to 24 as long
+as the throughput does not change. Entries retire at selection, not at media
+acceptance, so the table only has to cover the epochs whose records are still
+waiting to be selected. The epoch index field stays 5 bits wide. The value is
+chosen from the cell count of the first synthesis, checked with the workload
+run, and recorded in ``runs/``.
 
 Floorplan
 =========
