@@ -100,7 +100,9 @@ module wab_bank
   logic work_head_valid;
   logic [SLOT_W-1:0] work_head_slot;
   logic work_match;
-  logic [SLOT_W-1:0] work_match_slot;
+  logic [IQ_RECORDS-1:0] work_match_pick;
+  logic [IQ_RECORDS-1:0] lk2_pick;
+  logic [SLOT_W-1:0] lk2_pick_slot;
   logic [WAYS-1:0] lk_way_valid;
   logic [SET_W-1:0] lk_set;
   logic index_waiting;
@@ -177,8 +179,10 @@ module wab_bank
     .lk_line_addr(lk_addr_q),
     .lk_set(lk_set),
     .lk_match(work_match),
-    .lk_match_slot(work_match_slot),
+    .lk_match_pick(work_match_pick),
     .lk_way_valid(lk_way_valid),
+    .lk2_pick(lk2_pick),
+    .lk2_pick_slot(lk2_pick_slot),
     .release_valid(release_q),
     .release_slot(release_slot),
     .release_set(release_set),
@@ -205,8 +209,10 @@ module wab_bank
     .queue_match(queue_match),
     .queue_match_entry(queue_match_entry),
     .work_match(work_match),
-    .work_match_slot(work_match_slot),
+    .work_match_pick(work_match_pick),
     .way_valid(lk_way_valid),
+    .lk2_pick(lk2_pick),
+    .lk2_pick_slot(lk2_pick_slot),
     .log_go(log_go),
     .log_entry(head_entry),
     .log_slot(log_slot),

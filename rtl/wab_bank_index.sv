@@ -30,8 +30,12 @@ module wab_bank_index
   input  logic [LADDR_W-1:0] lk_line_addr,
   input  logic [SET_W-1:0]   lk_set,
   output logic               lk_match,
-  output logic [SLOT_W-1:0]  lk_match_slot,
+  output logic [IQ_RECORDS-1:0] lk_match_pick,
   output logic [WAYS-1:0]    lk_way_valid,
+
+  // slot of the record picked one cycle earlier, which stays queued in this cycle
+  input  logic [IQ_RECORDS-1:0] lk2_pick,
+  output logic [SLOT_W-1:0]  lk2_pick_slot,
 
   // release of a drained slot
   input  logic               release_valid,
@@ -88,9 +92,27 @@ module wab_bank_index
     end
   end
 
+  // The head's slot and set are kept in their own flops, off the queue read muxes, because
+  // the drain decision and the set read address both start from them.
+  logic [IQ_W-1:0] queue_next;
+  logic [SLOT_W-1:0] head_slot_q;
+  logic [SET_W-1:0] head_set_q;
+
+  assign queue_next = queue_head + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (pop && queue_valid[queue_next]) begin
+      head_slot_q <= queue_slot[queue_next];
+      head_set_q <= set_of(queue_addr[queue_next], seed);
+    end else if (pop || !head_valid) begin
+      head_slot_q <= push_slot;
+      head_set_q <= set_of(push_line_addr, seed);
+    end
+  end
+
   assign queue_full = queue_valid[queue_tail];
   assign head_valid = queue_valid[queue_head];
-  assign head_slot = queue_slot[queue_head];
+  assign head_slot = head_slot_q;
 
   // newest matching queued record
   logic [IQ_RECORDS-1:0] match;
@@ -104,11 +126,15 @@ module wab_bank_index
     end
     match_pick = (match_young != '0) ? match_young : match;
     lk_match = (match != '0);
-    lk_match_slot = '0;
     for (int i = 0; i < IQ_RECORDS; i++) begin
-      if (match_pick[i]) begin
-        lk_match_slot = queue_slot[i];
-      end
+      lk_match_pick[i] = match_pick[i] && ((match_pick >> (i + 1)) == '0);
+    end
+  end
+
+  always_comb begin
+    lk2_pick_slot = '0;
+    for (int i = 0; i < IQ_RECORDS; i++) begin
+      lk2_pick_slot = lk2_pick_slot | (lk2_pick[i] ? queue_slot[i] : '0);
     end
   end
 
@@ -148,8 +174,8 @@ module wab_bank_index
   always_ff @(posedge clk) begin
     if (read_go) begin
       work_addr <= queue_addr[queue_head];
-      work_slot <= queue_slot[queue_head];
-      work_set <= set_of(queue_addr[queue_head], seed);
+      work_slot <= head_slot_q;
+      work_set <= head_set_q;
     end
   end
 
@@ -207,7 +233,7 @@ module wab_bank_index
 
   assign index_ce = read_go || write_go;
   assign index_we = write_go;
-  assign index_addr = read_go ? set_of(queue_addr[queue_head], seed) : work_set;
+  assign index_addr = read_go ? head_set_q : work_set;
 
   // way valid and slot flops
   // A release and a set write can meet on one way when the write supersedes the released
@@ -254,6 +280,10 @@ module wab_bank_index
     if (rst_q) begin
       assert (!(push && queue_full))
         else $error("index: record pushed into a full index-work queue");
+      if (head_valid) begin
+        assert (head_slot_q == queue_slot[queue_head])
+          else $error("index: head slot flops out of step with the queue");
+      end
       if (write_go) begin
         assert ((same_line & (same_line - 1'b1)) == '0)
           else $error("index: two valid ways of set %0d hold one line", work_set);

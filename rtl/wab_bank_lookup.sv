@@ -26,8 +26,12 @@ module wab_bank_lookup
   input  logic               queue_match,
   input  logic [ENTRY_W-1:0] queue_match_entry,
   input  logic               work_match,
-  input  logic [SLOT_W-1:0]  work_match_slot,
+  input  logic [IQ_RECORDS-1:0] work_match_pick,
   input  logic [WAYS-1:0]    way_valid,
+
+  // slot of the index-work record picked at stage 2
+  output logic [IQ_RECORDS-1:0] lk2_pick,
+  input  logic [SLOT_W-1:0]  lk2_pick_slot,
 
   // log write of the write-queue head in this cycle
   input  logic               log_go,
@@ -59,6 +63,7 @@ module wab_bank_lookup
   logic [WAYS-1:0] lk2_way_valid;
   logic lk2_queued;
   logic lk2_in_queue;
+  logic lk2_logged;
   logic [ENTRY_W-1:0] lk2_entry;
   logic [SLOT_W-1:0] lk2_slot;
   logic logged_at_2;
@@ -70,10 +75,12 @@ module wab_bank_lookup
       lk2_valid <= 1'b0;
       lk2_queued <= 1'b0;
       lk2_in_queue <= 1'b0;
+      lk2_logged <= 1'b0;
     end else begin
       lk2_valid <= lk_valid_q;
       lk2_queued <= lk_valid_q && (queue_match || work_match);
       lk2_in_queue <= lk_valid_q && queue_match && !logged_at_2;
+      lk2_logged <= lk_valid_q && logged_at_2;
     end
   end
 
@@ -81,7 +88,8 @@ module wab_bank_lookup
     lk2_addr <= lk_addr_q;
     lk2_way_valid <= way_valid;
     lk2_entry <= queue_match_entry;
-    lk2_slot <= queue_match ? log_slot : work_match_slot;
+    lk2_slot <= log_slot;
+    lk2_pick <= work_match_pick;
   end
 
   // stage 3, tag compare and result
@@ -109,8 +117,10 @@ module wab_bank_lookup
       hit_slot = way_slot;
     end else if (lk2_in_queue) begin
       hit_slot = log_slot;
-    end else begin
+    end else if (lk2_logged) begin
       hit_slot = lk2_slot;
+    end else begin
+      hit_slot = lk2_pick_slot;
     end
   end
 

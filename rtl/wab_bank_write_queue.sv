@@ -41,7 +41,7 @@ module wab_bank_write_queue
 );
 
   logic [ENTRY_W-1:0] head;
-  logic [ENTRY_W-1:0] tail;
+  logic [WQ_LINES-1:0] tail_onehot;
   logic [WQ_LINES-1:0] entry_valid;
   logic [WQ_LINES-1:0] entry_kind;
   logic [LADDR_W-1:0] entry_addr [WQ_LINES];
@@ -57,15 +57,20 @@ module wab_bank_write_queue
   endfunction
 
   // pointers and valid bits
+  // The tail is one-hot so that wr_valid reaches every entry enable through a single gate.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       head <= '0;
-      tail <= '0;
+      tail_onehot <= WQ_LINES'(1);
       entry_valid <= '0;
     end else begin
       if (wr_valid) begin
-        tail <= next_entry(tail);
-        entry_valid[tail] <= 1'b1;
+        tail_onehot <= {tail_onehot[WQ_LINES-2:0], tail_onehot[WQ_LINES-1]};
+      end
+      for (int e = 0; e < WQ_LINES; e++) begin
+        if (wr_valid && tail_onehot[e]) begin
+          entry_valid[e] <= 1'b1;
+        end
       end
       if (pop) begin
         head <= next_entry(head);
@@ -75,8 +80,10 @@ module wab_bank_write_queue
   end
 
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      entry_kind[tail] <= wr_kind;
+    for (int e = 0; e < WQ_LINES; e++) begin
+      if (wr_valid && tail_onehot[e]) begin
+        entry_kind[e] <= wr_kind;
+      end
     end
   end
 
@@ -89,7 +96,7 @@ module wab_bank_write_queue
     logic [EIDX_W-1:0] eidx_q;
     logic [LINE_W-1:0] data_q;
 
-    assign load = wr_valid && (tail == ENTRY_W'(e));
+    assign load = wr_valid && tail_onehot[e];
 
     wab_clock_gate u_gate (
       .clk(clk),
@@ -165,7 +172,7 @@ module wab_bank_write_queue
   // queue checks
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      assert (!(wr_valid && entry_valid[tail]))
+      assert (!(wr_valid && ((entry_valid & tail_onehot) != '0)))
         else $error("write queue: record arrived with no free entry");
       assert (!(pop && !entry_valid[head]))
         else $error("write queue: pop of an empty queue");
