@@ -22,6 +22,10 @@ class HashTest(unittest.TestCase):
             self.assertEqual(len(sets), 1)
             self.assertEqual(len({bank_of(line ^ low, 0) for low in range(4)}), 4)
 
+    def test_three_lines_share_a_set(self):
+        for line in (0x0, 0x4100, 0x8200):
+            self.assertEqual((bank_of(line, 0), set_of(line, 0)), (0, 0))
+
     def test_seed_moves_bank_and_set(self):
         self.assertEqual(bank_of(0x5, 0x3), 0x6 & 0x3)
         self.assertEqual(set_of(0x0, 0x00FC), 0x3F)

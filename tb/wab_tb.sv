@@ -12,10 +12,12 @@ module wab_tb;
   localparam logic [7:0] REG_ERROR_CLEAR = 8'd1;
   localparam int READ_LIMIT = 8;
   localparam int DURABLE_LAG = 4;
-  // stat_error has no stated latency, so a bit may follow its cause by up to 8 cycles.
-  localparam int ERROR_SETTLE = 8;
+  localparam int ERROR_SET_LATENCY = 2;
+  // No latency is stated for ERROR_CLEAR, so a cleared bit may stay up for 8 cycles.
+  localparam int ERROR_CLEAR_LATENCY = 8;
   localparam int RESET_CYCLES = 8;
-  localparam int READY_LATE_LIMIT = 4;
+  localparam int READY_FIRST_EDGE = 5;
+  localparam int READY_LAST_EDGE = 9;
   localparam int MAX_REPORTS = 40;
 
   localparam int MEDIA_ON = 0;
@@ -221,6 +223,7 @@ module wab_tb;
   int epoch_seq_of [int];
   int live_floor = 0;
   int durable_seq = -1;
+  int durable_shown = -1;
   longint durable_change_cycle = 0;
   bit durable_matched = 1'b1;
   int durable_lag_max = 0;
@@ -312,7 +315,7 @@ module wab_tb;
   // model updates
   function automatic void set_error(int bit_index);
     if (!error_model[bit_index]) begin
-      error_settle[bit_index] = cycle + longint'(ERROR_SETTLE);
+      error_settle[bit_index] = cycle + longint'(ERROR_SET_LATENCY);
     end
     error_model[bit_index] = 1'b1;
   endfunction
@@ -321,7 +324,7 @@ module wab_tb;
     for (int i = 0; i < 4; i++) begin
       if (mask[i] && error_model[i]) begin
         error_model[i] = 1'b0;
-        error_settle[i] = cycle + longint'(ERROR_SETTLE);
+        error_settle[i] = cycle + longint'(ERROR_CLEAR_LATENCY);
       end
     end
   endfunction
@@ -375,6 +378,7 @@ module wab_tb;
     epoch_seq_of.delete();
     live_floor = 0;
     durable_seq = -1;
+    durable_shown = -1;
     durable_matched = 1'b1;
     error_model = '0;
     bench_seed = '0;
@@ -553,11 +557,14 @@ module wab_tb;
     if (media_rd_addr !== {entry.line, 6'h00}) begin
       fail($sformatf("media_rd id %0d address %h, read was for line %h", id, media_rd_addr, entry.line));
     end
+    // A record is readable until the edge at which media accepts it, so a read accepted
+    // before that edge must hit.
     if (entry.floor >= 0) begin
       newest = records[serial_t'(entry.floor)];
-      if (newest.media_cycle < 0 || newest.media_cycle >= cycle) begin
-        fail($sformatf("read id %0d of line %h missed while record %0d (written at %0d) was not on media",
-                       id, entry.line, entry.floor, newest.accept_cycle));
+      if (newest.media_cycle < 0 || newest.media_cycle > entry.accept_cycle) begin
+        fail($sformatf("read id %0d of line %h accepted at %0d missed, but record %0d (written at %0d) %s",
+                       id, entry.line, entry.accept_cycle, entry.floor, newest.accept_cycle,
+                       newest.media_cycle < 0 ? "is not on media" : $sformatf("went to media at %0d", newest.media_cycle)));
       end
     end
   endfunction
@@ -632,12 +639,19 @@ module wab_tb;
       end
     end
 
-    // durable epoch never early and at most DURABLE_LAG cycles late
+    // durable epoch never early, never backwards and at most DURABLE_LAG cycles late
+    if (durable_shown >= 0 && stat_durable_valid !== 1'b1) begin
+      fail("stat_durable_valid fell without a reset");
+    end
     if (stat_durable_valid === 1'b1) begin
       if (!epoch_seq_of.exists(int'(stat_durable_epoch))) begin
         fail($sformatf("stat_durable_epoch %h names no epoch since reset", stat_durable_epoch));
       end else begin
         shown = epoch_seq_of[int'(stat_durable_epoch)];
+        if (shown < durable_shown) begin
+          fail($sformatf("stat_durable_epoch went back to %h", stat_durable_epoch));
+        end
+        durable_shown = shown;
         if (shown > durable_seq) begin
           fail($sformatf("stat_durable_epoch %h reported early (durable is %s)", stat_durable_epoch,
                          durable_seq < 0 ? "none" : $sformatf("%h", epoch_number[durable_seq])));
@@ -650,7 +664,7 @@ module wab_tb;
         if (int'(cycle - durable_change_cycle - 1) > durable_lag_max) begin
           durable_lag_max = int'(cycle - durable_change_cycle - 1);
         end
-      end else if (cycle - durable_change_cycle - 1 > longint'(DURABLE_LAG)) begin
+      end else if (cycle - durable_change_cycle - 1 >= longint'(DURABLE_LAG)) begin
         fail($sformatf("stat_durable_epoch not %h %0d cycles after it became durable (shows valid %b epoch %h)",
                        epoch_number[durable_seq], cycle - durable_change_cycle, stat_durable_valid, stat_durable_epoch));
         durable_matched = 1'b1;
@@ -700,16 +714,22 @@ module wab_tb;
       low_edges = 0;
       rise_edges++;
       if (host_wr_ready === 1'b1 || host_rd_ready === 1'b1) begin
-        if (rise_edges <= READY_LATE_LIMIT) begin
-          fail($sformatf("ready high %0d edges after rst_n rose", rise_edges));
+        if (rise_edges < READY_FIRST_EDGE) begin
+          fail($sformatf("ready sampled high at the edge %0d after rst_n rose", rise_edges));
         end
         in_reset_window = 1'b0;
         resets_done++;
         $display("reset ends at cycle %0d, %0d edges after rst_n rose: write taken %b, read taken %b", cycle, rise_edges,
                  host_wr_valid === 1'b1 && host_wr_ready === 1'b1, host_rd_valid === 1'b1 && host_rd_ready === 1'b1);
-      end else if (rise_edges > 64) begin
-        fail("ready still low 64 cycles after reset");
+      end else if (rise_edges >= READY_LAST_EDGE) begin
+        fail($sformatf("ready still low at the edge %0d after rst_n rose", rise_edges));
         in_reset_window = 1'b0;
+      end
+    end else if (rise_edges > 0) begin
+      rise_edges++;
+      if (rise_edges == READY_LAST_EDGE && (host_wr_ready !== 1'b1 || host_rd_ready !== 1'b1)) begin
+        fail($sformatf("ready not up at the edge %0d after rst_n rose (wr %b rd %b)", rise_edges, host_wr_ready,
+                       host_rd_ready));
       end
     end
     if (rst_n === 1'b1 && !in_reset_window) begin
@@ -1017,7 +1037,7 @@ module wab_tb;
   endtask
 
   task automatic expect_errors(logic [3:0] expected, string what);
-    cycles(ERROR_SETTLE + 2);
+    cycles(ERROR_CLEAR_LATENCY + 2);
     if (stat_error !== expected) begin
       fail($sformatf("%s: stat_error %b, expected %b", what, stat_error, expected));
     end
@@ -1103,7 +1123,6 @@ module wab_tb;
     writes0 = count_writes;
     media0 = count_media;
     reads0 = count_reads;
-    latency_max = 0;
     cycles(2400);
     window = cycle - start_cycle;
     write_pct = percent(count_writes - writes0, window);
