@@ -1,0 +1,135 @@
+# Write-ahead persistence buffer
+
+PYTHON ?= python3
+BUILD := build
+LEVELS := wab_bank wab_seq wab_top
+SEED ?= 1
+BENCH_TOP ?= wab_tb
+EQUIV_WALL ?= 1800
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at the flow scripts that hold the ASAP7 platform)
+endif
+
+# Slow-corner libraries, LVT first, and the macros' typical views
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STD_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32,\
+	$(LIB_DIR)/$(macro).lib)
+LIBERTY := $(STD_LIBS) $(MACRO_LIBS)
+
+# Levels
+# The top is synthesized with the hardened partitions as black boxes.
+BLACK_BOXES_wab_bank :=
+BLACK_BOXES_wab_seq :=
+BLACK_BOXES_wab_top := wab_bank wab_seq
+
+SDC_SHARED_wab_bank := constraints/clock.sdc constraints/partition_ports.sdc
+SDC_SHARED_wab_seq := constraints/clock.sdc constraints/partition_ports.sdc constraints/seq_media.sdc
+SDC_SHARED_wab_top := constraints/clock.sdc constraints/top_ports.sdc constraints/top_reset.sdc
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := all
+
+# Stamps and netlists are kept between runs.
+.SECONDARY:
+
+.PHONY: all synth synth-bank synth-seq synth-top equiv equiv-bank equiv-seq equiv-top \
+	equiv-bank-placed sdc-check model bench synth-record clean FORCE
+
+all: synth
+
+# Synthesis
+
+synth: synth-bank synth-seq synth-top
+synth-bank: $(BUILD)/wab_bank/synth/checked
+synth-seq: $(BUILD)/wab_seq/synth/checked
+synth-top: $(BUILD)/wab_top/synth/checked
+
+rtl_list = $(PYTHON) scripts/rtl_files.py --top $(1) $(foreach box,$(BLACK_BOXES_$(1)),--blackbox $(box))
+
+# The stamp moves only when the hash of the sources, constraints, script,
+# libraries or tool version changes, so touching a file rebuilds nothing.
+$(BUILD)/%/synth/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call rtl_list,$*) rtl > $(@D)/sources.f
+	@$(PYTHON) scripts/stamp.py $@ $$($(call rtl_list,$*) --stamp rtl) \
+		constraints/$*_func.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) tools/synth.tcl $(LIBERTY) \
+		--text "$(SYNTH_TOOL_ID)"
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
+	@echo "synthesis of $*"
+	@$(call run_synthesis,$*,$(@D),constraints/$*_func.sdc,$(@D)/sources.f,$(BLACK_BOXES_$*))
+	@$(PYTHON) scripts/cell_counts.py $@ $(foreach lib,$(LIBERTY),--lib $(lib)) --json $(@D)/counts.json
+
+# Every mode's constraints must match the netlist. Timing at 909 ps is
+# reported with the functional constraints and ideal clocks.
+$(BUILD)/%/synth/checked.sha: $(BUILD)/%/synth/synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< constraints/$*_func.sdc constraints/$*_shift.sdc \
+		constraints/$*_flow.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) scripts/sdc_check.tcl scripts/netlist_timing.tcl
+
+$(BUILD)/%/synth/checked: $(BUILD)/%/synth/checked.sha
+	@rm -f $@
+	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_flow.sdc,$(@D)/timing_flow,endpoints)
+	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_shift.sdc,$(@D)/timing_shift,endpoints)
+	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_func.sdc,$(@D)/timing_func,endpoints)
+	@cat $(@D)/timing_func/wns.txt $(@D)/timing_func/tns.txt
+	@touch $@
+
+sdc-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/checked)
+
+# One row of the run table for each level's last synthesis
+RUN ?= synth-$(shell date -u +%Y%m%d-%H%M)
+NOTE ?=
+synth-record: synth
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/runs_row.py --run $(RUN) --level $(level) \
+		--folder $(BUILD)/$(level)/synth --note "$(NOTE)" runs/runs.csv &&) true
+
+# Equivalence with the RTL
+
+equiv: equiv-bank equiv-seq equiv-top
+equiv-bank: $(BUILD)/wab_bank/equiv/pass
+equiv-seq: $(BUILD)/wab_seq/equiv/pass
+equiv-top: $(BUILD)/wab_top/equiv/pass
+
+$(BUILD)/%/equiv/inputs.sha: $(BUILD)/%/synth/synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $$(cat $(BUILD)/$*/synth/sources.f) tools/equiv/equiv.py \
+		$(LIBERTY) --text "$(EQUIV_TOOL_ID)" --text "$(EQUIV_WALL)"
+
+$(BUILD)/%/equiv/pass: $(BUILD)/%/equiv/inputs.sha
+	@rm -f $@
+	@echo "equivalence of $* with its RTL"
+	@$(call run_equivalence,$*,$(BUILD)/$*/synth/synth.v,$(BUILD)/$*/equiv,$(BUILD)/$*/synth/sources.f,\
+		$(BLACK_BOXES_$*),$(BUILD)/$*/synth/stages)
+	@touch $@
+
+# The bank's netlist after scan insertion and placement, in functional mode.
+# Any later netlist of the bank can be named instead.
+PLACED_NETLIST ?= $(BUILD)/wab_bank/place/placed.v
+equiv-bank-placed: $(BUILD)/wab_bank/synth/synth.v
+	@test -f $(PLACED_NETLIST) || { echo "no netlist at $(PLACED_NETLIST)"; exit 1; }
+	@echo "equivalence of $(PLACED_NETLIST) with the bank's RTL"
+	@$(call run_equivalence,wab_bank,$(PLACED_NETLIST),$(BUILD)/wab_bank/equiv/placed,\
+		$(BUILD)/wab_bank/synth/sources.f,,$(BUILD)/wab_bank/synth/stages,--scan)
+
+# Protocol models and testbench
+
+model:
+	$(MAKE) -C protocol model
+
+BENCH_FILES = rtl/wab_pkg.sv $(filter-out rtl/wab_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard tb/*.sv))
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench/files.f
+	$(call run_bench,$(BUILD)/bench/files.f,$(BENCH_TOP),$(SEED))
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv) $(BUILD)/bench
+
+FORCE:
