@@ -151,7 +151,13 @@ module wab_seq_rob
     end
   end
 
-  // pointers and occupancy
+  // pointers and occupancy, counted ahead of the late pop
+  logic [OCC_W-1:0] occupancy_plus;
+  logic [OCC_W-1:0] occupancy_minus;
+
+  assign occupancy_plus = occupancy_q + 1'b1;
+  assign occupancy_minus = occupancy_q - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       head_q <= ROB_LINES'(1);
@@ -167,11 +173,18 @@ module wab_seq_rob
       if (alloc) begin
         tail_q <= rotate_one(tail_q);
       end
-      occupancy_q <= occupancy_q + OCC_W'(alloc) - OCC_W'(pop);
       case ({alloc, pop})
-        2'b10: rob_free_q <= occupancy_q < OCC_W'(ROB_LINES - 1);
-        2'b01: rob_free_q <= 1'b1;
-        default: rob_free_q <= occupancy_q < OCC_W'(ROB_LINES);
+        2'b10: begin
+          occupancy_q <= occupancy_plus;
+          rob_free_q <= occupancy_q < OCC_W'(ROB_LINES - 1);
+        end
+        2'b01: begin
+          occupancy_q <= occupancy_minus;
+          rob_free_q <= 1'b1;
+        end
+        default: begin
+          rob_free_q <= occupancy_q < OCC_W'(ROB_LINES);
+        end
       endcase
     end
   end
