@@ -81,7 +81,7 @@ module wab_bank_log
   // exactly when it is at the head of that queue.
   assign slot_done = (drain_ptr != log_tail) && !(work_head_valid && (work_head_slot == drain_ptr[SLOT_W-1:0]));
   assign drained_unreleased = drain_ptr - release_ptr;
-  assign drain_ready_work = (drain_requests != '0) && slot_done && (drain_lines < 2'd2) && (drained_unreleased < PTR_W'(SETS_HELD));
+  assign drain_ready_work = ((drain_requests != '0) || drain_req_q) && slot_done && (drain_lines < 2'd2) && (drained_unreleased < PTR_W'(SETS_HELD));
   assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
 
   assign log_slot = log_tail[SLOT_W-1:0];

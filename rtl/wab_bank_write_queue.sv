@@ -41,9 +41,14 @@ module wab_bank_write_queue
 );
 
   logic [ENTRY_W-1:0] head;
+  logic wr_valid_q;
   logic [WQ_LINES-1:0] tail_onehot;
+  logic [WQ_LINES-1:0] arrived;
+  logic [WQ_LINES-1:0] landing;
+  logic [WQ_LINES-1:0] valid_now;
+  logic [WQ_LINES-1:0] popped;
   logic [WQ_LINES-1:0] entry_valid;
-  logic [WQ_LINES-1:0] entry_kind;
+  logic entry_kind [WQ_LINES];
   logic [LADDR_W-1:0] entry_addr [WQ_LINES];
   logic [ID_W-1:0] entry_id [WQ_LINES];
   logic [EIDX_W-1:0] entry_eidx [WQ_LINES];
@@ -56,33 +61,35 @@ module wab_bank_write_queue
     return entry + 1'b1;
   endfunction
 
-  // pointers and valid bits
-  // The tail is one-hot so that wr_valid reaches every entry enable through a single gate.
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      head <= '0;
-      tail_onehot <= WQ_LINES'(1);
-      entry_valid <= '0;
-    end else begin
-      if (wr_valid) begin
-        tail_onehot <= {tail_onehot[WQ_LINES-2:0], tail_onehot[WQ_LINES-1]};
-      end
-      for (int e = 0; e < WQ_LINES; e++) begin
-        if (wr_valid && tail_onehot[e]) begin
-          entry_valid[e] <= 1'b1;
-        end
-      end
-      if (pop) begin
-        head <= next_entry(head);
-        entry_valid[head] <= 1'b0;
-      end
+  // landing entry
+  // The free entry at the tail loads the payload bus at every edge, and wr_valid only goes
+  // to a flop. A record captured at the last edge is marked by wr_valid_q, and the landing
+  // entry moves on. This keeps the input off the clock gate enables, which have no time for
+  // it at the partition edge.
+  assign arrived = wr_valid_q ? tail_onehot : '0;
+  assign landing = wr_valid_q ? {tail_onehot[WQ_LINES-2:0], tail_onehot[WQ_LINES-1]} : tail_onehot;
+  assign valid_now = entry_valid | arrived;
+
+  always_comb begin
+    popped = '0;
+    for (int e = 0; e < WQ_LINES; e++) begin
+      popped[e] = pop && (head == ENTRY_W'(e));
     end
   end
 
+  // pointers and valid bits
   always_ff @(posedge clk) begin
-    for (int e = 0; e < WQ_LINES; e++) begin
-      if (wr_valid && tail_onehot[e]) begin
-        entry_kind[e] <= wr_kind;
+    if (!rst_q) begin
+      head <= '0;
+      wr_valid_q <= 1'b0;
+      tail_onehot <= WQ_LINES'(1);
+      entry_valid <= '0;
+    end else begin
+      wr_valid_q <= wr_valid;
+      tail_onehot <= landing;
+      entry_valid <= valid_now & ~popped;
+      if (pop) begin
+        head <= next_entry(head);
       end
     end
   end
@@ -91,12 +98,13 @@ module wab_bank_write_queue
   for (genvar e = 0; e < WQ_LINES; e++) begin : g_entry
     logic load;
     logic gated_clk;
+    logic kind_q;
     logic [LADDR_W-1:0] addr_q;
     logic [ID_W-1:0] id_q;
     logic [EIDX_W-1:0] eidx_q;
     logic [LINE_W-1:0] data_q;
 
-    assign load = wr_valid && tail_onehot[e];
+    assign load = landing[e] && !valid_now[e];
 
     wab_clock_gate u_gate (
       .clk(clk),
@@ -105,14 +113,15 @@ module wab_bank_write_queue
       .gated_clk(gated_clk)
     );
 
-    // The gate is the only load enable, which keeps wr_valid off the data inputs.
     always_ff @(posedge gated_clk) begin
+      kind_q <= wr_kind;
       addr_q <= wr_line_addr;
       id_q <= wr_id;
       eidx_q <= wr_eidx;
       data_q <= wr_data;
     end
 
+    assign entry_kind[e] = kind_q;
     assign entry_addr[e] = addr_q;
     assign entry_id[e] = id_q;
     assign entry_eidx[e] = eidx_q;
@@ -121,7 +130,7 @@ module wab_bank_write_queue
 
   // head fields
   assign head_entry = head;
-  assign head_valid = entry_valid[head];
+  assign head_valid = valid_now[head];
 
   always_comb begin
     head_kind = 1'b0;
@@ -156,7 +165,7 @@ module wab_bank_write_queue
 
   always_comb begin
     for (int e = 0; e < WQ_LINES; e++) begin
-      match[e] = entry_valid[e] && !entry_kind[e] && (entry_addr[e] == lk_line_addr);
+      match[e] = valid_now[e] && !entry_kind[e] && (entry_addr[e] == lk_line_addr);
       match_young[e] = match[e] && (ENTRY_W'(e) < head);
     end
     match_pick = (match_young != '0) ? match_young : match;
@@ -172,9 +181,9 @@ module wab_bank_write_queue
   // queue checks
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      assert (!(wr_valid && ((entry_valid & tail_onehot) != '0)))
+      assert (!(wr_valid && ((landing & ~valid_now) == '0)))
         else $error("write queue: record arrived with no free entry");
-      assert (!(pop && !entry_valid[head]))
+      assert (!(pop && !valid_now[head]))
         else $error("write queue: pop of an empty queue");
     end
   end
