@@ -25,6 +25,13 @@ BLACK_BOXES_wab_bank :=
 BLACK_BOXES_wab_seq :=
 BLACK_BOXES_wab_top := wab_bank wab_seq
 
+# Until the partitions have layouts, the top sees them through views that
+# hold only their port budgets: 20% of the period on the partition side, and
+# the media port of the sequencer as in constraints/seq_media.sdc.
+BLOCK_VIEWS_wab_top := $(BUILD)/wab_bank/synth/wab_bank_budget $(BUILD)/wab_seq/synth/wab_seq_budget
+BUDGET_wab_bank := --share 0.20
+BUDGET_wab_seq := --share 0.20 --port-share 'media_wr_*=0.45'
+
 SDC_SHARED_wab_bank := constraints/clock.sdc constraints/partition_ports.sdc
 SDC_SHARED_wab_seq := constraints/clock.sdc constraints/partition_ports.sdc constraints/seq_media.sdc
 SDC_SHARED_wab_top := constraints/clock.sdc constraints/top_ports.sdc constraints/top_reset.sdc
@@ -59,24 +66,37 @@ $(BUILD)/%/synth/inputs.sha: FORCE
 	@$(call rtl_list,$*) rtl > $(@D)/sources.f
 	@$(PYTHON) scripts/stamp.py $@ $$($(call rtl_list,$*) --stamp rtl) \
 		constraints/$*_func.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) tools/synth.tcl $(LIBERTY) \
-		--text "$(SYNTH_TOOL_ID)"
+		$(addsuffix .lib,$(BLOCK_VIEWS_$*)) --text "$(SYNTH_TOOL_ID)"
+
+$(BUILD)/wab_top/synth/inputs.sha: $(addsuffix .lib,$(BLOCK_VIEWS_wab_top))
+
+define budget_views
+$(BUILD)/$(1)/synth/$(1)_budget.lib: $(BUILD)/$(1)/synth/synth.v scripts/budget_views.py
+	@$$(PYTHON) scripts/budget_views.py $$< --top $(1) --period 909 $$(BUDGET_$(1)) --out $$(basename $$@)
+endef
+$(foreach level,wab_bank wab_seq,$(eval $(call budget_views,$(level))))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 	@echo "synthesis of $*"
-	@$(call run_synthesis,$*,$(@D),constraints/$*_func.sdc,$(@D)/sources.f,$(BLACK_BOXES_$*))
+	@$(call run_synthesis,$*,$(@D),constraints/$*_func.sdc,$(@D)/sources.f,$(BLACK_BOXES_$*),\
+		$(addsuffix .lib,$(BLOCK_VIEWS_$*)))
 	@$(PYTHON) scripts/cell_counts.py $@ $(foreach lib,$(LIBERTY),--lib $(lib)) --json $(@D)/counts.json
 
 # Every mode's constraints must match the netlist. Timing at 909 ps is
 # reported with the functional constraints and ideal clocks.
 $(BUILD)/%/synth/checked.sha: $(BUILD)/%/synth/synth.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< constraints/$*_func.sdc constraints/$*_shift.sdc \
-		constraints/$*_flow.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) scripts/sdc_check.tcl scripts/netlist_timing.tcl
+		constraints/$*_flow.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) scripts/sdc_check.tcl scripts/netlist_timing.tcl \
+		$(addsuffix .lib,$(BLOCK_VIEWS_$*)) $(addsuffix .lef,$(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/synth/checked: $(BUILD)/%/synth/checked.sha
 	@rm -f $@
-	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_flow.sdc,$(@D)/timing_flow,endpoints)
-	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_shift.sdc,$(@D)/timing_shift,endpoints)
-	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_func.sdc,$(@D)/timing_func,endpoints)
+	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_flow.sdc,$(@D)/timing_flow,endpoints,\
+		$(BLOCK_VIEWS_$*))
+	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_shift.sdc,$(@D)/timing_shift,endpoints,\
+		$(BLOCK_VIEWS_$*))
+	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_func.sdc,$(@D)/timing_func,endpoints,\
+		$(BLOCK_VIEWS_$*))
 	@cat $(@D)/timing_func/wns.txt $(@D)/timing_func/tns.txt
 	@touch $@
 

@@ -1,5 +1,6 @@
 # Constraint checks and ideal-clock timing of a synthesized netlist
-# Environment: NETLIST, TOP, SDC, OUT (report folder), CHECKS (queries or endpoints)
+# Environment: NETLIST, TOP, SDC, OUT (report folder), CHECKS (queries or endpoints),
+# BLOCK_VIEWS (LEF and Liberty of black boxes, as paths without the suffix)
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -19,6 +20,10 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
+}
+foreach view $env(BLOCK_VIEWS) {
+  read_lef $view.lef
+  read_liberty $view.lib
 }
 
 read_verilog $env(NETLIST)
