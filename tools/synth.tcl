@@ -1,5 +1,5 @@
-# gatesyn script for one level: gatesyn tools/synth.tcl TOP OUT SDC SOURCE_LIST [BLACK_BOXES]
-lassign $argv top out sdc source_list black_boxes
+# gatesyn script for one level: gatesyn tools/synth.tcl TOP OUT SDC SOURCE_LIST [BLACK_BOXES [BOX_LIBS]]
+lassign $argv top out sdc source_list black_boxes box_libs
 file mkdir $out
 
 set_thread_count 4
@@ -16,6 +16,12 @@ foreach vt {LVT RVT SLVT} {
 # The macros have typical views only and are read last.
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
+}
+
+# Black boxes are timed by views that hold their port budgets. Without them
+# gatesyn would take 40% of the period for their outputs and inputs.
+foreach view $box_libs {
+  read_liberty $view
 }
 
 # Cells left out

@@ -9,10 +9,11 @@ POPPY ?= poppy
 SYNTH_TOOL_ID := $(shell $(GATESYN) --version 2>/dev/null)
 EQUIV_TOOL_ID := $(shell $(EQCHECK) --version 2>/dev/null)
 
-# Synthesis of one level: top, output folder, SDC, source list, black boxes.
-# The log keeps the tool's notes on the estimate (FLOW-040) and on the worst path.
+# Synthesis of one level: top, output folder, SDC, source list, black boxes and
+# their Liberty views. The log keeps the notes on the estimate (FLOW-040) and
+# on the worst path.
 define run_synthesis
-@$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" > $(2)/synth.log 2>&1 \
+@$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" "$(6)" > $(2)/synth.log 2>&1 \
 	|| { tail -n 30 $(2)/synth.log; exit 1; }
 @grep -h 'FLOW-04[0-6]' $(2)/synth.log || true
 endef
@@ -26,9 +27,9 @@ $(PYTHON) tools/equiv/equiv.py --top $(1) --netlist $(2) --work $(3) --sources $
 endef
 
 # Constraint checks and ideal-clock timing of a netlist: netlist, top, SDC, report folder,
-# and the checks (queries, or endpoints as well).
+# the checks (queries, or endpoints as well) and views of black boxes (path without suffix).
 define run_netlist_timing
-@NETLIST=$(1) TOP=$(2) SDC=$(3) OUT=$(4) CHECKS=$(5) $(LAYPNR) -no_init -exit scripts/netlist_timing.tcl \
+@NETLIST=$(1) TOP=$(2) SDC=$(3) OUT=$(4) CHECKS=$(5) BLOCK_VIEWS="$(6)" $(LAYPNR) -no_init -exit scripts/netlist_timing.tcl \
 	> $(4).log 2>&1 || { grep -v 'STA-1212\|^read ' $(4).log | tail -n 40; exit 1; }
 @grep -h '^sdc_check' $(4).log
 endef
