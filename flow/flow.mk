@@ -1,0 +1,94 @@
+# Layout of each level through global placement, and the partitions' abstracts
+
+NUM_THREADS ?= 4
+PLACE_HOOKS ?= tools/place_hooks.tcl
+PICTURE_WIDTH ?= 800
+
+FLOW_COMMON := flow/kit.tcl flow/settings.py flow/def_file.py
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl $(FLOW_COMMON)
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/input_registers.tcl flow/reports.tcl \
+	flow/checks.tcl $(FLOW_COMMON) $(PLACE_HOOKS)
+ABSTRACT_SCRIPTS := flow/abstract.tcl flow/kit.tcl
+
+PDN_wab_bank := flow/pdn_partition.tcl
+PDN_wab_seq := flow/pdn_partition.tcl
+PDN_wab_top := flow/pdn_top.tcl
+
+# The top is placed from the placed partitions' abstracts.
+BLOCK_VIEWS_wab_top := $(BUILD)/wab_bank/abstract/wab_bank $(BUILD)/wab_seq/abstract/wab_seq
+BLOCK_FILES_wab_top := $(foreach view,$(BLOCK_VIEWS_wab_top),$(view).lef $(view).lib)
+
+.PHONY: floorplan-bank floorplan-seq floorplan-top place-bank place-seq place-top \
+	abstract-bank abstract-seq check-floorplan-bank check-floorplan-seq check-floorplan-top \
+	picture-bank picture-seq picture-top ci-place-bank layout
+
+# One stage: level, stage, environment. A stage that fails loses its database,
+# so that the next call runs it again.
+define run_layout_stage
+@echo "$(2) of $(1)"
+@mkdir -p $(BUILD)/$(1)/$(2)
+@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/$(2) NUM_THREADS=$(NUM_THREADS) PLACE_HOOKS=$(PLACE_HOOKS) $(3) \
+	/usr/bin/time -f "%e s, %M kB" -o $(BUILD)/$(1)/$(2)/time.txt \
+	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
+	|| { grep -v '^read \|PPL-0070' $(BUILD)/$(1)/$(2)/log.txt | tail -n 40; rm -f $@; exit 1; }
+@grep -h '^placement:\|^checks:\|^scan \|^input registers:\|^floorplan:' $(BUILD)/$(1)/$(2)/log.txt || true
+@echo "$(2) of $(1): $$(cat $(BUILD)/$(1)/$(2)/time.txt)"
+endef
+
+define layout_rules
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/synth.v $(BLOCK_FILES_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/synth/synth.v $(BLOCK_FILES_$(1)) flow/$(1).tcl \
+		$(FLOORPLAN_SCRIPTS) $(PDN_$(1)) constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
+
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
+	$$(call run_layout_stage,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))")
+
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/floorplan/floorplan.def flow/$(1).tcl \
+		$(PLACE_SCRIPTS) constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
+
+$(BUILD)/$(1)/place/placed.odb: $(BUILD)/$(1)/place/inputs.sha
+	$$(call run_layout_stage,$(1),place,FLOORPLAN_ODB=$(BUILD)/$(1)/floorplan/floorplan.odb SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))")
+
+check-floorplan-$(2): $(BUILD)/$(1)/place/placed.odb
+	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place/placed.def \
+		$(foreach view,$(BLOCK_VIEWS_$(1)),--lef $(view).lef)
+
+picture-$(2): $(BUILD)/$(1)/place/placed.odb
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place/placed.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		PICTURE_PNG=$(CURDIR)/doc/images/$(1)_placed.png BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/place/picture.log; exit 1; }
+	@echo "picture of $(1): doc/images/$(1)_placed.png"
+
+floorplan-$(2): $(BUILD)/$(1)/floorplan/floorplan.odb
+place-$(2): $(BUILD)/$(1)/place/placed.odb check-floorplan-$(2)
+endef
+
+# Abstract of a placed partition: LEF with M1 to M6 obstructed, and a
+# slow-corner Liberty view.
+define abstract_rules
+$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/place/placed.odb FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/place/placed.def $(ABSTRACT_SCRIPTS) \
+		constraints/$(1)_flow.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
+
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).lib &: $(BUILD)/$(1)/abstract/inputs.sha
+	$$(call run_layout_stage,$(1),abstract,PLACED_ODB=$(BUILD)/$(1)/place/placed.odb SDC=constraints/$(1)_flow.sdc)
+
+abstract-$(2): $(BUILD)/$(1)/abstract/$(1).lef
+endef
+
+$(eval $(call layout_rules,wab_bank,bank))
+$(eval $(call layout_rules,wab_seq,seq))
+$(eval $(call layout_rules,wab_top,top))
+$(eval $(call abstract_rules,wab_bank,bank))
+$(eval $(call abstract_rules,wab_seq,seq))
+
+layout: place-bank place-seq place-top
+
+# Landing check: the bank through global placement with scan, its placed
+# DEF and netlist (for the equivalence check) and the floorplan check.
+ci-place-bank: place-bank

@@ -1,0 +1,140 @@
+# Scan stitch by location: chains of equal length that snake through columns
+
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $flops] < $scan_chains} {
+  error "scan stitch: [llength $flops] scan flops for $scan_chains chains"
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc output_net {block flop} {
+  set term [$flop findITerm QN]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+    $term connect $net
+  }
+  return $net
+}
+
+proc port_centre {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_flop {flops point skip} {
+  set best ""
+  set best_distance inf
+  foreach flop $flops {
+    if {$skip ne "" && [string match *${skip}* [$flop getName]]} {
+      continue
+    }
+    set box [$flop getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Removes the cells that drove a scan output port before stitching (a buffer
+# from a tie cell), once nothing else reads them.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      return
+    }
+    set upstream "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set upstream [$term getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set flops [lsort -real -index 1 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+set column_width 10.0
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set group [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set span [expr {([lindex $group end 1] - [lindex $group 0 1]) / double($dbu)}]
+
+  # An even number of columns brings the chain back to the edge where it began.
+  set columns [expr {max(2, 2 * int(round($span / (2 * $column_width))))}]
+  set order {}
+  set size [llength $group]
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $group [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
+    if {$column % 2 == 0} {
+      set part [lsort -real -increasing -index 2 $part]
+    } else {
+      set part [lsort -real -decreasing -index 2 $part]
+    }
+    foreach item $part {
+      lappend order [lindex $item 0]
+    }
+  }
+
+  # The flops nearest the scan ports start and end the chain, since the
+  # port paths are timed at the functional clock. A chain never ends on the
+  # reset synchronizer's first stage.
+  set first [nearest_flop $order [port_centre $block "scan_in\[$chain\]"] {}]
+  set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
+  set last [nearest_flop [lrange $order 1 end] [port_centre $block "scan_out\[$chain\]"] rst_meta_q]
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $order {
+    set term [$flop findITerm SI]
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $previous
+    set previous [output_net $block $flop]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_out eq "NULL"} {
+    error "scan stitch: no port scan_out\[$chain\]"
+  }
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  remove_dead_drivers $old_net
+  puts "scan stitch: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}

@@ -1,0 +1,44 @@
+# Log bank settings by stage
+
+# floorplan
+set die_width 214.92
+set die_height 107.46
+set core_margin 1.08
+set target_utilization 53
+set utilization_tolerance 2
+
+# macros
+set macro_style pairs
+set macro_pairs {
+  {fakeram_256x128 fakeram_256x128}
+  {fakeram_256x128 fakeram_256x128}
+  {fakeram_256x64 fakeram7_64x256}
+}
+set macro_edge top
+set macro_channel fill
+set macro_halo 1.08
+
+# pins
+set pin_layers {bottom {M5 M3}}
+set clock_pin {bottom 0.5 clk}
+set pin_groups {
+  {bottom pair0 {wr_data lk_data drain_data} 0 255}
+  {bottom pair1 {wr_data lk_data drain_data} 256 511}
+  {bottom pair2 {*}}
+}
+
+# power
+set pdn_script pdn_partition.tcl
+set pdn_pin_layer M6
+set pdn_strap_pitch 10.8
+set pdn_macro_pitch 5.4
+
+# scan
+set scan_chains 2
+
+# routing
+set signal_layers {M2 M6}
+set top_routing_layer M6
+
+# placement
+set place_density 0.65

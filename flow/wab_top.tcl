@@ -1,0 +1,53 @@
+# Top level settings by stage
+
+# floorplan
+set die_width 590.4
+set die_height 268.38
+set core_margin 1.08
+set die_aspect 2.2
+
+# partitions
+set macro_style partitions
+set partition_slots {
+  {wab_bank 0 south MX}
+  {wab_bank 1 south MX}
+  {wab_bank 0 north R0}
+  {wab_bank 1 north R0}
+  {wab_seq east middle R0}
+}
+set host_strip_width 40
+set spine_height 65
+set bank_channel 12
+set sequencer_channel 12
+set east_strip_width 13
+set macro_halo 1.08
+
+# pins
+set pin_layers {left {M4 M6} right {M4 M6}}
+set clock_pin {left 0.02 clk}
+set pin_groups {
+  {left 0.02 {rst_n scan_en scan_in scan_out}}
+  {left spine {host_wr_data host_rsp_data}}
+  {left spine {host_wr_valid host_wr_ready host_wr_kind host_wr_addr host_wr_id host_wr_epoch}}
+  {left spine {host_rd_valid host_rd_ready host_rd_addr host_rd_id host_rsp_valid host_rsp_id}}
+  {left spine {stat_durable_valid stat_durable_epoch stat_error}}
+  {right <0.5 {media_wr_data media_wr_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
+  {right <0.5 {media_rd_valid media_rd_addr media_rd_id}}
+}
+set input_register_ports {host_wr_* host_rd_*}
+set input_register_reach 20
+
+# power
+set pdn_script pdn_top.tcl
+set pdn_strap_pitch 10.8
+set pdn_top_pitch 21.6
+
+# scan
+set scan_chains 2
+
+# routing
+set signal_layers {M2 M7}
+set top_routing_layer M7
+
+# placement
+set place_density 0.65
