@@ -629,6 +629,13 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
      - 40%
      - 518 ps from the pin to the sequencer's output register enable and
        reorder buffer pop
+   * - ``media_wr_ready`` at the sequencer
+     - 55%
+     - 40% outside and about 15% for the top's buffer and wire across the east
+       strip, leaving 382 ps inside the sequencer
+   * - Media write outputs at the sequencer
+     - 55%
+     - 45% outside and about 10% for the wire to the east edge
    * - Macro read
      - 218 ps clock to output, 50 ps setup
      - plus a 10% derate, since the Liberty is typical only
@@ -637,10 +644,13 @@ Every partition input and output is registered at the partition edge, so each
 path between partitions is one register-to-register cycle through the top.
 ``media_wr_ready`` is the one exception. A registered ready would arrive one
 cycle late, and the output register would then either send an accepted line
-again or let a younger line overtake it. Inside the sequencer it gets the 518
-ps less the top's short wire across the east strip. No timing exception is
-planned. ``rst_n`` takes the input budget like any other input, which its first
-synchronizer stage meets easily.
+again or let a younger line overtake it. The media write port crosses only the
+east strip, so the sequencer takes its budgets from the top's port budgets
+rather than from the 20% rule.
+
+The only timing exceptions are on ``rst_n``, which is asynchronous to ``clk``.
+It takes the host input budget, its path to the first synchronizer stage is
+bounded by one period with clock latency ignored, and it has no hold check.
 
 Vt mix and routing layers
 =========================
