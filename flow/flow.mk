@@ -15,8 +15,8 @@ PDN_wab_seq := flow/pdn_partition.tcl
 PDN_wab_top := flow/pdn_top.tcl
 
 # The top is placed from the placed partitions' abstracts.
-BLOCK_VIEWS_wab_top := $(BUILD)/wab_bank/abstract/wab_bank $(BUILD)/wab_seq/abstract/wab_seq
-BLOCK_FILES_wab_top := $(foreach view,$(BLOCK_VIEWS_wab_top),$(view).lef $(view).lib)
+ABSTRACT_VIEWS_wab_top := $(BUILD)/wab_bank/abstract/wab_bank $(BUILD)/wab_seq/abstract/wab_seq
+ABSTRACT_FILES_wab_top := $(foreach view,$(ABSTRACT_VIEWS_wab_top),$(view).lef $(view).lib)
 
 .PHONY: floorplan-bank floorplan-seq floorplan-top place-bank place-seq place-top \
 	abstract-bank abstract-seq check-floorplan-bank check-floorplan-seq check-floorplan-top \
@@ -36,29 +36,29 @@ define run_layout_stage
 endef
 
 define layout_rules
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/synth.v $(BLOCK_FILES_$(1)) FORCE
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/synth.v $(ABSTRACT_FILES_$(1)) FORCE
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/synth/synth.v $(BLOCK_FILES_$(1)) flow/$(1).tcl \
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/synth/synth.v $(ABSTRACT_FILES_$(1)) flow/$(1).tcl \
 		$(FLOORPLAN_SCRIPTS) $(PDN_$(1)) constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
-	$$(call run_layout_stage,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))")
+	$$(call run_layout_stage,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))")
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/floorplan/floorplan.def flow/$(1).tcl \
 		$(PLACE_SCRIPTS) constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
 
 $(BUILD)/$(1)/place/placed.odb: $(BUILD)/$(1)/place/inputs.sha
-	$$(call run_layout_stage,$(1),place,FLOORPLAN_ODB=$(BUILD)/$(1)/floorplan/floorplan.odb SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))")
+	$$(call run_layout_stage,$(1),place,FLOORPLAN_ODB=$(BUILD)/$(1)/floorplan/floorplan.odb SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))")
 
 check-floorplan-$(2): $(BUILD)/$(1)/place/placed.odb
 	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place/placed.def \
-		$(foreach view,$(BLOCK_VIEWS_$(1)),--lef $(view).lef)
+		$(foreach view,$(ABSTRACT_VIEWS_$(1)),--lef $(view).lef)
 
 picture-$(2): $(BUILD)/$(1)/place/placed.odb
 	@mkdir -p doc/images
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place/placed.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
-		PICTURE_PNG=$(CURDIR)/doc/images/$(1)_placed.png BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
+		PICTURE_PNG=$(CURDIR)/doc/images/$(1)_placed.png BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))" \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/place/picture.log; exit 1; }
 	@echo "picture of $(1): doc/images/$(1)_placed.png"
