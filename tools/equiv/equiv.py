@@ -34,7 +34,8 @@ def drop_output(text, top, port):
     ports = [name.strip() for name in header.group(1).split(",")]
     if port not in ports:
         sys.exit(f"equiv: the netlist's {top} has no port {port}")
-    kept = ", ".join(name for name in ports if name != port)
+    # An escaped name ends at white space, so it keeps one before the comma.
+    kept = ", ".join(name + " " if name.startswith("\\") else name for name in ports if name != port)
     text = text[:header.start(1)] + kept + text[header.end(1):]
     declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)", re.M)
     text, count = declaration.subn(r"\1wire\2", text, count=1)
