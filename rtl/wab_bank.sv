@@ -115,6 +115,7 @@ module wab_bank
   logic [SLOT_W-1:0] release_slot;
   logic [SET_W-1:0] release_set;
   logic [1:0] drain_lines;
+  logic drain_owed;
 
   logic lk_line_read;
   logic [SLOT_W-1:0] lk_line_slot;
@@ -244,8 +245,9 @@ module wab_bank
     .lk_line_claim(lk_line_claim),
     .index_waiting(index_waiting),
     .index_cycles(index_cycles),
-    .drain_req_q(drain_req_q),
+    .drain_owed(drain_owed),
     .drain_lines(drain_lines),
+    .grant_q(grant_q),
     .release_q(release_q),
     .log_go(log_go),
     .log_slot(log_slot),
@@ -273,6 +275,8 @@ module wab_bank
     .line_rdata(line_rdata),
     .meta_rdata(meta_rdata),
     .drain_lines(drain_lines),
+    .drain_req_q(drain_req_q),
+    .drain_owed(drain_owed),
     .grant_q(grant_q),
     .release_slot(release_slot),
     .release_set(release_set),

@@ -1,8 +1,10 @@
 // Drain buffer and drain bus output of a log bank
 //
-// A slot read for draining lands in a two-line buffer one cycle after its macro read, and a
-// grant moves the oldest buffered line to the drain output register. We also note the index
-// set of every drained slot, because its release may have to clear that set's way.
+// Done slots are read ahead of the sequencer's requests, which always come in log order, and
+// land in a two-line buffer one cycle after their macro read. A line is announced on
+// drain_ready once it is both requested and in the buffer, and a grant moves the oldest line to
+// the drain output register. We also note the index set of every drained slot, because its
+// release may have to clear that set's way.
 module wab_bank_drain
   import wab_pkg::*;
 #(
@@ -23,6 +25,9 @@ module wab_bank_drain
   // lines in the buffer or on their way into it
   output logic [1:0]         drain_lines,
 
+  // requests and grants from the sequencer
+  input  logic               drain_req_q,
+  output logic               drain_owed,
   input  logic               grant_q,
 
   // set of the slot being released
@@ -40,6 +45,7 @@ module wab_bank_drain
 
   localparam int SETS_HELD = 16;
   localparam int HELD_W = $clog2(SETS_HELD);
+  localparam int OWED_W = SLOT_W + 1;
 
   // fill one cycle after the read
   logic fill;
@@ -47,7 +53,6 @@ module wab_bank_drain
   logic buffer_head;
   logic buffer_tail;
   logic [1:0] buffer_count;
-  logic drain_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -55,10 +60,8 @@ module wab_bank_drain
       buffer_head <= 1'b0;
       buffer_tail <= 1'b0;
       buffer_count <= '0;
-      drain_ready_q <= 1'b0;
     end else begin
       fill <= drain_go;
-      drain_ready_q <= fill;
       if (fill) begin
         buffer_tail <= !buffer_tail;
       end
@@ -74,6 +77,31 @@ module wab_bank_drain
   end
 
   assign drain_lines = buffer_count + 2'(fill);
+
+  // announcement of requested lines
+  // Requests not yet answered are counted in owed, and lines already announced but not yet
+  // granted in announced. One line is announced per cycle, at the earliest in the cycle in
+  // which it enters the buffer.
+  logic [OWED_W-1:0] owed;
+  logic [1:0] announced;
+  logic announce;
+  logic drain_ready_q;
+
+  assign drain_owed = (owed != '0) || drain_req_q;
+  assign announce = drain_owed && (drain_lines > announced);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      owed <= '0;
+      announced <= '0;
+      drain_ready_q <= 1'b0;
+    end else begin
+      owed <= owed + OWED_W'(drain_req_q) - OWED_W'(announce);
+      announced <= announced + 2'(announce) - 2'(grant_q);
+      drain_ready_q <= announce;
+    end
+  end
+
   assign drain_ready = drain_ready_q;
 
   // buffer lines
@@ -176,6 +204,10 @@ module wab_bank_drain
     if (rst_q) begin
       assert (!(grant_q && (buffer_count == '0)))
         else $error("drain: grant with an empty drain buffer");
+      assert (!(grant_q && (announced == '0)))
+        else $error("drain: grant of a line that was not announced");
+      assert (!(drain_req_q && (owed == '1)))
+        else $error("drain: request count overflow");
       assert (!(fill && (buffer_count == 2'd2)))
         else $error("drain: line read into a full drain buffer");
     end

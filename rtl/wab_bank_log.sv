@@ -31,8 +31,9 @@ module wab_bank_log
   input  logic [1:0]        index_cycles,
 
   // drain and release
-  input  logic              drain_req_q,
+  input  logic              drain_owed,
   input  logic [1:0]        drain_lines,
+  input  logic              grant_q,
   input  logic              release_q,
 
   output logic              log_go,
@@ -65,7 +66,6 @@ module wab_bank_log
   logic [PTR_W-1:0] reuse_ptr;
   logic release_d1;
   logic release_d2;
-  logic [PTR_W-1:0] drain_requests;
 
   logic log_full;
   logic log_ready;
@@ -81,7 +81,9 @@ module wab_bank_log
   // exactly when it is at the head of that queue.
   assign slot_done = (drain_ptr != log_tail) && !(work_head_valid && (work_head_slot == drain_ptr[SLOT_W-1:0]));
   assign drained_unreleased = drain_ptr - release_ptr;
-  assign drain_ready_work = ((drain_requests != '0) || drain_req_q) && slot_done && (drain_lines < 2'd2) && (drained_unreleased < PTR_W'(SETS_HELD));
+  // Slots are read ahead of their requests, which come in log order. A line granted in this
+  // cycle leaves the buffer at the edge of the read, so it frees its place for the read.
+  assign drain_ready_work = slot_done && ((drain_lines - 2'(grant_q)) < 2'd2) && (drained_unreleased < PTR_W'(SETS_HELD));
   assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
 
   assign log_slot = log_tail[SLOT_W-1:0];
@@ -96,7 +98,6 @@ module wab_bank_log
       reuse_ptr <= '0;
       release_d1 <= 1'b0;
       release_d2 <= 1'b0;
-      drain_requests <= '0;
     end else begin
       if (log_go) begin
         log_tail <= log_tail + 1'b1;
@@ -112,7 +113,6 @@ module wab_bank_log
       if (release_d2) begin
         reuse_ptr <= reuse_ptr + 1'b1;
       end
-      drain_requests <= drain_requests + PTR_W'(drain_req_q) - PTR_W'(drain_go);
     end
   end
 
@@ -160,7 +160,7 @@ module wab_bank_log
   logic rd_hold_q;
 
   assign log_yield = log_ready && lk_line_claim;
-  assign drain_yield = drain_ready_work && lk_line_claim;
+  assign drain_yield = drain_ready_work && drain_owed && lk_line_claim;
   assign index_yield = index_waiting && lk_busy;
   assign yield = log_yield || drain_yield || index_yield;
   assign line_cycles = 2'(log_yield) + 2'(drain_yield);
@@ -207,8 +207,6 @@ module wab_bank_log
         assert (sent_ptr != release_ptr)
           else $error("log: release of slot %0d, which was not drained", release_slot);
       end
-      assert (!(drain_req_q && (drain_requests == '1)))
-        else $error("log: drain request count overflow");
     end
   end
 
