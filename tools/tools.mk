@@ -16,6 +16,8 @@ define run_synthesis
 @$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" "$(6)" > $(2)/synth.log 2>&1 \
 	|| { tail -n 30 $(2)/synth.log; exit 1; }
 @grep -h 'FLOW-04[0-6]' $(2)/synth.log || true
+@sed -n -e 's/.*FLOW-040.* met with \([0-9.]*\) ps.*/\1/p' -e 's/.*FLOW-040.* missed by \([0-9.]*\) ps.*/-\1/p' \
+	$(2)/synth.log > $(2)/estimate_slack.txt
 endef
 
 # Equivalence of a netlist with the RTL: top, netlist, work folder, source list,
