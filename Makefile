@@ -65,7 +65,7 @@ $(BUILD)/%/synth/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@$(call rtl_list,$*) rtl > $(@D)/sources.f
 	@$(PYTHON) scripts/stamp.py $@ $$($(call rtl_list,$*) --stamp rtl) \
-		constraints/$*_func.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) tools/synth.tcl $(LIBERTY) \
+		constraints/$*_func.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY) \
 		$(addsuffix .lib,$(BLOCK_VIEWS_$*)) --text "$(SYNTH_TOOL_ID)"
 
 $(BUILD)/wab_top/synth/inputs.sha: $(addsuffix .lib,$(BLOCK_VIEWS_wab_top))
@@ -105,9 +105,11 @@ sdc-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/checked)
 # One row of the run table for each level's last synthesis
 RUN ?= synth-$(shell date -u +%Y%m%d-%H%M)
 NOTE ?=
+COMMIT ?=
+RUN_TABLE ?= runs/runs.csv
 synth-record: synth
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/runs_row.py --run $(RUN) --level $(level) \
-		--folder $(BUILD)/$(level)/synth --note "$(NOTE)" runs/runs.csv &&) true
+		--folder $(BUILD)/$(level)/synth --note "$(NOTE)" $(if $(COMMIT),--commit $(COMMIT)) $(RUN_TABLE) &&) true
 
 # Equivalence with the RTL
 

@@ -37,6 +37,7 @@ if {$env(CHECKS) eq "endpoints"} {
 
 # Ideal clocks, no wires
 file mkdir $env(OUT)
+report_worst_slack -max > $env(OUT)/worst.txt
 report_wns > $env(OUT)/wns.txt
 report_tns > $env(OUT)/tns.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $env(OUT)/setup_paths.txt

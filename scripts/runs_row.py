@@ -28,12 +28,13 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True, type=Path, help="the level's synthesis folder")
     parser.add_argument("--note", default="")
+    parser.add_argument("--commit", help="the commit that was built, if not this checkout's HEAD")
     parser.add_argument("table", type=Path)
     args = parser.parse_args()
 
     counts = json.loads((args.folder / "counts.json").read_text())
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], stdout=subprocess.PIPE,
-                            text=True, check=True).stdout.strip()
+    commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], stdout=subprocess.PIPE,
+                                           text=True, check=True).stdout.strip()
     row = {
         "run": args.run,
         "date": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d"),
@@ -47,7 +48,11 @@ def main():
         "drc": "",
         "area_um2": counts["area_um2"],
         "cells": counts["cells"],
-        "note": args.note,
+        "note": "; ".join(part for part in (
+            f"estimated slack with wires {(args.folder / 'estimate_slack.txt').read_text().strip()} ps",
+            f"ideal worst slack {slack(args.folder / 'timing_func' / 'worst.txt')} ps",
+            f"SLVT {counts['slvt_pct']}%",
+            args.note) if part),
     }
 
     new_table = not args.table.is_file() or args.table.stat().st_size == 0
