@@ -13,9 +13,33 @@ if {[regexp -all {not found|does nothing} $sdc_messages] > 0} {
     }
   }
 }
+# A partition output that its timing view gives no arc (a tied bit such as
+# media_wr_addr[5:0]) leaves its top port untimed. Such ports are listed, but
+# they are no fault.
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
-if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
-  lappend faults "timing: $count unconstrained endpoints, see $out_dir/check_setup.rpt"
+set untimed {}
+set tied {}
+foreach line [split $unconstrained "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+    continue
+  }
+  set port [get_ports -quiet $endpoint]
+  set driver {}
+  if {[llength $port] > 0} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  }
+  if {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] is_macro]
+      && [llength [get_timing_edges -to $driver]] == 0} {
+    lappend tied $endpoint
+  } else {
+    lappend untimed $endpoint
+  }
+}
+if {[llength $tied] > 0} {
+  puts "checks: ports behind tied partition outputs: $tied"
+}
+if {[llength $untimed] > 0} {
+  lappend faults "timing: [llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
 }
 
 # macros inside the die, on their grid, apart from each other

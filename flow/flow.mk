@@ -20,7 +20,7 @@ ABSTRACT_FILES_wab_top := $(foreach view,$(ABSTRACT_VIEWS_wab_top),$(view).lef $
 
 .PHONY: floorplan-bank floorplan-seq floorplan-top place-bank place-seq place-top \
 	abstract-bank abstract-seq check-floorplan-bank check-floorplan-seq check-floorplan-top \
-	picture-bank picture-seq picture-top ci-place-bank layout
+	picture-bank picture-seq picture-top timing-bank timing-seq timing-top ci-place-bank layout
 
 # One stage: level, stage, environment. A stage that fails loses its database,
 # so that the next call runs it again.
@@ -62,6 +62,16 @@ picture-$(2): $(BUILD)/$(1)/place/placed.odb
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/place/picture.log; exit 1; }
 	@echo "picture of $(1): doc/images/$(1)_placed.png"
+
+# The other modes, timed on the placement for the record
+timing-$(2): $(BUILD)/$(1)/place/placed.odb
+	@for mode in shift flow; do \
+		env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/place MODE=$$$$mode NUM_THREADS=$(NUM_THREADS) \
+		PLACED_ODB=$(BUILD)/$(1)/place/placed.odb SDC=constraints/$(1)_$$$${mode}.sdc BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))" \
+		$(LAYPNR) -no_init -exit flow/timing.tcl > $(BUILD)/$(1)/place/timing_$$$$mode.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/place/timing_$$$$mode.log; exit 1; }; \
+		grep -h '^timing' $(BUILD)/$(1)/place/timing_$$$$mode.log; \
+	done
 
 floorplan-$(2): $(BUILD)/$(1)/floorplan/floorplan.odb
 place-$(2): $(BUILD)/$(1)/place/placed.odb check-floorplan-$(2)

@@ -22,6 +22,7 @@ set macro_halo 1.08
 set pin_layers {bottom {M5 M3}}
 set clock_pin {bottom 0.5 clk}
 set pin_groups {
+  {bottom >0 {scan_in scan_out}}
   {bottom pair0 {wr_data lk_data drain_data} 0 255}
   {bottom pair1 {wr_data lk_data drain_data} 256 511}
   {bottom pair2 {*}}

@@ -1,7 +1,7 @@
 # Epoch sequencer settings by stage
 
 # floorplan
-set die_width 75.6
+set die_width 107.73
 set die_height 100.44
 set core_margin 1.08
 set target_utilization 53
@@ -18,6 +18,7 @@ set macro_halo 1.08
 set pin_layers {left {M4 M6} right {M4 M6}}
 set clock_pin {left 0.5 clk}
 set pin_groups {
+  {left >0 {scan_in scan_out}}
   {right 0.5 {media_wr_data media_wr_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
   {left 0.5 {drain_data drain_line_addr drain_id drain_kind drain_valid}}
   {left 0.5 {*}}

@@ -1,8 +1,8 @@
 # Top level settings by stage
 
 # floorplan
-set die_width 590.4
-set die_height 268.38
+set die_width 621.324
+set die_height 282.42
 set core_margin 1.08
 set die_aspect 2.2
 
@@ -21,6 +21,12 @@ set bank_channel 12
 set sequencer_channel 12
 set east_strip_width 13
 set macro_halo 1.08
+
+# The reset synchronizer and fan-out sit in the middle of the die, which
+# evens out the ready and valid masks to both edges and the partitions' resets.
+set cell_regions {
+  {reset u_reset.* {300.0 131.0 320.0 151.0}}
+}
 
 # pins
 set pin_layers {left {M4 M6} right {M4 M6}}

@@ -376,22 +376,25 @@ class Checker:
             if not pin.bus.startswith("host_") or pin.direction != "INPUT":
                 continue
             px, py = self.pin_centre(pin)
-            net = pin.net
-            stages = [(net, 0)]
+            # Registers behind repeaters and at most one other gate count as input registers.
+            stages = [(pin.net, 0, 0)]
             while stages:
-                current, depth = stages.pop()
+                current, gates, steps = stages.pop()
                 for inst, term in nets.get(current, []):
-                    if inst == "PIN" or inst not in components:
+                    if inst == "PIN" or inst not in components or term in ("Y", "QN"):
                         continue
                     master = components[inst].master
-                    if master.startswith("SDFH") and term == "D":
-                        registers += 1
-                        x, y = centre(inst)
-                        distance = math.hypot(x - px, y - py)
-                        if distance > worst[0]:
-                            worst = (distance, "%s from %s" % (inst, pin.name))
-                    elif depth < 1 and inst in drives and not master.startswith("SDFH"):
-                        stages.append((drives[inst], depth + 1))
+                    if master.startswith("SDFH"):
+                        if term == "D":
+                            registers += 1
+                            x, y = centre(inst)
+                            distance = math.hypot(x - px, y - py)
+                            if distance > worst[0]:
+                                worst = (distance, "%s from %s" % (inst, pin.name))
+                        continue
+                    through = gates + (0 if re.match(r"(BUF|INV|HB)", master) else 1)
+                    if through <= 1 and steps < 8 and inst in drives:
+                        stages.append((drives[inst], through, steps + 1))
         ok = registers > 0 and worst[0] <= INPUT_REGISTER_REACH
         self.result("host input registers", ok, "%d registers, farthest %.1f um (%s)" % (registers, worst[0], worst[1]))
 
