@@ -64,6 +64,7 @@ module wab_bank_index
   logic [IQ_W-1:0] queue_head;
   logic [IQ_W-1:0] queue_tail;
   logic [IQ_RECORDS-1:0] queue_valid;
+  logic [IQ_W:0] queue_count;
   logic [LADDR_W-1:0] queue_addr [IQ_RECORDS];
   logic [SLOT_W-1:0] queue_slot [IQ_RECORDS];
   logic pop;
@@ -73,7 +74,9 @@ module wab_bank_index
       queue_head <= '0;
       queue_tail <= '0;
       queue_valid <= '0;
+      queue_count <= '0;
     end else begin
+      queue_count <= queue_count + (IQ_W + 1)'(push) - (IQ_W + 1)'(pop);
       if (push) begin
         queue_tail <= queue_tail + 1'b1;
         queue_valid[queue_tail] <= 1'b1;
@@ -110,7 +113,7 @@ module wab_bank_index
     end
   end
 
-  assign queue_full = queue_valid[queue_tail];
+  assign queue_full = queue_count[IQ_W];
   assign head_valid = queue_valid[queue_head];
   assign head_slot = head_slot_q;
 
@@ -280,6 +283,8 @@ module wab_bank_index
     if (rst_q) begin
       assert (!(push && queue_full))
         else $error("index: record pushed into a full index-work queue");
+      assert (queue_full == queue_valid[queue_tail])
+        else $error("index: queue count out of step with the valid bits");
       if (head_valid) begin
         assert (head_slot_q == queue_slot[queue_head])
           else $error("index: head slot flops out of step with the queue");

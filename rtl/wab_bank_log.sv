@@ -67,23 +67,27 @@ module wab_bank_log
   logic release_d1;
   logic release_d2;
 
+  // Two counts repeat pointer differences, so that the log write and drain read decisions
+  // start from single flops: slots written and not yet free for reuse, and slots drained and
+  // not yet released.
+  logic [PTR_W-1:0] slots_used;
+  logic [PTR_W-1:0] drained_unreleased;
+
   logic log_full;
   logic log_ready;
   logic slot_done;
   logic drain_ready_work;
-  logic [PTR_W-1:0] drained_unreleased;
 
-  assign log_full = (log_tail[SLOT_W] != reuse_ptr[SLOT_W]) && (log_tail[SLOT_W-1:0] == reuse_ptr[SLOT_W-1:0]);
+  assign log_full = slots_used[SLOT_W];
   assign log_ready = head_valid && !log_full && (head_kind || !work_full);
   assign log_go = log_ready && !lk_line_claim;
 
   // The index-work queue holds slots in log order, so the oldest undrained slot is not done
   // exactly when it is at the head of that queue.
   assign slot_done = (drain_ptr != log_tail) && !(work_head_valid && (work_head_slot == drain_ptr[SLOT_W-1:0]));
-  assign drained_unreleased = drain_ptr - release_ptr;
   // Slots are read ahead of their requests, which come in log order. A line granted in this
   // cycle leaves the buffer at the edge of the read, so it frees its place for the read.
-  assign drain_ready_work = slot_done && ((drain_lines - 2'(grant_q)) < 2'd2) && (drained_unreleased < PTR_W'(SETS_HELD));
+  assign drain_ready_work = slot_done && ((drain_lines - 2'(grant_q)) < 2'd2) && (drained_unreleased[PTR_W-1:$clog2(SETS_HELD)] == '0);
   assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
 
   assign log_slot = log_tail[SLOT_W-1:0];
@@ -98,7 +102,11 @@ module wab_bank_log
       reuse_ptr <= '0;
       release_d1 <= 1'b0;
       release_d2 <= 1'b0;
+      slots_used <= '0;
+      drained_unreleased <= '0;
     end else begin
+      slots_used <= slots_used + PTR_W'(log_go) - PTR_W'(release_d2);
+      drained_unreleased <= drained_unreleased + PTR_W'(drain_go) - PTR_W'(release_q);
       if (log_go) begin
         log_tail <= log_tail + 1'b1;
       end
@@ -122,17 +130,18 @@ module wab_bank_log
   assign meta_ce = log_go || drain_go;
   assign meta_we = log_go;
 
+  // A drain read never goes with a ready log write, so log_ready can pick the address.
   always_comb begin
     if (lk_line_read) begin
       line_addr = lk_line_slot;
-    end else if (log_go) begin
+    end else if (log_ready) begin
       line_addr = log_slot;
     end else begin
       line_addr = drain_slot;
     end
   end
 
-  assign meta_addr = log_go ? log_slot : drain_slot;
+  assign meta_addr = log_ready ? log_slot : drain_slot;
 
   // write credit
   logic wr_credit_q;
@@ -203,6 +212,10 @@ module wab_bank_log
         assert (slot_done)
           else $error("log: drain pointer passed slot %0d before it was done", drain_slot);
       end
+      assert (slots_used == (log_tail - reuse_ptr))
+        else $error("log: slot count out of step with the pointers");
+      assert (drained_unreleased == (drain_ptr - release_ptr))
+        else $error("log: drained count out of step with the pointers");
       if (release_q) begin
         assert (sent_ptr != release_ptr)
           else $error("log: release of slot %0d, which was not drained", release_slot);

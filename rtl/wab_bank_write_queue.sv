@@ -128,18 +128,48 @@ module wab_bank_write_queue
     assign entry_data[e] = data_q;
   end
 
-  // head fields
-  assign head_entry = head;
-  assign head_valid = valid_now[head];
+  // head valid and kind
+  // These start the log write decision, so they come from flops set up at the edge before:
+  // the head as it is after that edge, and whether the record landing at that edge is the
+  // head, in which case wr_valid_q and wr_kind_q tell.
+  logic [ENTRY_W-1:0] head_after;
+  logic [WQ_LINES-1:0] valid_after;
+  logic head_valid_q;
+  logic head_kind_q;
+  logic head_lands_q;
+  logic wr_kind_q;
+  logic head_arrived;
 
+  assign head_after = pop ? next_entry(head) : head;
+  assign valid_after = valid_now & ~popped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      head_valid_q <= 1'b0;
+      head_lands_q <= 1'b0;
+    end else begin
+      head_valid_q <= valid_after[head_after];
+      head_lands_q <= landing[head_after] && !valid_after[head_after];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_kind_q <= entry_kind[head_after];
+    wr_kind_q <= wr_kind;
+  end
+
+  assign head_arrived = wr_valid_q && head_lands_q;
+  assign head_entry = head;
+  assign head_valid = head_valid_q || head_arrived;
+  assign head_kind = head_arrived ? wr_kind_q : head_kind_q;
+
+  // head payload
   always_comb begin
-    head_kind = 1'b0;
     head_line_addr = '0;
     head_id = '0;
     head_eidx = '0;
     for (int e = 0; e < WQ_LINES; e++) begin
       if (head == ENTRY_W'(e)) begin
-        head_kind = entry_kind[e];
         head_line_addr = entry_addr[e];
         head_id = entry_id[e];
         head_eidx = entry_eidx[e];
@@ -185,6 +215,10 @@ module wab_bank_write_queue
         else $error("write queue: record arrived with no free entry");
       assert (!(pop && !valid_now[head]))
         else $error("write queue: pop of an empty queue");
+      assert (head_valid == valid_now[head])
+        else $error("write queue: head valid flops out of step");
+      assert (!head_valid || (head_kind == entry_kind[head]))
+        else $error("write queue: head kind flops out of step");
     end
   end
 
