@@ -42,8 +42,9 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-# Stamps and netlists are kept between runs.
+# Stamps and netlists are kept between runs, and a failed recipe leaves no target.
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 .PHONY: all synth synth-bank synth-seq synth-top equiv equiv-bank equiv-seq equiv-top \
 	equiv-bank-placed sdc-check model bench synth-record clean FORCE
@@ -80,17 +81,20 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 	@echo "synthesis of $*"
 	@$(call run_synthesis,$*,$(@D),constraints/$*_func.sdc,$(@D)/sources.f,$(BLACK_BOXES_$*),\
 		$(addsuffix .lib,$(BLOCK_VIEWS_$*)))
-	@$(PYTHON) scripts/cell_counts.py $@ $(foreach lib,$(LIBERTY),--lib $(lib)) --json $(@D)/counts.json
 
-# Every mode's constraints must match the netlist. Timing at 909 ps is
-# reported with the functional constraints and ideal clocks.
+# Cell counts, with SLVT held to 28% of the cells at every level. Every
+# mode's constraints must match the netlist. Timing at 909 ps is reported
+# with the functional constraints and ideal clocks.
 $(BUILD)/%/synth/checked.sha: $(BUILD)/%/synth/synth.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< constraints/$*_func.sdc constraints/$*_shift.sdc \
 		constraints/$*_flow.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) scripts/sdc_check.tcl scripts/netlist_timing.tcl \
+		scripts/cell_counts.py \
 		$(addsuffix .lib,$(BLOCK_VIEWS_$*)) $(addsuffix .lef,$(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/synth/checked: $(BUILD)/%/synth/checked.sha
 	@rm -f $@
+	@$(PYTHON) scripts/cell_counts.py $(@D)/synth.v $(foreach lib,$(LIBERTY),--lib $(lib)) \
+		--json $(@D)/counts.json --slvt-limit 28
 	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_flow.sdc,$(@D)/timing_flow,endpoints,\
 		$(BLOCK_VIEWS_$*))
 	@$(call run_netlist_timing,$(@D)/synth.v,$*,constraints/$*_shift.sdc,$(@D)/timing_shift,endpoints,\

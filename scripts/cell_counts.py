@@ -50,6 +50,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--lib", action="append", default=[], type=Path, required=True)
     parser.add_argument("--json", type=Path, help="write the counts here as well")
+    parser.add_argument("--slvt-limit", type=float, help="fail above this share of SLVT cells, in percent")
     args = parser.parse_args()
 
     areas = {}
@@ -104,6 +105,8 @@ def main():
           f"area {area:.1f} um2  SLVT {result['slvt_pct']}%")
     if args.json:
         args.json.write_text(json.dumps(result, indent=1) + "\n")
+    if args.slvt_limit is not None and result["slvt_pct"] > args.slvt_limit:
+        sys.exit(f"cell_counts: SLVT is {result['slvt_pct']}% of the cells, over {args.slvt_limit}%")
 
 
 if __name__ == "__main__":
