@@ -58,20 +58,19 @@ module wab_bank_log
   localparam int PTR_W = SLOT_W + 1;
   localparam int SETS_HELD = 16;
 
-  // Pointers carry one extra wrap bit. A freed slot is counted for reuse three cycles after
-  // its release, so a lookup that read its index before the release still reads the old line.
+  // pointers, with one wrap bit
   logic [PTR_W-1:0] log_tail;
   logic [PTR_W-1:0] drain_ptr;
   logic [PTR_W-1:0] release_ptr;
-  logic [PTR_W-1:0] reuse_ptr;
-  logic release_d1;
-  logic release_d2;
 
   // Two counts repeat pointer differences, so that the log write and drain read decisions
   // start from single flops: slots written and not yet free for reuse, and slots drained and
-  // not yet released.
+  // not yet released. A released slot leaves slots_used three cycles after its release, so a
+  // lookup that read its index before the release still reads the old line.
   logic [PTR_W-1:0] slots_used;
   logic [PTR_W-1:0] drained_unreleased;
+  logic release_d1;
+  logic release_d2;
 
   logic log_full;
   logic log_ready;
@@ -99,7 +98,6 @@ module wab_bank_log
       log_tail <= '0;
       drain_ptr <= '0;
       release_ptr <= '0;
-      reuse_ptr <= '0;
       release_d1 <= 1'b0;
       release_d2 <= 1'b0;
       slots_used <= '0;
@@ -118,9 +116,6 @@ module wab_bank_log
       end
       release_d1 <= release_q;
       release_d2 <= release_d1;
-      if (release_d2) begin
-        reuse_ptr <= reuse_ptr + 1'b1;
-      end
     end
   end
 
@@ -212,7 +207,7 @@ module wab_bank_log
         assert (slot_done)
           else $error("log: drain pointer passed slot %0d before it was done", drain_slot);
       end
-      assert (slots_used == (log_tail - reuse_ptr))
+      assert (slots_used == (log_tail - release_ptr + PTR_W'(release_d1) + PTR_W'(release_d2)))
         else $error("log: slot count out of step with the pointers");
       assert (drained_unreleased == (drain_ptr - release_ptr))
         else $error("log: drained count out of step with the pointers");
