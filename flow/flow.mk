@@ -22,6 +22,10 @@ ABSTRACT_FILES_wab_top := $(foreach view,$(ABSTRACT_VIEWS_wab_top),$(view).lef $
 	abstract-bank abstract-seq check-floorplan-bank check-floorplan-seq check-floorplan-top \
 	picture-bank picture-seq picture-top timing-bank timing-seq timing-top ci-place-bank layout
 
+# Placement is timed and repaired in the functional mode. The layout SDC
+# leaves scan_en free at 909 ps behind the full port budget, which no scan
+# enable tree meets, so it and the shift mode are timed apart (timing-*).
+
 # One stage: level, stage, environment. A stage that fails loses its database,
 # so that the next call runs it again.
 define run_layout_stage
