@@ -62,12 +62,17 @@ rtl_list = $(PYTHON) scripts/rtl_files.py --top $(1) $(foreach box,$(BLACK_BOXES
 
 # The stamp moves only when the hash of the sources, constraints, script,
 # libraries or tool version changes, so touching a file rebuilds nothing.
+# EPOCHS_TRIAL=N synthesizes from a copy of the package with EPOCHS = N.
+EPOCHS_TRIAL ?=
 $(BUILD)/%/synth/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@$(call rtl_list,$*) rtl > $(@D)/sources.f
+	$(if $(EPOCHS_TRIAL),@sed 's/localparam int EPOCHS = [0-9]*;/localparam int EPOCHS = $(EPOCHS_TRIAL);/' \
+		rtl/wab_pkg.sv > $(@D)/wab_pkg.sv && grep -q 'EPOCHS = $(EPOCHS_TRIAL);' $(@D)/wab_pkg.sv \
+		&& sed -i 's|^rtl/wab_pkg.sv$$|$(@D)/wab_pkg.sv|' $(@D)/sources.f)
 	@$(PYTHON) scripts/stamp.py $@ $$($(call rtl_list,$*) --stamp rtl) \
 		constraints/$*_func.sdc $(SDC_SHARED_$*) $(SIGNOFF_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY) \
-		$(addsuffix .lib,$(BLOCK_VIEWS_$*)) --text "$(SYNTH_TOOL_ID)"
+		$(addsuffix .lib,$(BLOCK_VIEWS_$*)) --text "$(SYNTH_TOOL_ID)" --text "EPOCHS_TRIAL=$(EPOCHS_TRIAL)"
 
 $(BUILD)/wab_top/synth/inputs.sha: $(addsuffix .lib,$(BLOCK_VIEWS_wab_top))
 
