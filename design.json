@@ -1,0 +1,89 @@
+{
+  "top": "wab_top",
+  "files": [
+    "rtl/wab_pkg.sv",
+    "rtl/wab_bank.sv",
+    "rtl/wab_bank_drain.sv",
+    "rtl/wab_bank_index.sv",
+    "rtl/wab_bank_log.sv",
+    "rtl/wab_bank_lookup.sv",
+    "rtl/wab_bank_write_queue.sv",
+    "rtl/wab_clock_gate.sv",
+    "rtl/wab_reset_sync.sv",
+    "rtl/wab_seq.sv",
+    "rtl/wab_seq_desc_ring.sv",
+    "rtl/wab_seq_durable.sv",
+    "rtl/wab_seq_epoch_table.sv",
+    "rtl/wab_seq_media_port.sv",
+    "rtl/wab_seq_rob.sv",
+    "rtl/wab_seq_selector.sv",
+    "rtl/wab_sram_desc.sv",
+    "rtl/wab_sram_index.sv",
+    "rtl/wab_sram_line.sv",
+    "rtl/wab_sram_meta.sv",
+    "rtl/wab_top.sv",
+    "rtl/wab_top_config.sv",
+    "rtl/wab_top_credits.sv",
+    "rtl/wab_top_read_front.sv",
+    "rtl/wab_top_read_return.sv",
+    "rtl/wab_top_reset.sv",
+    "rtl/wab_top_spine.sv",
+    "rtl/wab_top_write_front.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "wab_tb",
+    "files": [
+      "tb/wab_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=reset +seed=3",
+      "+test=errors",
+      "+test=epochs",
+      "+test=capacity",
+      "+test=sets"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wab_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wab_top.tcl",
+    "sdc": [
+      "constraints/wab_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

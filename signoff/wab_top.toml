@@ -1,0 +1,45 @@
+include = "signoff/wab_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/wab_top/synth/synth.v"
+def = "build/wab_top/final/final.def"
+gds = "build/wab_top/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wab_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wab_top_shift.sdc"]
+
+# Scan is stitched in the layout; the scan outputs are rewired there.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the first global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# The external reset is asynchronous to clk and enters a two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n comes from outside the block, unrelated to clk"
