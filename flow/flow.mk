@@ -20,7 +20,8 @@ ABSTRACT_FILES_wab_top := $(foreach view,$(ABSTRACT_VIEWS_wab_top),$(view).lef $
 
 .PHONY: floorplan-bank floorplan-seq floorplan-top place-bank place-seq place-top \
 	abstract-bank abstract-seq check-floorplan-bank check-floorplan-seq check-floorplan-top \
-	picture-bank picture-seq picture-top timing-bank timing-seq timing-top ci-place-bank layout
+	picture-bank picture-seq picture-top timing-bank timing-seq timing-top route-check-bank route-check-seq route-check-top \
+	ci-place-bank layout
 
 # Placement is timed and repaired in the functional mode. The layout SDC
 # leaves scan_en free at 909 ps behind the full port budget, which no scan
@@ -76,6 +77,14 @@ timing-$(2): $(BUILD)/$(1)/place/placed.odb
 		|| { tail -n 20 $(BUILD)/$(1)/place/timing_$$$$mode.log; exit 1; }; \
 		grep -h '^timing' $(BUILD)/$(1)/place/timing_$$$$mode.log; \
 	done
+
+# Global route of the placement, for its overflow
+route-check-$(2): $(BUILD)/$(1)/place/placed.odb
+	@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/place NUM_THREADS=$(NUM_THREADS) PLACED_ODB=$(BUILD)/$(1)/place/placed.odb \
+		SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))" \
+		$(LAYPNR) -no_init -exit flow/route_check.tcl > $(BUILD)/$(1)/place/route_check.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/place/route_check.log; exit 1; }
+	@grep -h -A10 'Final congestion report' $(BUILD)/$(1)/place/route_check.log | grep '^Layer\|^Total'
 
 floorplan-$(2): $(BUILD)/$(1)/floorplan/floorplan.odb
 place-$(2): $(BUILD)/$(1)/place/placed.odb check-floorplan-$(2)
