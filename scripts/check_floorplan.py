@@ -337,6 +337,24 @@ class Checker:
             if last and "rst_meta_q" in last:
                 faults.append("chain %d ends on the synchronizer's first stage %s" % (chain, last))
             lengths.append(length)
+        # Every scan enable reaches scan_en through repeaters alone.
+        driver_input = {}
+        for inst, net in drives.items():
+            master = components[inst].master if inst in components else ""
+            if re.match(r"(BUF|INV|HB)", master):
+                driver_input[net] = by_pin.get((inst, "A"))
+        port_nets = {net for net, connections in nets.items() if ("PIN", "scan_en") in connections}
+        loose = 0
+        for flop in scan_flops:
+            net = by_pin.get((flop, "SE"))
+            steps = 0
+            while net is not None and net not in port_nets and steps < 64:
+                net = driver_input.get(net)
+                steps += 1
+            if net not in port_nets:
+                loose += 1
+        if loose:
+            faults.append("%d scan flops have SE off the scan_en tree" % loose)
         missing = scan_flops - covered
         if missing:
             faults.append("%d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
