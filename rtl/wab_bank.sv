@@ -39,9 +39,7 @@ module wab_bank
   output logic [ID_W-1:0]    drain_id,
   output logic [LINE_W-1:0]  drain_data,
 
-  // The port is named release as in the bank's port list, which is a Verilog keyword, so it
-  // is written as an escaped identifier.
-  input  logic               \release
+  input  logic               release_valid
 );
 
   localparam int SLOT_W = $clog2(SLOTS);
@@ -75,7 +73,7 @@ module wab_bank
       lk_valid_q <= lk_valid;
       drain_req_q <= drain_req;
       grant_q <= drain_grant;
-      release_q <= \release ;
+      release_q <= release_valid;
     end
   end
 

@@ -30,7 +30,7 @@ module wab_seq
   input  logic [LADDR_W-1:0]  drain_line_addr,
   input  logic [ID_W-1:0]     drain_id,
   input  logic [LINE_W-1:0]   drain_data,
-  output logic [BANKS-1:0]    \release ,
+  output logic [BANKS-1:0]    release_valid,
 
   output logic                media_wr_valid,
   output logic                media_wr_kind,
@@ -244,7 +244,7 @@ module wab_seq
     .media_wr_id(media_wr_id),
     .media_wr_epoch(media_wr_epoch),
     .media_wr_data(media_wr_data),
-    .release_pulse(\release ),
+    .release_pulse(release_valid),
     .accept(accept)
   );
 
