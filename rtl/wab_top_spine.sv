@@ -1,0 +1,65 @@
+// OR reduction of the banks' drain and lookup buses
+module wab_top_spine
+  import wab_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_q,
+
+  input  logic [BANKS-1:0]                 bank_drain_valid,
+  input  logic [BANKS-1:0]                 bank_drain_kind,
+  input  logic [BANKS-1:0][LADDR_W-1:0]    bank_drain_line_addr,
+  input  logic [BANKS-1:0][ID_W-1:0]       bank_drain_id,
+  input  logic [BANKS-1:0][LINE_W-1:0]     bank_drain_data,
+
+  input  logic [BANKS-1:0]                 bank_lk_hit,
+  input  logic [BANKS-1:0]                 bank_lk_miss,
+  input  logic [BANKS-1:0][LINE_W-1:0]     bank_lk_data,
+
+  output logic                             drain_valid,
+  output logic                             drain_kind,
+  output logic [LADDR_W-1:0]               drain_line_addr,
+  output logic [ID_W-1:0]                  drain_id,
+  output logic [LINE_W-1:0]                drain_data,
+
+  output logic                             lk_hit,
+  output logic                             lk_miss,
+  output logic [LINE_W-1:0]                lk_data
+);
+
+  // Every bank drives its buses to zero while their valid is low.
+  always_comb begin
+    drain_valid = 1'b0;
+    drain_kind = 1'b0;
+    drain_line_addr = '0;
+    drain_id = '0;
+    drain_data = '0;
+    lk_hit = 1'b0;
+    lk_miss = 1'b0;
+    lk_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      drain_valid = drain_valid | bank_drain_valid[b];
+      drain_kind = drain_kind | bank_drain_kind[b];
+      drain_line_addr = drain_line_addr | bank_drain_line_addr[b];
+      drain_id = drain_id | bank_drain_id[b];
+      drain_data = drain_data | bank_drain_data[b];
+      lk_hit = lk_hit | bank_lk_hit[b];
+      lk_miss = lk_miss | bank_lk_miss[b];
+      lk_data = lk_data | bank_lk_data[b];
+    end
+  end
+
+  // one driver per bus and cycle
+  logic [2*BANKS-1:0] answers;
+
+  assign answers = {bank_lk_hit, bank_lk_miss};
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      assert ((bank_drain_valid & (bank_drain_valid - 1'b1)) == '0)
+        else $error("more than one bank drives the drain bus");
+      assert ((answers & (answers - 1'b1)) == '0)
+        else $error("more than one lookup answer in a cycle");
+    end
+  end
+
+endmodule
