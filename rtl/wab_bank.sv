@@ -112,7 +112,7 @@ module wab_bank
   logic [SLOT_W-1:0] drain_slot;
   logic [SLOT_W-1:0] release_slot;
   logic [SET_W-1:0] release_set;
-  logic [1:0] drain_lines;
+  logic [$clog2(DRAIN_LINES + 1)-1:0] drain_lines;
   logic drain_owed;
 
   logic lk_line_read;

@@ -1,7 +1,7 @@
 // Drain buffer and drain bus output of a log bank
 //
 // Done slots are read ahead of the sequencer's requests, which always come in log order, and
-// land in a two-line buffer one cycle after their macro read. A line is announced on
+// land in a buffer of DRAIN_LINES lines one cycle after their macro read. A line is announced on
 // drain_ready once it is both requested and in the buffer, and a grant moves the oldest line to
 // the drain output register. We also note the index set of every drained slot, because its
 // release may have to clear that set's way.
@@ -9,7 +9,8 @@ module wab_bank_drain
   import wab_pkg::*;
 #(
   parameter int SLOT_W = $clog2(SLOTS),
-  parameter int SET_W = $clog2(SETS)
+  parameter int SET_W = $clog2(SETS),
+  parameter int LINES_W = $clog2(DRAIN_LINES + 1)
 ) (
   input  logic               clk,
   input  logic               rst_q,
@@ -23,7 +24,7 @@ module wab_bank_drain
   input  logic [63:0]        meta_rdata,
 
   // lines in the buffer or on their way into it
-  output logic [1:0]         drain_lines,
+  output logic [LINES_W-1:0] drain_lines,
 
   // requests and grants from the sequencer
   input  logic               drain_req_q,
@@ -43,32 +44,34 @@ module wab_bank_drain
   output logic [LINE_W-1:0]  drain_data
 );
 
-  localparam int SETS_HELD = 16;
-  localparam int HELD_W = $clog2(SETS_HELD);
+  localparam int HELD_W = $clog2(DRAIN_AHEAD);
+  localparam int SETS_HELD = 2 ** HELD_W;
   localparam int OWED_W = SLOT_W + 1;
+  // The buffer pointers wrap by overflow, so DRAIN_LINES must be a power of two.
+  localparam int BUFFER_W = $clog2(DRAIN_LINES);
 
   // fill one cycle after the read
   logic fill;
   logic [HELD_W-1:0] fill_slot;
-  logic buffer_head;
-  logic buffer_tail;
-  logic [1:0] buffer_count;
+  logic [BUFFER_W-1:0] buffer_head;
+  logic [BUFFER_W-1:0] buffer_tail;
+  logic [LINES_W-1:0] buffer_count;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       fill <= 1'b0;
-      buffer_head <= 1'b0;
-      buffer_tail <= 1'b0;
+      buffer_head <= '0;
+      buffer_tail <= '0;
       buffer_count <= '0;
     end else begin
       fill <= drain_go;
       if (fill) begin
-        buffer_tail <= !buffer_tail;
+        buffer_tail <= buffer_tail + 1'b1;
       end
       if (grant_q) begin
-        buffer_head <= !buffer_head;
+        buffer_head <= buffer_head + 1'b1;
       end
-      buffer_count <= buffer_count + 2'(fill) - 2'(grant_q);
+      buffer_count <= buffer_count + LINES_W'(fill) - LINES_W'(grant_q);
     end
   end
 
@@ -76,14 +79,14 @@ module wab_bank_drain
     fill_slot <= drain_slot[HELD_W-1:0];
   end
 
-  assign drain_lines = buffer_count + 2'(fill);
+  assign drain_lines = buffer_count + LINES_W'(fill);
 
   // announcement of requested lines
   // Requests not yet answered are counted in owed, and lines already announced but not yet
   // granted in announced. One line is announced per cycle, at the earliest in the cycle in
   // which it enters the buffer.
   logic [OWED_W-1:0] owed;
-  logic [1:0] announced;
+  logic [LINES_W-1:0] announced;
   logic announce;
   logic drain_ready_q;
 
@@ -97,7 +100,7 @@ module wab_bank_drain
       drain_ready_q <= 1'b0;
     end else begin
       owed <= owed + OWED_W'(drain_req_q) - OWED_W'(announce);
-      announced <= announced + 2'(announce) - 2'(grant_q);
+      announced <= announced + LINES_W'(announce) - LINES_W'(grant_q);
       drain_ready_q <= announce;
     end
   end
@@ -118,7 +121,7 @@ module wab_bank_drain
     logic kind_q;
     logic [LINE_W-1:0] data_q;
 
-    assign load = fill && (buffer_tail == 1'(b));
+    assign load = fill && (buffer_tail == BUFFER_W'(b));
 
     wab_clock_gate u_gate (
       .clk(clk),
@@ -208,7 +211,7 @@ module wab_bank_drain
         else $error("drain: grant of a line that was not announced");
       assert (!(drain_req_q && (owed == '1)))
         else $error("drain: request count overflow");
-      assert (!(fill && (buffer_count == 2'd2)))
+      assert (!(fill && (buffer_count == LINES_W'(DRAIN_LINES))))
         else $error("drain: line read into a full drain buffer");
     end
   end

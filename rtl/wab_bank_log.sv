@@ -8,7 +8,8 @@
 module wab_bank_log
   import wab_pkg::*;
 #(
-  parameter int SLOT_W = $clog2(SLOTS)
+  parameter int SLOT_W = $clog2(SLOTS),
+  parameter int LINES_W = $clog2(DRAIN_LINES + 1)
 ) (
   input  logic              clk,
   input  logic              rst_q,
@@ -32,7 +33,7 @@ module wab_bank_log
 
   // drain and release
   input  logic              drain_owed,
-  input  logic [1:0]        drain_lines,
+  input  logic [LINES_W-1:0] drain_lines,
   input  logic              grant_q,
   input  logic              release_q,
 
@@ -56,7 +57,6 @@ module wab_bank_log
 );
 
   localparam int PTR_W = SLOT_W + 1;
-  localparam int SETS_HELD = 16;
 
   // pointers, with one wrap bit
   logic [PTR_W-1:0] log_tail;
@@ -86,7 +86,7 @@ module wab_bank_log
   assign slot_done = (drain_ptr != log_tail) && !(work_head_valid && (work_head_slot == drain_ptr[SLOT_W-1:0]));
   // Slots are read ahead of their requests, which come in log order. A line granted in this
   // cycle leaves the buffer at the edge of the read, so it frees its place for the read.
-  assign drain_ready_work = slot_done && ((drain_lines - 2'(grant_q)) < 2'd2) && (drained_unreleased[PTR_W-1:$clog2(SETS_HELD)] == '0);
+  assign drain_ready_work = slot_done && ((drain_lines - LINES_W'(grant_q)) < LINES_W'(DRAIN_LINES)) && (drained_unreleased < PTR_W'(DRAIN_AHEAD));
   assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
 
   assign log_slot = log_tail[SLOT_W-1:0];

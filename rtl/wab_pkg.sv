@@ -10,8 +10,12 @@ package wab_pkg;
   localparam int WAYS = 4;
   localparam int WQ_LINES = 6;
   localparam int IQ_RECORDS = 8;
-  localparam int DRAIN_LINES = 2;
+  localparam int DRAIN_LINES = 4;
   localparam int ROB_LINES = 12;
+
+  // A bank reads done slots ahead of their requests only while fewer than DRAIN_AHEAD of its
+  // slots are drained and unreleased, which is room for its buffer and a full reorder buffer.
+  localparam int DRAIN_AHEAD = ROB_LINES + DRAIN_LINES;
 
   // field widths
   localparam int LINE_W = 512;

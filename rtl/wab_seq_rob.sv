@@ -30,6 +30,7 @@ module wab_seq_rob
 );
 
   localparam int OCC_W = $clog2(ROB_LINES + 1);
+  localparam int LINES_W = $clog2(DRAIN_LINES + 1);
 
   function automatic logic [ROB_LINES-1:0] rotate_one(input logic [ROB_LINES-1:0] onehot);
     return {onehot[ROB_LINES-2:0], onehot[ROB_LINES-1]};
@@ -62,7 +63,7 @@ module wab_seq_rob
   logic                        rob_free_q;
 
   // drain side
-  logic [BANKS-1:0][1:0]       lines_q;
+  logic [BANKS-1:0][LINES_W-1:0] lines_q;
   logic [BANKS-1:0]            grant_q;
   logic [2:0]                  flight_valid_q;
   logic [ROB_LINES-1:0]        flight_entry_q [3];
@@ -81,7 +82,7 @@ module wab_seq_rob
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      line_waiting[b] = lines_q[b] != 2'd0;
+      line_waiting[b] = lines_q[b] != '0;
     end
     for (int i = 0; i < ROB_LINES; i++) begin
       want[i] = valid_q[i] && !granted_q[i] && line_waiting[bank_q[i]];
@@ -198,7 +199,7 @@ module wab_seq_rob
       arrive_valid_q <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        lines_q[b] <= lines_q[b] + 2'(drain_ready[b]) - 2'(grant_onehot[b]);
+        lines_q[b] <= lines_q[b] + LINES_W'(drain_ready[b]) - LINES_W'(grant_onehot[b]);
       end
       grant_q <= grant_onehot;
       flight_valid_q <= {flight_valid_q[1:0], grant_valid};
@@ -216,7 +217,7 @@ module wab_seq_rob
       assert (!alloc || rob_free_q) else $error("reorder buffer allocation while full");
       assert (!pop || head_ready) else $error("reorder buffer pop without a line");
       for (int b = 0; b < BANKS; b++) begin
-        assert ((lines_q[b] + 2'(drain_ready[b])) <= 2'(DRAIN_LINES)) else $error("more drain-ready lines than the bank buffer holds");
+        assert ((lines_q[b] + LINES_W'(drain_ready[b])) <= LINES_W'(DRAIN_LINES)) else $error("more drain-ready lines than the bank buffer holds");
       end
     end
   end
