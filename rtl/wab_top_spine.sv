@@ -49,16 +49,16 @@ module wab_top_spine
   end
 
   // one driver per bus and cycle
-  logic [2*BANKS-1:0] answers;
-
-  assign answers = {bank_lk_hit, bank_lk_miss};
-
+  // A miss comes back two cycles sooner than a hit, so one lookup's miss can land with an
+  // earlier lookup's hit from another bank. Hits and misses are checked apart for that reason.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       assert ((bank_drain_valid & (bank_drain_valid - 1'b1)) == '0)
         else $error("more than one bank drives the drain bus");
-      assert ((answers & (answers - 1'b1)) == '0)
-        else $error("more than one lookup answer in a cycle");
+      assert ((bank_lk_hit & (bank_lk_hit - 1'b1)) == '0)
+        else $error("more than one lookup hit in a cycle");
+      assert ((bank_lk_miss & (bank_lk_miss - 1'b1)) == '0)
+        else $error("more than one lookup miss in a cycle");
     end
   end
 
