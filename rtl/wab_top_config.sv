@@ -25,7 +25,10 @@ module wab_top_config
   // records held
   logic [HELD_W-1:0] held_q;
   logic [HELD_W-1:0] released;
+  logic [HELD_W-1:0] held_plus_one;
   logic              empty;
+
+  assign held_plus_one = held_q + 1'b1;
 
   always_comb begin
     released = '0;
@@ -38,7 +41,7 @@ module wab_top_config
     if (!rst_q) begin
       held_q <= '0;
     end else begin
-      held_q <= held_q + HELD_W'(record_sent) - released;
+      held_q <= record_sent ? held_plus_one - released : held_q - released;
     end
   end
 

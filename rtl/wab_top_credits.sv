@@ -23,6 +23,7 @@ module wab_top_credits
   localparam int WQ_W = $clog2(WQ_LINES + 1);
   localparam int DESC_W = $clog2(DESC_CREDITS + 1);
   localparam int EP_W = $clog2(EPOCHS + 1);
+  localparam int STEP_W = (DESC_W > WQ_W) ? ((DESC_W > EP_W) ? DESC_W : EP_W) : ((WQ_W > EP_W) ? WQ_W : EP_W);
 
   // The threshold is 1 + reserve + take - give. Give arrives late from the
   // far partitions, so it only picks between two precomputed compares.
@@ -69,6 +70,20 @@ module wab_top_credits
   assign host_wr_ready = ready_q && rst_sync;
 
   // credit counters
+  // The take and give bits arrive late, so they only select between the count
+  // and its precomputed neighbours.
+  function automatic logic [STEP_W-1:0] step(input logic [STEP_W-1:0] count, input logic take, input logic give);
+    logic [STEP_W-1:0] up;
+    logic [STEP_W-1:0] down;
+    up = count + 1'b1;
+    down = count - 1'b1;
+    case ({take, give})
+      2'b10: return down;
+      2'b01: return up;
+      default: return count;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -78,10 +93,10 @@ module wab_top_credits
       ep_credit_q <= EP_W'(EPOCHS);
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        wq_credit_q[b] <= wq_credit_q[b] - WQ_W'(bank_send[b]) + WQ_W'(bank_wr_credit[b]);
-        desc_credit_q[b] <= desc_credit_q[b] - DESC_W'(bank_send[b]) + DESC_W'(desc_free[b]);
+        wq_credit_q[b] <= WQ_W'(step(STEP_W'(wq_credit_q[b]), bank_send[b], bank_wr_credit[b]));
+        desc_credit_q[b] <= DESC_W'(step(STEP_W'(desc_credit_q[b]), bank_send[b], desc_free[b]));
       end
-      ep_credit_q <= ep_credit_q - EP_W'(ep_open) + EP_W'(ep_retire);
+      ep_credit_q <= EP_W'(step(STEP_W'(ep_credit_q), ep_open, ep_retire));
     end
   end
 

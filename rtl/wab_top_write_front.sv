@@ -80,6 +80,34 @@ module wab_top_write_front
     in_data_q <= host_wr_data;
   end
 
+  // Magnitude compare as a tree of (less, equal) pairs, bit 0 first.
+  localparam int LOW_W = EPOCH_W - 1;
+
+  function automatic logic less_than(input logic [LOW_W-1:0] a, input logic [LOW_W-1:0] b);
+    logic [2*LOW_W-1:0] less;
+    logic [2*LOW_W-1:0] equal;
+    int count;
+    count = LOW_W;
+    less = '0;
+    equal = '0;
+    for (int i = 0; i < LOW_W; i++) begin
+      less[i] = !a[i] && b[i];
+      equal[i] = a[i] == b[i];
+    end
+    while (count > 1) begin
+      for (int i = 0; i < count / 2; i++) begin
+        less[i] = less[2*i+1] || (equal[2*i+1] && less[2*i]);
+        equal[i] = equal[2*i+1] && equal[2*i];
+      end
+      if (count % 2 == 1) begin
+        less[count/2] = less[count-1];
+        equal[count/2] = equal[count-1];
+      end
+      count = (count + 1) / 2;
+    end
+    return less[0];
+  endfunction
+
   // kind decode
   logic taken;
   logic is_record;
@@ -100,7 +128,9 @@ module wab_top_write_front
 
   // epoch decision
   logic same_epoch;
+  logic below;
   logic newer_epoch;
+  logic opens_entry;
   logic cur_open;
   logic open_epoch;
   logic keep_epoch;
@@ -108,10 +138,15 @@ module wab_top_write_front
   logic close_epoch;
 
   assign same_epoch = in_epoch_q == cur_epoch_q;
-  assign newer_epoch = epoch_newer(in_epoch_q, cur_epoch_q);
+
+  // Same result as epoch_newer, written as the sign of the difference so the
+  // compare stays a few levels deep: the top bits and the lower bits' borrow.
+  assign below = less_than(in_epoch_q[EPOCH_W-2:0], cur_epoch_q[EPOCH_W-2:0]);
+  assign newer_epoch = !same_epoch && !(in_epoch_q[EPOCH_W-1] ^ cur_epoch_q[EPOCH_W-1] ^ below);
   assign cur_open = have_epoch_q && !cur_closed_q;
 
-  assign open_epoch = taken && is_record && (!have_epoch_q || newer_epoch);
+  assign opens_entry = !have_epoch_q || newer_epoch;
+  assign open_epoch = taken && is_record && opens_entry;
   assign keep_epoch = taken && is_record && cur_open && same_epoch;
   assign send = open_epoch || keep_epoch;
   assign close_epoch = taken && is_close && cur_open && same_epoch;
@@ -164,7 +199,7 @@ module wab_top_write_front
   assign desc_valid = send;
   assign desc_bank = bank;
   assign desc_kind = in_kind_q[0];
-  assign desc_eidx = open_epoch ? next_eidx_q : cur_eidx_q;
+  assign desc_eidx = opens_entry ? next_eidx_q : cur_eidx_q;
   assign ep_open = open_epoch;
   assign ep_number = in_epoch_q;
   assign ep_close = close_epoch;
