@@ -32,6 +32,7 @@ module wab_top_read_return
   localparam int HIT_STAGE = 1 + LK_HIT_LATENCY;
   localparam int MISS_STAGE = 1 + LK_MISS_LATENCY;
   localparam int DEPTH = (HIT_STAGE > MISS_STAGE) ? HIT_STAGE : MISS_STAGE;
+  localparam int FIRST_STAGE = (HIT_STAGE < MISS_STAGE) ? HIT_STAGE : MISS_STAGE;
 
   // The host samples an output register one edge after the top loads it.
   localparam int HOST_HIT_LATENCY = HIT_STAGE + 2;
@@ -51,11 +52,25 @@ module wab_top_read_return
   logic [DEPTH:1][ID_W-1:0]        id_q;
   logic [MISS_STAGE:1][LADDR_W-1:0] line_q;
 
+  // A lookup answered at the earlier of the two stages leaves the line, so
+  // the later stage holds only the lookups that still owe an answer.
+  logic first_answer;
+  logic [DEPTH:1] due_next;
+
+  assign first_answer = (MISS_STAGE < HIT_STAGE) ? lk_miss : lk_hit;
+
+  always_comb begin
+    due_next = {due_q[DEPTH-1:1], lookup_valid};
+    if (HIT_STAGE != MISS_STAGE) begin
+      due_next[FIRST_STAGE+1] = due_q[FIRST_STAGE] && !first_answer;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       due_q <= '0;
     end else begin
-      due_q <= {due_q[DEPTH-1:1], lookup_valid};
+      due_q <= due_next;
     end
   end
 
@@ -72,6 +87,7 @@ module wab_top_read_return
 
   // The gate opens for every lookup due at the hit stage, from the top's own
   // delay line, so the enable does not wait for lk_hit to cross the spine.
+  // With misses answered first, only lookups that did not miss open it.
   wab_clock_gate u_rsp_gate (
     .clk(clk),
     .enable(due_q[HIT_STAGE]),
@@ -120,13 +136,23 @@ module wab_top_read_return
   assign media_rd_addr = {media_line_q, 6'b0};
   assign media_rd_id = media_id_q;
 
-  // answers come only at the stages the bank latencies give
+  // every lookup gets exactly one answer, at the stage its latency gives
   always_ff @(posedge clk) begin
     if (rst_q) begin
       assert (!lk_hit || due_q[HIT_STAGE])
         else $error("lookup hit with no read due at the hit stage");
       assert (!lk_miss || due_q[MISS_STAGE])
         else $error("lookup miss with no read due at the miss stage");
+      if (HIT_STAGE == MISS_STAGE) begin
+        assert (!due_q[HIT_STAGE] || (lk_hit != lk_miss))
+          else $error("lookup with no answer or with both answers");
+      end else if (MISS_STAGE < HIT_STAGE) begin
+        assert (!due_q[HIT_STAGE] || lk_hit)
+          else $error("lookup neither missed nor hit");
+      end else begin
+        assert (!due_q[MISS_STAGE] || lk_miss)
+          else $error("lookup neither hit nor missed");
+      end
     end
   end
 
