@@ -21,33 +21,41 @@ module wab_top_config
   // A bank holds at most its log and its write queue.
   localparam int HELD_MAX = BANKS * (SLOTS + WQ_LINES);
   localparam int HELD_W = $clog2(HELD_MAX + 1);
+  localparam int RELEASED_W = $clog2(BANKS + 1);
 
   // records held
-  logic [HELD_W-1:0] held_q;
-  logic [HELD_W-1:0] released;
-  logic [HELD_W-1:0] held_plus_one;
-  logic              empty;
-
-  assign held_plus_one = held_q + 1'b1;
+  // Sends and releases are registered before the count, so the counter adds
+  // only register outputs. The buffer counts as empty when nothing is held
+  // after the events up to the previous cycle. A release in the packet's own
+  // cycle is not counted yet.
+  logic                  sent_q;
+  logic [RELEASED_W-1:0] released_q;
+  logic [RELEASED_W-1:0] released;
+  logic [HELD_W-1:0]     held_q;
+  logic                  empty;
 
   always_comb begin
     released = '0;
     for (int b = 0; b < BANKS; b++) begin
-      released = released + HELD_W'(bank_release[b]);
+      released = released + RELEASED_W'(bank_release[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      sent_q <= 1'b0;
+      released_q <= '0;
       held_q <= '0;
     end else begin
-      held_q <= record_sent ? held_plus_one - released : held_q - released;
+      sent_q <= record_sent;
+      released_q <= released;
+      held_q <= held_q + HELD_W'(sent_q) - HELD_W'(released_q);
     end
   end
 
-  // A release in the same cycle as the packet is not counted yet, so the
-  // seed changes only when the buffer was already empty a cycle earlier.
-  assign empty = held_q == '0;
+  // A record is always counted at least a cycle before its release, so with
+  // a send pending the buffer is not empty.
+  assign empty = !sent_q && (held_q == HELD_W'(released_q));
 
   // register decode
   logic seed_write;
@@ -101,9 +109,9 @@ module wab_top_config
   // held count stays in range
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      assert ({1'b0, held_q} + (HELD_W + 1)'(record_sent) >= {1'b0, released})
+      assert (held_q >= HELD_W'(released_q))
         else $error("release without a held record");
-      assert (held_q != HELD_W'(HELD_MAX) || !record_sent || released != '0)
+      assert (held_q != HELD_W'(HELD_MAX) || !sent_q)
         else $error("held record count overflows");
     end
   end
