@@ -49,8 +49,9 @@ module wab_top_spine
   end
 
   // one driver per bus and cycle
-  // A miss comes back two cycles sooner than a hit, so one lookup's miss can land with an
-  // earlier lookup's hit from another bank. Hits and misses are checked apart for that reason.
+  // A miss comes back sooner than a hit, so one lookup's miss can land with an earlier
+  // lookup's hit. Hits and misses are checked apart, and the read return checks that
+  // every lookup gets exactly one of them.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       assert ((bank_drain_valid & (bank_drain_valid - 1'b1)) == '0)
