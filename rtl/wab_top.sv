@@ -62,6 +62,8 @@ module wab_top
   // write front end
   logic [SEED_W-1:0]  seed;
   logic [BANKS-1:0]   bank_wr_valid;
+  logic [BANKS-1:0]   bank_claim;
+  logic               entry_claim;
   logic               wr_kind;
   logic [LADDR_W-1:0] wr_line_addr;
   logic [ID_W-1:0]    wr_id;
@@ -93,6 +95,8 @@ module wab_top
     .host_wr_data(host_wr_data),
     .seed(seed),
     .bank_wr_valid(bank_wr_valid),
+    .bank_claim(bank_claim),
+    .entry_claim(entry_claim),
     .wr_kind(wr_kind),
     .wr_line_addr(wr_line_addr),
     .wr_id(wr_id),
@@ -140,6 +144,8 @@ module wab_top
     .rst_sync(rst_sync),
     .bank_send(bank_wr_valid),
     .ep_open(ep_open),
+    .bank_claim(bank_claim),
+    .entry_claim(entry_claim),
     .bank_wr_credit(bank_wr_credit),
     .desc_free(desc_free),
     .ep_retire(ep_retire),

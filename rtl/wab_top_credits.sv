@@ -12,6 +12,8 @@ module wab_top_credits
 
   input  logic [BANKS-1:0]   bank_send,
   input  logic               ep_open,
+  input  logic [BANKS-1:0]   bank_claim,
+  input  logic               entry_claim,
 
   input  logic [BANKS-1:0]   bank_wr_credit,
   input  logic [BANKS-1:0]   desc_free,
@@ -73,7 +75,8 @@ module wab_top_credits
   // Ready needs count + gives - takes >= 1 + reserve over both cycles of
   // events. at_least[i] is count >= i - 1. The registered terms pick three
   // neighbouring compares early, and the late take and give of this cycle
-  // choose among them at the end.
+  // choose among them at the end. This cycle's takes are claims made before
+  // the epoch compare, so a dropped write may hold ready low for one cycle.
   function automatic logic credit_ok(
     input logic [5:0] at_least,
     input logic       reserve,
@@ -114,11 +117,11 @@ module wab_top_credits
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       wq_ok[b] = credit_ok(thresholds(DESC_W'(wq_credit_q[b])), ready_q, send_q[b], wq_give_q[b],
-                           bank_send[b], bank_wr_credit[b]);
+                           bank_claim[b], bank_wr_credit[b]);
       desc_ok[b] = credit_ok(thresholds(desc_credit_q[b]), ready_q, send_q[b], desc_give_q[b],
-                             bank_send[b], desc_free[b]);
+                             bank_claim[b], desc_free[b]);
     end
-    ep_ok = credit_ok(thresholds(DESC_W'(ep_credit_q)), ready_q, open_q, retire_q, ep_open, ep_retire);
+    ep_ok = credit_ok(thresholds(DESC_W'(ep_credit_q)), ready_q, open_q, retire_q, entry_claim, ep_retire);
   end
 
   always_ff @(posedge clk) begin

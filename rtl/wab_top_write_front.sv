@@ -21,6 +21,8 @@ module wab_top_write_front
   input  logic [SEED_W-1:0]    seed,
 
   output logic [BANKS-1:0]     bank_wr_valid,
+  output logic [BANKS-1:0]     bank_claim,
+  output logic                 entry_claim,
   output logic                 wr_kind,
   output logic [LADDR_W-1:0]   wr_line_addr,
   output logic [ID_W-1:0]      wr_id,
@@ -186,8 +188,13 @@ module wab_top_write_front
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_wr_valid[b] = send && (bank == 2'(b));
+      bank_claim[b] = taken && is_record && (bank == 2'(b));
     end
   end
+
+  // Credit claims for the write ready. They leave out the magnitude compare,
+  // so a stale record claims as if it were sent.
+  assign entry_claim = taken && is_record && !(cur_open && same_epoch);
 
   assign wr_kind = in_kind_q[0];
   assign wr_line_addr = in_line_q;
