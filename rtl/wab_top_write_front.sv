@@ -132,7 +132,6 @@ module wab_top_write_front
   logic same_epoch;
   logic below;
   logic newer_epoch;
-  logic opens_entry;
   logic cur_open;
   logic open_epoch;
   logic keep_epoch;
@@ -147,8 +146,7 @@ module wab_top_write_front
   assign newer_epoch = !same_epoch && !(in_epoch_q[EPOCH_W-1] ^ cur_epoch_q[EPOCH_W-1] ^ below);
   assign cur_open = have_epoch_q && !cur_closed_q;
 
-  assign opens_entry = !have_epoch_q || newer_epoch;
-  assign open_epoch = taken && is_record && opens_entry;
+  assign open_epoch = taken && is_record && (!have_epoch_q || newer_epoch);
   assign keep_epoch = taken && is_record && cur_open && same_epoch;
   assign send = open_epoch || keep_epoch;
   assign close_epoch = taken && is_close && cur_open && same_epoch;
@@ -206,7 +204,9 @@ module wab_top_write_front
   assign desc_valid = send;
   assign desc_bank = bank;
   assign desc_kind = in_kind_q[0];
-  assign desc_eidx = opens_entry ? next_eidx_q : cur_eidx_q;
+  // A record that is sent either joins the open current epoch or opens the
+  // next entry, so the equality compare alone picks the entry.
+  assign desc_eidx = (cur_open && same_epoch) ? cur_eidx_q : next_eidx_q;
   assign ep_open = open_epoch;
   assign ep_number = in_epoch_q;
   assign ep_close = close_epoch;
