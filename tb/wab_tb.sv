@@ -243,6 +243,7 @@ module wab_tb;
   longint count_hits = 0;
   longint count_misses = 0;
   longint count_dropped = 0;
+  longint count_same_cycle = 0;
 
   // reset tracking
   int low_edges = 0;
@@ -790,6 +791,10 @@ module wab_tb;
       write_taken = 1'b1;
     end
     if (host_rd_valid === 1'b1 && host_rd_ready === 1'b1) begin
+      if (host_wr_valid === 1'b1 && host_wr_ready === 1'b1 && host_wr_kind == REDO
+          && host_wr_addr[45:6] == host_rd_addr[45:6]) begin
+        count_same_cycle++;
+      end
       accept_read();
       read_taken = 1'b1;
     end
@@ -1190,6 +1195,10 @@ module wab_tb;
     auto_writes = 1'b1;
     auto_reads = 1'b1;
     for (int round = 0; round < 6; round++) begin
+      if (round == 0) begin
+        // an error bit set before the reset must be clear after it
+        push_write(REDO, 40'h1, gen_epoch - 16'h0100);
+      end
       cycles(100 + int'(random_below(300)));
       if (round == 3) begin
         // reset with the buffer full and media stalled
@@ -1215,7 +1224,7 @@ module wab_tb;
         media_mode = MEDIA_RANDOM;
       end
       if (round == 2) begin
-        // a quiet reset with nothing offered in the first cycles
+        // let one epoch after reset drain completely
         drain(3000);
         auto_writes = 1'b1;
         auto_reads = 1'b1;
@@ -1281,6 +1290,19 @@ module wab_tb;
     push_config(REG_ERROR_CLEAR, 64'h4);
     wait_writes(100);
     expect_errors(4'b0000, "clear of bit 2");
+
+    // back-to-back set and clear, in both orders
+    push_write(REDO, 40'h106, 16'h00f0);
+    push_config(REG_ERROR_CLEAR, 64'h1);
+    wait_writes(100);
+    expect_errors(4'b0000, "error clear right after a stale write");
+    push_config(REG_ERROR_CLEAR, 64'h1);
+    push_write(REDO, 40'h107, 16'h00f0);
+    wait_writes(100);
+    expect_errors(4'b0001, "stale write right after an error clear");
+    push_config(REG_ERROR_CLEAR, 64'h1);
+    wait_writes(100);
+    expect_errors(4'b0000, "clear of bit 0");
     drain(2000);
 
     // seed change refused while records are buffered
@@ -1303,22 +1325,33 @@ module wab_tb;
     wait_writes(100);
     expect_errors(4'b0000, "clear of bit 1");
 
-    // seed changes when empty, each followed by traffic that must still hit
+    // A seed change accepted exactly 4 cycles after media took the last record, followed at
+    // once by writes and reads that must hit under the new seed.
     for (int round = 0; round < 3; round++) begin
       logic [15:0] new_seed;
+      int waited;
       new_seed = round == 0 ? 16'h0003 : (round == 1 ? 16'h00fe : 16'h0000);
-      cycles(30);
-      push_config(REG_HASH_SEED, {48'h0, new_seed});
+      media_mode = MEDIA_ON;
+      push_write(REDO, line_in(3, 40, round + 1), 16'h0200 + 16'(round * 256));
       wait_writes(100);
-      expect_errors(4'b0000, "seed change when empty");
-      if (bench_seed !== new_seed) begin
-        fail("bench model did not take the seed");
+      waited = 0;
+      while (pending_records > 0 && waited < 200) begin
+        @(negedge clk);
+        waited++;
       end
+      cycles(3);
+      push_config(REG_HASH_SEED, {48'h0, new_seed});
       media_mode = MEDIA_OFF;
       for (int i = 0; i < 32; i++) begin
         push_write(i % 5 == 0 ? UNDO : REDO, line_in(i % 4, i, round + 1), 16'h0200 + 16'(round * 256));
+        read_queue.push_back(line_in(i % 4, i, round + 1));
       end
       wait_writes(200);
+      wait_reads(200);
+      expect_errors(4'b0000, "seed change 4 cycles after the last media acceptance");
+      if (bench_seed !== new_seed) begin
+        fail("bench model did not take the seed");
+      end
       for (int i = 0; i < 32; i++) begin
         read_queue.push_back(line_in(i % 4, i, round + 1));
       end
@@ -1473,6 +1506,7 @@ module wab_tb;
 
   // capacity, full banks and full epoch table
   task automatic test_capacity();
+    longint start_cycle;
     int accepted;
     int first_full;
     int per_set [256];
@@ -1536,6 +1570,20 @@ module wab_tb;
     cycles(20);
     drain(4000);
 
+    // Writes of line X stream into bank 1 with media ready, and reads of X start in every cycle.
+    // The reads hit the newest X, which often waits in the write queue. The bank must still
+    // log and drain, so the channel must take every write.
+    media_mode = MEDIA_ON;
+    for (int i = 0; i < 400; i++) begin
+      push_write(REDO, line_in(1, 4, 2), 16'h0202);
+    end
+    start_cycle = cycle;
+    cycles(50);
+    auto_reads = 1'b1;
+    wait_writes(4000);
+    $display("FIGURE queued_line_reads_cycles %0d", cycle - start_cycle);
+    drain(4000);
+
     // The same with the epoch table full, the queued writes of line Y each opening an epoch.
     media_mode = MEDIA_OFF;
     for (int i = 0; i < 80; i++) begin
@@ -1573,6 +1621,7 @@ module wab_tb;
 
   // index sets under rewrite, and lookups hammering one bank
   task automatic test_sets();
+    longint same0;
     longint start_cycle;
     longint writes0;
     longint reads0;
@@ -1610,6 +1659,27 @@ module wab_tb;
     auto_writes = 1'b1;
     auto_reads = 1'b1;
     cycles(1200);
+    drain(3000);
+
+    // a write and a read of one line offered together, often accepted in the same cycle
+    traffic_defaults();
+    media_mode = MEDIA_RANDOM;
+    media_percent = 50;
+    same0 = count_same_cycle;
+    for (int i = 0; i < 160; i++) begin
+      logic [39:0] line;
+      line = line_in(i % 4, int'(random_below(64)), 300 + int'(random_below(6)));
+      wait_writes(200);
+      wait_reads(200);
+      push_write(i % 6 == 5 ? UNDO : REDO, line, 16'h0900 + 16'(i / 40));
+      read_queue.push_back(line);
+    end
+    wait_writes(200);
+    wait_reads(200);
+    $display("FIGURE same_cycle_write_read %0d", count_same_cycle - same0);
+    if (count_same_cycle - same0 < 100) begin
+      fail($sformatf("only %0d writes and reads of one line were accepted in the same cycle", count_same_cycle - same0));
+    end
     drain(3000);
 
     // every read to bank 0, writes over all banks
