@@ -164,3 +164,5 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv) $(BUILD)/bench
 
 FORCE:
+
+-include signoff.mk
