@@ -243,6 +243,7 @@ module wab_tb;
   longint count_hits = 0;
   longint count_misses = 0;
   longint count_dropped = 0;
+  int drops_expected = 0;
   longint count_same_cycle = 0;
 
   // reset tracking
@@ -736,7 +737,9 @@ module wab_tb;
     if (rst_n === 1'b1 && !in_reset_window) begin
       low_edges = 0;
     end
-    if (in_reset_window) begin
+    // A reset that comes back before the readys rose is seen again only from its own
+    // synchronizer output edge on.
+    if (in_reset_window && (rst_n === 1'b1 || low_edges >= 3)) begin
       reset_sample = 1'b1;
       if (host_wr_ready !== 1'b0 || host_rd_ready !== 1'b0) begin
         fail($sformatf("ready not low in reset (wr %b rd %b)", host_wr_ready, host_rd_ready));
@@ -1183,6 +1186,7 @@ module wab_tb;
   // resets at the minimum length in mid-traffic
   task automatic test_reset();
     int unsigned first_epochs [3] = '{32'h9000, 32'hffff, 32'h0000};
+    drops_expected = 1;
     traffic_defaults();
     pool_random(128, 512);
     undo_percent = 20;
@@ -1197,6 +1201,7 @@ module wab_tb;
     for (int round = 0; round < 6; round++) begin
       if (round == 0) begin
         // an error bit set before the reset must be clear after it
+        cycles(30);
         push_write(REDO, 40'h1, gen_epoch - 16'h0100);
       end
       cycles(100 + int'(random_below(300)));
@@ -1219,6 +1224,11 @@ module wab_tb;
           end
         end
       join
+      if (round == 4) begin
+        // reset again before the readys come up
+        cycles(int'(random_below(6)));
+        reset_block(RESET_CYCLES);
+      end
       wait_ready(64);
       if (round == 3) begin
         media_mode = MEDIA_RANDOM;
@@ -1239,6 +1249,7 @@ module wab_tb;
 
   // protocol errors and config registers
   task automatic test_errors();
+    drops_expected = 6;
     traffic_defaults();
     expect_errors(4'b0000, "after reset");
 
@@ -1371,6 +1382,7 @@ module wab_tb;
 
   // epochs, wrap and the durable epoch
   task automatic test_epochs();
+    drops_expected = 2;
     traffic_defaults();
 
     // a lone write to bank 2, closed, must become durable
@@ -1682,15 +1694,18 @@ module wab_tb;
     end
     drain(3000);
 
-    // every read to bank 0, writes over all banks
+    // every read to bank 0, mostly of lines just written there, writes over all banks
     traffic_defaults();
-    pool_random(1024, 1 << 14);
+    pool_random(256, 1 << 14);
     epoch_length = 200;
-    gen_epoch = 16'h0800;
+    gen_epoch = 16'h0a00;
+    media_mode = MEDIA_RANDOM;
+    media_percent = 70;
     auto_writes = 1'b1;
     cycles(200);
     begin
       logic [39:0] bank0_lines [$];
+      logic [39:0] recent0 [$];
       foreach (line_pool[i]) begin
         if (bank_of(line_pool[i], bench_seed) == 2'd0) begin
           bank0_lines.push_back(line_pool[i]);
@@ -1701,8 +1716,13 @@ module wab_tb;
       reads0 = count_reads;
       for (int i = 0; i < 1200; i++) begin
         @(negedge clk);
+        recent0 = recent_lines.find(line) with (bank_of(line, bench_seed) == 2'd0);
         while (read_queue.size() < 4) begin
-          read_queue.push_back(bank0_lines[random_below(bank0_lines.size())]);
+          if (recent0.size() > 0 && chance(80)) begin
+            read_queue.push_back(recent0[random_below(recent0.size())]);
+          end else begin
+            read_queue.push_back(bank0_lines[random_below(bank0_lines.size())]);
+          end
         end
       end
       read_queue.delete();
@@ -1748,6 +1768,11 @@ module wab_tb;
       "sets": test_sets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // every stale write is placed on purpose
+    if (count_dropped != longint'(drops_expected)) begin
+      fail($sformatf("%0d writes dropped, the test placed %0d", count_dropped, drops_expected));
+    end
 
     cycles(10);
     $display("records %0d (dropped %0d), media %0d, reads %0d (hits %0d, misses %0d), latency hit %0d miss %0d",
