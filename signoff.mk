@@ -1,0 +1,173 @@
+# Sign-off of every level: rebuild, the sign-off command, and the project's own checks
+
+include tools/signoff_tools.mk
+
+OWN := $(BUILD)/signoff_own
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_CORES ?= 4
+FINAL_DIR ?= $(BUILD)
+
+# Routing stages of each level, run after placement
+FINAL_TARGETS ?= final-bank final-seq final-top
+
+# Netlists that the checks read; any can be named on the command line.
+FINAL_NETLIST_wab_bank ?= $(FINAL_DIR)/wab_bank/final/final.v
+FINAL_NETLIST_wab_seq ?= $(FINAL_DIR)/wab_seq/final/final.v
+FINAL_NETLIST_wab_top ?= $(FINAL_DIR)/wab_top/final/final.v
+NETLISTS_wab_bank = $(FINAL_NETLIST_wab_bank)
+NETLISTS_wab_seq = $(FINAL_NETLIST_wab_seq)
+NETLISTS_wab_top = $(FINAL_NETLIST_wab_top) $(FINAL_NETLIST_wab_bank) $(FINAL_NETLIST_wab_seq)
+
+MACRO_MODELS = $(sort $(wildcard sim/macros/*.sv))
+OWN_CELL_MODELS = $(sort $(wildcard sim/cells/*.sv))
+
+OWN_CHECKS := vt-wab_bank vt-wab_seq vt-wab_top fourstate-rtl fourstate-netlist \
+	scan-wab_bank scan-wab_seq scan-wab_top flat-timing clock-tree clock-slew
+
+.PHONY: signoff own-checks own-faults rebuild-levels $(addprefix own-,$(OWN_CHECKS)) $(addprefix signoff-,$(LEVELS))
+
+# One step of a summary: name, command. The step's output goes to its log,
+# and its result to the summary, so that later steps still run.
+define summary_step
+@mkdir -p $(OWN)/logs
+@echo "$(1)"
+@if $(2) > $(OWN)/logs/$(1).log 2>&1; then echo "$(1) PASS" >> $(OWN)/summary.txt; \
+	else echo "$(1) FAIL" >> $(OWN)/summary.txt; tail -n 8 $(OWN)/logs/$(1).log; fi
+endef
+
+define newline
+
+
+endef
+
+define print_summary
+@echo
+@column -t -l 2 $(OWN)/summary.txt
+@grep -h '^SIGNOFF ' /dev/null $(wildcard $(OWN)/logs/signoff-*.out) | sort | uniq -c || true
+@! grep -q ' FAIL' $(OWN)/summary.txt
+endef
+
+# Whole sign-off
+
+signoff:
+	@mkdir -p $(OWN) && rm -f $(OWN)/summary.txt
+	$(call summary_step,rebuild,$(MAKE) --no-print-directory rebuild-levels)
+	$(foreach level,$(LEVELS),$(call summary_step,signoff-$(level),$(MAKE) --no-print-directory signoff-$(level))$(newline))
+	$(foreach check,$(OWN_CHECKS),$(call summary_step,$(check),$(MAKE) --no-print-directory own-$(check))$(newline))
+	$(print_summary)
+
+own-checks:
+	@mkdir -p $(OWN) && rm -f $(OWN)/summary.txt
+	$(foreach check,$(OWN_CHECKS),$(call summary_step,$(check),$(MAKE) --no-print-directory own-$(check))$(newline))
+	$(print_summary)
+
+# Synthesis, placement and the routing stages, one level after another
+rebuild-levels:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout
+	@for target in $(FINAL_TARGETS); do \
+		$(MAKE) --no-print-directory -n $$target > /dev/null 2>&1 \
+			|| { echo "rebuild: the flow has no stage $$target, so no level reaches its final layout"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory $(FINAL_TARGETS)
+
+# The sign-off command on one level. Only SIGNOFF PASS counts, since OPEN and
+# PARTIAL end with exit 0 too.
+SIGNOFF_OPTIONS ?=
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@mkdir -p $(OWN)/logs
+	@signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) \
+		> $(OWN)/logs/signoff-$*.out 2>&1; \
+	verdict=$$(grep '^SIGNOFF ' $(OWN)/logs/signoff-$*.out | tail -n 1); \
+	echo "$*: $${verdict:-no verdict}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) tail -n 20 $(OWN)/logs/signoff-$*.out; exit 1 ;; esac
+
+# SLVT share of each final netlist
+
+$(addprefix own-vt-,$(LEVELS)): own-vt-%:
+	@mkdir -p $(OWN)/vt
+	@test -f $(FINAL_NETLIST_$*) || { echo "SLVT share: no netlist at $(FINAL_NETLIST_$*)"; exit 1; }
+	@$(PYTHON) scripts/cell_counts.py $(FINAL_NETLIST_$*) $(foreach lib,$(LIBERTY),--lib $(lib)) \
+		--json $(OWN)/vt/$*.json --slvt-limit 28
+	@$(PYTHON) -c 'import json, re, sys; cells = json.load(open(sys.argv[1]))["cells_without_liberty"]; \
+		odd = [cell for cell in cells if not re.match(r"(TAPCELL|FILLER|DECAP)", cell)]; \
+		sys.exit("SLVT share: no Liberty view of " + ", ".join(odd) if odd else 0)' $(OWN)/vt/$*.json
+
+# Four-state reset check of the top, on its RTL and on the final netlists
+
+own-fourstate-rtl:
+	@$(PYTHON) scripts/four_state_sim.py --work $(OWN)/fourstate/rtl --simulate "$(SIM_RTL_COMMAND)" --seed $(SEED)
+
+own-fourstate-netlist:
+	@$(PYTHON) scripts/gate_models.py --out $(OWN)/fourstate/netlist/cells.v --own $(OWN_CELL_MODELS) \
+		--netlist $(NETLISTS_wab_top)
+	@$(PYTHON) scripts/four_state_sim.py --work $(OWN)/fourstate/netlist --netlist $(NETLISTS_wab_top) \
+		--models $(OWN)/fourstate/netlist/cells.v --simulate "$(SIM_GATE_COMMAND)" --seed $(SEED)
+
+# Scan flush through every chain; the top's chains run through the partitions.
+
+$(addprefix own-scan-,$(LEVELS)): own-scan-%:
+	@$(PYTHON) scripts/gate_models.py --out $(OWN)/scan/$*/cells.v --own $(OWN_CELL_MODELS) --netlist $(NETLISTS_$*)
+	@$(PYTHON) scripts/scan_flush.py --top $* $(foreach netlist,$(NETLISTS_$*),--netlist $(netlist)) \
+		$(foreach model,$(OWN)/scan/$*/cells.v $(OWN_CELL_MODELS) $(MACRO_MODELS),--models $(model)) \
+		--work $(OWN)/scan/$* --seed $(SEED) --simulate "$(SIM_GATE_COMMAND)"
+
+# Flat timing, clock tree and clock-path slew of the whole design
+
+flat_environment = LEVEL=wab_top FINAL_DIR=$(FINAL_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$(OWN)/$(1)
+
+own-flat-timing:
+	@mkdir -p $(OWN)/flat_timing
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		env $(call flat_environment,flat_timing) MODE=$$mode CORNER=$$corner $(TIMER_COMMAND) scripts/flat_timing.tcl \
+			> $(OWN)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -h '^flat timing\|^Error' $(OWN)/flat_timing/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+own-clock-tree:
+	@mkdir -p $(OWN)/clock_tree
+	@status=0; for corner in slow fast; do \
+		env $(call flat_environment,clock_tree) MODE=func CORNER=$$corner $(TIMER_COMMAND) scripts/clock_tree_report.tcl \
+			> $(OWN)/clock_tree/func_$$corner.log 2>&1 || status=1; \
+		grep -h '^clock tree\|^Error' $(OWN)/clock_tree/func_$$corner.log; \
+	done; exit $$status
+
+own-clock-slew:
+	@$(PYTHON) scripts/clock_slew.py --timer "$(TIMER_COMMAND)" --final-dir $(FINAL_DIR) --signoff-dir $(SIGNOFF_OUT) \
+		--report-dir $(OWN)/clock_slew
+
+# Each check on a bad input, which it must fail with the message given
+
+FAULT_BASE ?= $(BUILD)/wab_bank/place/placed.v
+
+# name, message, command
+define expect_failure
+@mkdir -p $(OWN)/faults
+@if $(3) > $(OWN)/faults/$(1).log 2>&1; then echo "$(1): the check passed on a bad input"; exit 1; fi
+@grep -q '$(2)' $(OWN)/faults/$(1).log || { echo "$(1): failed without '$(2)'"; tail -n 8 $(OWN)/faults/$(1).log; exit 1; }
+@echo "$(1): fails as it should"; grep -h -m 3 '$(2)' $(OWN)/faults/$(1).log
+endef
+
+own-faults:
+	@test -f $(FAULT_BASE) || { echo "faults: no netlist at $(FAULT_BASE)"; exit 1; }
+	@mkdir -p $(OWN)/faults/inputs $(OWN)/faults/empty
+	@sed -f tests/faults/vt_slvt_swap.sed $(FAULT_BASE) > $(OWN)/faults/inputs/vt_slvt_swap.v
+	@sed -f tests/faults/scan_flop_off_chain.sed $(FAULT_BASE) > $(OWN)/faults/inputs/scan_flop_off_chain.v
+	@sed -f tests/faults/fourstate_unmasked_valid.sed rtl/wab_top.sv > $(OWN)/faults/inputs/wab_top.sv
+	@! cmp -s $(FAULT_BASE) $(OWN)/faults/inputs/scan_flop_off_chain.v
+	@! cmp -s rtl/wab_top.sv $(OWN)/faults/inputs/wab_top.sv
+	$(call expect_failure,vt,SLVT is,$(MAKE) --no-print-directory own-vt-wab_bank \
+		FINAL_NETLIST_wab_bank=$(OWN)/faults/inputs/vt_slvt_swap.v)
+	$(call expect_failure,fourstate,media_wr_valid is x after edge,$(PYTHON) scripts/four_state_sim.py \
+		--work $(OWN)/faults/fourstate --replace rtl/wab_top.sv=$(OWN)/faults/inputs/wab_top.sv \
+		--simulate "$(SIM_RTL_COMMAND)" --seed $(SEED))
+	$(call expect_failure,scan,wrong,$(MAKE) --no-print-directory own-scan-wab_bank \
+		FINAL_NETLIST_wab_bank=$(OWN)/faults/inputs/scan_flop_off_chain.v OWN=$(OWN)/faults)
+	$(call expect_failure,flat_timing,missing input,$(MAKE) --no-print-directory own-flat-timing \
+		FINAL_DIR=$(OWN)/faults/empty SIGNOFF_OUT=$(OWN)/faults/empty OWN=$(OWN)/faults)
+	$(call expect_failure,clock_tree,missing input,$(MAKE) --no-print-directory own-clock-tree \
+		FINAL_DIR=$(OWN)/faults/empty SIGNOFF_OUT=$(OWN)/faults/empty OWN=$(OWN)/faults)
+	$(call expect_failure,clock_slew,clock tree pins over\|missing input,$(PYTHON) scripts/clock_slew.py \
+		--levels wab_top --config-dir tests/faults/clock_slew --timer "$(TIMER_COMMAND)" \
+		--final-dir $(OWN)/faults/empty --signoff-dir $(OWN)/faults/empty --report-dir $(OWN)/faults/clock_slew)
