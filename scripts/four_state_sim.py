@@ -3,11 +3,10 @@
 
 import argparse
 import json
-import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from simulation import run_bench
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/fourstate/wab_fourstate_tb.sv"
@@ -45,21 +44,10 @@ def main():
         sys.exit("fourstate: FAIL: missing input " + ", ".join(missing or ["sim/macros"]))
 
     args.work.mkdir(parents=True, exist_ok=True)
-    file_list = args.work / "files.f"
-    file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
-    command = args.simulate.format(files=file_list, top="wab_fourstate_tb", seed=args.seed)
-    command += f" +seed={args.seed}"
-    print(f"fourstate: {command}")
-    log = args.work / "sim.log"
-    with log.open("w") as handle:
-        status = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT).returncode
-    text = log.read_text()
-    for line in text.splitlines():
-        if line.startswith("fourstate"):
-            print(line)
-    if status != 0 or not re.search(r"^fourstate: PASS", text, re.M):
-        print("\n".join(text.splitlines()[-15:]))
-        sys.exit(f"fourstate: FAIL (exit {status}), see {log}")
+    passed, _ = run_bench(args.simulate, files, "wab_fourstate_tb", args.seed, {"seed": args.seed}, args.work,
+                          "fourstate")
+    if not passed:
+        sys.exit("fourstate: FAIL")
 
 
 if __name__ == "__main__":

@@ -3,10 +3,10 @@
 
 import argparse
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from simulation import run_bench
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 BENCH = Path(__file__).resolve().parent.parent / "tests/scan/scan_flush_tb.sv"
@@ -362,22 +362,11 @@ def main():
 
         table = args.work / "chains.hex"
         table.write_text("".join(f"{(parity << 20) | length:06x}\n" for length, parity in traced))
-        files = args.work / "files.f"
-        files.write_text("\n".join([*(str(Path(path).resolve()) for path in args.models + args.netlist),
-                                    str(wrapper.resolve()), str(BENCH)]) + "\n")
-        command = args.simulate.format(files=files, top="scan_flush_tb", seed=args.seed)
-        command += f" +chains={table.resolve()} +margin={args.margin} +seed={args.seed}"
-        print(f"scan flush: {command}")
-        log = args.work / "sim.log"
-        with log.open("w") as handle:
-            status = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT).returncode
-        text = log.read_text()
-        for line in text.splitlines():
-            if line.startswith("scan flush"):
-                print(line)
-        if status != 0 or not re.search(r"^scan flush: PASS", text, re.M):
-            print("\n".join(text.splitlines()[-20:]))
-            raise Failure(f"the flush failed (exit {status}), see {log}")
+        files = [*args.models, *args.netlist, wrapper, BENCH]
+        plusargs = {"chains": table.resolve(), "margin": args.margin, "seed": args.seed}
+        passed, log = run_bench(args.simulate, files, "scan_flush_tb", args.seed, plusargs, args.work, "scan flush")
+        if not passed:
+            raise Failure(f"the flush failed, see {log}")
     except Failure as failure:
         sys.exit(f"scan flush: FAIL: {failure}")
 
