@@ -1543,7 +1543,30 @@ module wab_tb;
       end
       push_write(REDO, line, 16'h0200);
     end
-    wait_write_stall(50, 3000, accepted);
+    // Until the fifth line of a set arrives, ready may only blink.
+    begin
+      longint start;
+      int low_run;
+      int longest;
+      int waited;
+      start = count_writes;
+      low_run = 0;
+      longest = 0;
+      waited = 0;
+      while (low_run < 50 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+        low_run = host_wr_ready === 1'b0 ? low_run + 1 : 0;
+        if (count_writes - start < longint'(first_full) && low_run > longest) begin
+          longest = low_run;
+        end
+      end
+      accepted = int'(count_writes - start);
+      $display("FIGURE capacity_longest_ready_low %0d", longest);
+      if (longest > 8) begin
+        fail($sformatf("host_wr_ready low for %0d cycles before the first full set", longest));
+      end
+    end
     $display("FIGURE capacity_lines %0d", accepted);
     $display("FIGURE capacity_first_full_set %0d", first_full);
     if (accepted < first_full) begin
