@@ -1382,13 +1382,20 @@ module wab_tb;
 
   // epochs, wrap and the durable epoch
   task automatic test_epochs();
+    int lone_banks [3] = '{0, 1, 3};
     drops_expected = 2;
     traffic_defaults();
 
-    // a lone write to bank 2, closed, must become durable
+    // a lone write in each bank, closed, must become durable
     cycles(20);
     if (stat_durable_valid !== 1'b0) begin
       fail("stat_durable_valid high before any epoch");
+    end
+    foreach (lone_banks[i]) begin
+      push_write(REDO, line_in(lone_banks[i], 5, 1), 16'h0005 + 16'(i));
+      push_write(CLOSE, 40'h0, 16'h0005 + 16'(i));
+      wait_writes(100);
+      expect_durable(16'h0005 + 16'(i), 200, $sformatf("lone write in bank %0d", lone_banks[i]));
     end
     push_write(REDO, line_in(2, 5, 1), 16'h0009);
     push_write(CLOSE, 40'h0, 16'h0009);
@@ -1526,7 +1533,7 @@ module wab_tb;
     logic [39:0] stalled_lines [$];
     traffic_defaults();
 
-    // distinct redo lines with media stalled: the first full index set stops the channel
+    // With media stalled, distinct redo lines run into the first full index set.
     media_mode = MEDIA_OFF;
     foreach (per_set[i]) begin
       per_set[i] = 0;
@@ -1619,7 +1626,8 @@ module wab_tb;
     $display("FIGURE queued_line_reads_cycles %0d", cycle - start_cycle);
     drain(4000);
 
-    // The same with the epoch table full, the queued writes of line Y each opening an epoch.
+    // The epoch table fills with media stalled. The queued writes of line Y each open an epoch,
+    // and Y is read in every cycle while they trickle in.
     media_mode = MEDIA_OFF;
     for (int i = 0; i < 80; i++) begin
       push_write(REDO, line_in(i % 4, i % 64, 3 + i / 64), 16'h0300 + 16'(i));
