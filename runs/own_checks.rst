@@ -102,13 +102,20 @@ Runs on what exists today
 
 No level has been routed yet, so there is no ``final.v`` and no sign-off
 parasitics. Every check that needs them fails for that reason, which is the
-failure path we wanted to see. The flow also has no ``final-*`` stage yet,
-so the rebuild step of ``make signoff`` stops with
-``rebuild: the flow has no stage final-bank, so no level reaches its final
-layout``. ``make signoff`` itself was not run, because its rebuild would
-have rerun synthesis and placement in the folders that other work is using.
-Its ``signoff-LEVEL`` step was run on the bank with ``--only lock``, which
-gave SIGNOFF PARTIAL and so failed, as it should.
+failure path we wanted to see.
+
+``make signoff`` was run once in a copy of the working tree (sources as they stood,
+with a build folder of its own below ``build/signoff_own``, so that it
+rebuilt from nothing and touched no other build), with
+``SIGNOFF_OPTIONS="--only lock,design"`` to keep the sign-off runs short.
+Synthesis of all three levels passed. The rebuild then stopped at the
+bank's floorplan check, ``FAIL utilization 56.67% of a 22404 um2 core
+(target 53 +- 2%)``, before it reached the missing routing stages. Each
+sign-off run gave SIGNOFF PARTIAL, which the step counts as a failure, and
+the own checks failed for the missing final netlists as below. The summary
+ended with 13 of 15 steps failed and exit 2. With the placement passing,
+the rebuild would stop next at ``rebuild: the flow has no stage final-bank,
+so no level reaches its final layout``.
 
 ``make own-checks``:
 
@@ -155,12 +162,32 @@ On the placed netlists of the partitions, which are real inputs:
    * - ``scan-wab_seq`` on the placed sequencer
      - PASS, two chains of 4,770 flops, neither inverting, 48 bits each
 
-The placed bank still has the older ``\release`` port, which the scan
-wrapper reaches as an escaped name. ``tests/scan/partition_chains.v`` is a
-small top that runs its chains through the placed bank and sequencer, one
-of them out and back into the sequencer and one through an inverter. Its
-flush passed with the lengths and inversions traced through the hierarchy
-(3,830, 3,829, 9,540 and 1 flops):
+The placed bank in the main build still has the older ``\release`` port,
+which the scan wrapper reaches as an escaped name.
+
+In the copy of the tree we then placed the sequencer and the top as well
+(with the partitions' abstracts), which gives netlists of the current RTL
+with every chain stitched. On these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-wab_top`` on the placed top, banks and sequencer
+     - PASS, 12 chains: the top's own 787 and 786 flops, 4,411 and 4,410
+       in each bank, 4,772 and 4,772 in the sequencer, 55,497 flops in all,
+       none wrong, 8 s
+   * - ``fourstate-netlist`` on the same three netlists
+     - PASS, 137 writes, 73 reads, no unknown output
+   * - ``vt-wab_bank``, ``vt-wab_seq``, ``vt-wab_top``
+     - PASS, SLVT 3.1%, 0.3% and 0.0%
+
+``tests/scan/partition_chains.v`` is a small top that runs its chains
+through the placed bank and sequencer of the main build, one of them out
+and back into the sequencer and one through an inverter. Its flush passed
+with the lengths and inversions traced through the hierarchy (3,830, 3,829,
+9,540 and 1 flops):
 
 ::
 
@@ -233,10 +260,13 @@ u_bank0/drain_req_q$_SDFF_PP0_/CLK (limit 60.0)``.
 Open points
 -----------
 
-- Nothing has run on a routed layout. The scan flush of the top, the
-  netlist four-state run, flat timing and the clock tree check have run
-  only on stand-ins, and their first real results will come with the
-  routing stages.
+- Nothing has run on a routed layout. The scan flush and the netlist
+  four-state run have run on placed netlists, and flat timing and the
+  clock tree check only on synthesized netlists without parasitics. Their
+  first real results will come with the routing stages.
+- The scan tracer accepts only scan flops, buffers, delay cells and
+  inverters on a chain. A lockup latch or any other cell there fails the
+  check until the tracer learns it.
 - The flat scripts read ``build/LEVEL/final/final.v`` with the parasitics
   that the sign-off run extracted from ``final.def``. If the flow's netlist
   and the DEF ever name nets differently, the parasitics will not annotate
