@@ -1249,7 +1249,7 @@ module wab_tb;
 
   // protocol errors and config registers
   task automatic test_errors();
-    drops_expected = 6;
+    drops_expected = 6 + 32;
     traffic_defaults();
     expect_errors(4'b0000, "after reset");
 
@@ -1377,6 +1377,34 @@ module wab_tb;
       auto_reads = 1'b1;
       cycles(400);
       drain(3000);
+    end
+
+    // Every bit of the epoch age compare. For bit k the epoch moves to one with bit k clear,
+    // a record 2^k ahead then sets the bit without a carry and opens, and a record 2^k behind
+    // clears it again without a borrow and is dropped. Random distances and exactly half the
+    // range ahead follow.
+    begin
+      logic [15:0] current;
+      logic [15:0] distance;
+      current = cur_epoch + 16'h0010;
+      push_write(REDO, line_in(0, 50, 9), current);
+      for (int k = 0; k < 31; k++) begin
+        distance = k < 15 ? 16'(1 << k) : 16'(1 + random_below(16'h7fff));
+        if (k < 15 && current[k]) begin
+          current = current + distance;
+          push_write(REDO, line_in(k % 4, 54, 9), current);
+        end
+        current = current + distance;
+        push_write(k % 3 == 2 ? UNDO : REDO, line_in(k % 4, 52, 9), current);
+        push_write(REDO, line_in(k % 4, 51, 9), current - distance);
+      end
+      push_write(REDO, line_in(1, 53, 9), current + 16'h8000);
+      wait_writes(400);
+      expect_errors(4'b0001, "epoch age compare");
+      push_config(REG_ERROR_CLEAR, 64'h1);
+      wait_writes(100);
+      expect_errors(4'b0000, "after the epoch age compare");
+      drain(2000);
     end
   endtask
 
