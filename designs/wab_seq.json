@@ -56,6 +56,8 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=reset +seed=1",
       "+test=reset +seed=3",
       "+test=errors",
       "+test=epochs",
