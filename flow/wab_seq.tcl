@@ -1,7 +1,7 @@
 # Epoch sequencer settings by stage
 
 # floorplan
-set die_width 107.73
+set die_width 108.108
 set die_height 100.44
 set core_margin 1.08
 set target_utilization 53
