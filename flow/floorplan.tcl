@@ -42,16 +42,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-if {[info exists cell_regions]} {
-  source $flow_dir/regions.tcl
-}
-
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # scan flops
 source $flow_dir/scan_swap.tcl
+
+# Regions come after the swap, which makes the flops anew.
+if {[info exists cell_regions]} {
+  source $flow_dir/regions.tcl
+}
 
 # power grid
 source $flow_dir/$pdn_script

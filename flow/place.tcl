@@ -18,7 +18,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 # first placement and scan chains
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
-if {[info exists input_register_reach]} {
+if {[info exists input_registers]} {
   source $flow_dir/input_registers.tcl
 }
 

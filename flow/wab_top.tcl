@@ -40,7 +40,10 @@ set pin_groups {
   {right <0.5 {media_wr_data media_wr_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
   {right <0.5 {media_rd_valid media_rd_addr media_rd_id}}
 }
-set input_register_ports {host_wr_* host_rd_*}
+
+# Host inputs go straight into registers at their pins, so that the host
+# input budget can tighten.
+set input_registers {host_wr_* host_rd_*}
 set input_register_reach 20
 
 # power
