@@ -61,7 +61,8 @@
       "+test=errors",
       "+test=epochs",
       "+test=capacity",
-      "+test=sets"
+      "+test=sets",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

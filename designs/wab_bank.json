@@ -62,7 +62,8 @@
       "+test=errors",
       "+test=epochs",
       "+test=capacity",
-      "+test=sets"
+      "+test=sets",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

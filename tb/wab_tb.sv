@@ -15,6 +15,7 @@ module wab_tb;
   localparam int ERROR_SET_LATENCY = 2;
   // No latency is stated for ERROR_CLEAR, so a cleared bit may stay up for 8 cycles.
   localparam int ERROR_CLEAR_LATENCY = 8;
+  localparam int SEED_SETTLE = 4;
   localparam int RESET_CYCLES = 8;
   localparam int READY_FIRST_EDGE = 5;
   localparam int READY_LAST_EDGE = 9;
@@ -212,6 +213,16 @@ module wab_tb;
   int generation = 0;
 
   int pending_records = 0;
+  longint last_media_cycle = -1000;
+
+  // A HASH_SEED packet less than SEED_SETTLE cycles after the last media acceptance may go
+  // either way, so the bench reads stat_error[1] once the bit must have been set.
+  bit seed_open = 1'b0;
+  logic [15:0] seed_offered = '0;
+  longint seed_decide_cycle = 0;
+  int seed_open_count = 0;
+  int seed_open_applied = 0;
+  longint seed_gap = 0;
 
   // epoch front end as the specification states it
   bit have_epoch = 1'b0;
@@ -384,6 +395,7 @@ module wab_tb;
     durable_matched = 1'b1;
     error_model = '0;
     bench_seed = '0;
+    seed_open = 1'b0;
     media_waiting = 1'b0;
   endfunction
 
@@ -440,10 +452,22 @@ module wab_tb;
       CONFIG: begin
         case (host_wr_addr[13:6])
           REG_HASH_SEED: begin
-            if (pending_records == 0) begin
-              bench_seed = host_wr_data[15:0];
-            end else begin
+            if (seed_open) begin
+              fail("second HASH_SEED packet before the first one's outcome is known");
+            end
+            seed_gap = cycle - last_media_cycle;
+            if (pending_records > 0) begin
               set_error(1);
+            end else if (cycle - last_media_cycle >= longint'(SEED_SETTLE)) begin
+              bench_seed = host_wr_data[15:0];
+            end else if (error_model[1]) begin
+              fail("HASH_SEED packet with an open outcome while stat_error[1] is already set");
+            end else begin
+              seed_open = 1'b1;
+              seed_offered = host_wr_data[15:0];
+              seed_decide_cycle = cycle + longint'(ERROR_SET_LATENCY) + 1;
+              error_settle[1] = seed_decide_cycle;
+              seed_open_count++;
             end
           end
           REG_ERROR_CLEAR: clear_errors(host_wr_data[3:0]);
@@ -629,11 +653,21 @@ module wab_tb;
     records[serial] = found;
     epoch_pending[seq]--;
     pending_records--;
+    last_media_cycle = cycle;
     update_durable();
   endfunction
 
   function automatic void check_status();
     int shown;
+    if (seed_open && cycle >= seed_decide_cycle) begin
+      seed_open = 1'b0;
+      if (stat_error[1] === 1'b1) begin
+        error_model[1] = 1'b1;
+      end else begin
+        bench_seed = seed_offered;
+        seed_open_applied++;
+      end
+    end
     for (int i = 0; i < 4; i++) begin
       if (cycle > error_settle[i] && stat_error[i] !== error_model[i]) begin
         fail($sformatf("stat_error[%0d] is %b, expected %b", i, stat_error[i], error_model[i]));
@@ -1799,6 +1833,310 @@ module wab_tb;
     drain(3000);
   endtask
 
+  // helpers for the directed protocol cases
+  task automatic wait_media_offer(int limit);
+    int waited;
+    waited = 0;
+    while (media_wr_valid !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no record offered to media within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_line_every_cycle(logic [39:0] line);
+    line_pool.delete();
+    line_pool.push_back(line);
+    read_recent_percent = 0;
+    read_load = 100;
+    auto_reads = 1'b1;
+  endtask
+
+  // With media stalled, four new lines of a set and sixteen lines of other sets of its bank
+  // must all be taken. A way of the set that leaked leaves the fourth line without a way,
+  // and the index work behind it then stops the write channel for good.
+  task automatic check_set_free(int bank, int set, int tag, logic [15:0] epoch);
+    int waited;
+    int low_run;
+    int longest;
+    auto_reads = 1'b0;
+    media_mode = MEDIA_OFF;
+    wait_reads(100);
+    cycles(READ_LIMIT + 2);
+    for (int i = 0; i < 4; i++) begin
+      push_write(REDO, line_in(bank, set, tag + i), epoch);
+    end
+    for (int i = 0; i < 16; i++) begin
+      push_write(REDO, line_in(bank, (set + 1 + i) % 64, tag), epoch);
+    end
+    waited = 0;
+    low_run = 0;
+    longest = 0;
+    while ((write_queue.size() > 0 || write_offered) && waited < 300) begin
+      @(negedge clk);
+      waited++;
+      low_run = host_wr_ready === 1'b0 ? low_run + 1 : 0;
+      if (low_run > longest) begin
+        longest = low_run;
+      end
+    end
+    if (write_queue.size() > 0 || write_offered) begin
+      fail($sformatf("set %0d of bank %0d did not take four new lines with media stalled (%0d writes waiting)", set,
+                     bank, write_queue.size() + 1));
+      write_queue.delete();
+      flush_offers = 1'b1;
+    end else if (longest > 8) begin
+      fail($sformatf("host_wr_ready low for %0d cycles while set %0d of bank %0d had free ways", longest, set, bank));
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_queue.push_back(line_in(bank, set, tag + i));
+    end
+    wait_reads(100);
+    cycles(READ_LIMIT + 2);
+    drain(2000);
+  endtask
+
+  // directed cases of the protocol models
+  task automatic test_protocol();
+    logic [15:0] epoch;
+    logic [39:0] line;
+    traffic_defaults();
+    epoch = 16'h0b00;
+
+    // Seed change close to a media acceptance while the first bank may still hold the slot.
+    // The first packet lands 0 to 6 cycles after the acceptance of A, and the packet that
+    // moves the seed back lands 6 to 0 cycles after the acceptance of the second A.
+    for (int round = 0; round < 7; round++) begin
+      line = line_in(0, 20 + round, 40 + round);
+      media_mode = MEDIA_COUNT;
+      media_allow = 0;
+      read_line_every_cycle(line);
+      push_write(REDO, line, epoch);
+      wait_writes(100);
+      wait_media_offer(200);
+      media_allow = 1;
+      cycles(round);
+      push_config(REG_HASH_SEED, 64'h1);
+      wait_writes(100);
+      cycles(ERROR_SET_LATENCY + 2);
+      $display("seed round %0d: seed 1 packet %0d cycles after the media acceptance, seed now %h", round, seed_gap,
+               bench_seed);
+      push_write(REDO, line, epoch);
+      wait_writes(100);
+      wait_media_offer(200);
+      media_allow = 1;
+      cycles(6 - round);
+      push_config(REG_HASH_SEED, 64'h0);
+      wait_writes(100);
+      cycles(READ_LIMIT + ERROR_SET_LATENCY + 2);
+      $display("seed round %0d: seed 0 packet %0d cycles after the media acceptance, seed now %h", round, seed_gap,
+               bench_seed);
+      drain(500);
+      if (bench_seed != 16'h0) begin
+        push_config(REG_HASH_SEED, 64'h0);
+      end
+      if (error_model[1]) begin
+        push_config(REG_ERROR_CLEAR, 64'h2);
+      end
+      wait_writes(100);
+      cycles(ERROR_CLEAR_LATENCY + 2);
+      if (bench_seed != 16'h0) begin
+        fail("hash seed did not return to 0 with the buffer empty");
+      end
+    end
+    $display("FIGURE seed_open_packets %0d", seed_open_count);
+    $display("FIGURE seed_open_applied %0d", seed_open_applied);
+    expect_errors(4'b0000, "after the seed changes next to media acceptances");
+
+    // A is drained and held at media, then written again, and media_wr_ready rises 0 to 7
+    // cycles after the second write is accepted. A is read in every cycle.
+    for (int delay = 0; delay < 8; delay++) begin
+      traffic_defaults();
+      line = line_in(delay % 4, 30, 70 + delay);
+      media_mode = MEDIA_OFF;
+      push_write(REDO, line, epoch);
+      wait_writes(100);
+      wait_media_offer(200);
+      read_line_every_cycle(line);
+      cycles(3);
+      push_write(REDO, line, epoch);
+      cycles(delay);
+      media_mode = MEDIA_ON;
+      wait_writes(100);
+      cycles(20);
+      drain(500);
+    end
+
+    // Three ways of a set are taken, then two new lines of the set follow with lookups to
+    // the bank around them, so the second one waits for a free way.
+    for (int variant = 0; variant < 4; variant++) begin
+      int bank;
+      int set;
+      traffic_defaults();
+      bank = variant;
+      set = 9 + 7 * variant;
+      media_mode = MEDIA_OFF;
+      for (int i = 0; i < 3; i++) begin
+        push_write(REDO, line_in(bank, set, 80 + i), epoch);
+      end
+      wait_writes(100);
+      cycles(20);
+      push_write(REDO, line_in(bank, set, 83), epoch);
+      cycles(1);
+      read_queue.push_back(line_in(bank, set, 80));
+      if (variant == 1) begin
+        cycles(1);
+      end else if (variant == 2) begin
+        read_queue.push_back(line_in(bank, set, 83));
+      end
+      push_write(REDO, line_in(bank, set, 84), epoch);
+      if (variant == 3) begin
+        for (int i = 0; i < 6; i++) begin
+          read_queue.push_back(line_in(bank, set, 80 + i % 5));
+        end
+      end
+      wait_writes(100);
+      wait_reads(100);
+      for (int i = 0; i < 5; i++) begin
+        read_queue.push_back(line_in(bank, set, 80 + i));
+      end
+      wait_reads(100);
+      cycles(30);
+      for (int i = 0; i < 5; i++) begin
+        read_queue.push_back(line_in(bank, set, 80 + i));
+      end
+      wait_reads(100);
+      cycles(READ_LIMIT + 2);
+      media_mode = MEDIA_ON;
+      drain(500);
+      check_set_free(bank, set, 90, epoch);
+    end
+
+    // Two writes of A back to back, with lookups to the bank in a different pattern of the
+    // following cycles each round, then A read in each of the next 8 cycles.
+    begin
+      logic [7:0] patterns [8] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0e, 8'h55, 8'hff};
+      foreach (patterns[round]) begin
+        int bank;
+        traffic_defaults();
+        bank = round % 4;
+        line = line_in(bank, 44, 100 + round);
+        media_mode = round % 2 == 0 ? MEDIA_OFF : MEDIA_ON;
+        push_write(REDO, line_in(bank, 44, 120), epoch);
+        wait_writes(100);
+        cycles(12);
+        push_write(REDO, line, epoch);
+        push_write(REDO, line, epoch);
+        for (int k = 0; k < 8; k++) begin
+          if (patterns[round][k]) begin
+            read_queue.push_back(k % 3 == 0 ? line : line_in(bank, 44 + k, 120));
+          end
+          cycles(1);
+        end
+        for (int k = 0; k < 8; k++) begin
+          read_queue.push_back(line);
+        end
+        wait_writes(100);
+        wait_reads(100);
+        cycles(READ_LIMIT + 2);
+        media_mode = MEDIA_ON;
+        drain(500);
+        for (int k = 0; k < 4; k++) begin
+          read_queue.push_back(line);
+        end
+        wait_reads(100);
+        cycles(READ_LIMIT + 2);
+        if (round % 4 == 3) begin
+          check_set_free(bank, 44, 130 + round, epoch);
+        end
+      end
+    end
+
+    // A is superseded, its first record reaches media and is released while the second one
+    // waits at media, and 255 more records of the bank then wrap its log into the first
+    // record's slot. The last of them is a line of A's set.
+    begin
+      logic [39:0] others [3];
+      int unsigned tail_serial;
+      traffic_defaults();
+      line = line_in(1, 40, 140);
+      foreach (others[i]) begin
+        others[i] = line_in(1, 40, 141 + i);
+      end
+      media_mode = MEDIA_COUNT;
+      media_allow = 0;
+      push_write(REDO, line, epoch);
+      push_write(REDO, line, epoch);
+      wait_writes(100);
+      wait_media_offer(200);
+      media_allow = 1;
+      cycles(10);
+      if (media_allow != 0) begin
+        fail("first record of A was not taken by media");
+      end
+      for (int i = 0; i < 8; i++) begin
+        read_queue.push_back(line);
+      end
+      wait_reads(100);
+      for (int i = 0; i < 255; i++) begin
+        if (i % 4 == 0 || i == 254) begin
+          push_write(REDO, others[i % 3], epoch);
+        end else begin
+          push_write(i % 7 == 0 ? UNDO : REDO, line_in(1, 41 + i % 20, 150 + (i / 20) % 3), epoch);
+        end
+      end
+      line_pool.delete();
+      line_pool.push_back(line);
+      foreach (others[i]) begin
+        line_pool.push_back(others[i]);
+      end
+      read_recent_percent = 0;
+      read_load = 30;
+      auto_reads = 1'b1;
+      wait_writes(1000);
+      auto_reads = 1'b0;
+      wait_reads(100);
+      tail_serial = serial_next;
+      read_queue.push_back(line);
+      read_queue.push_back(others[254 % 3]);
+      read_queue.push_back(line);
+      wait_reads(100);
+      cycles(READ_LIMIT + 2);
+      if (!records.exists(tail_serial) || records[tail_serial].line != others[254 % 3]) begin
+        fail("slot reuse case: the last write is not the line of A's set");
+      end
+      media_mode = MEDIA_ON;
+      drain(3000);
+      check_set_free(1, 40, 160, epoch);
+    end
+
+    // Index updates fall behind the log writes of one set while reads to that bank arrive
+    // in every cycle, so the drain catches up with them. The second pass uses six lines,
+    // so records also wait for a way to come free.
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start;
+      longint media0;
+      traffic_defaults();
+      for (int i = 0; i < (pass == 0 ? 4 : 6); i++) begin
+        line_pool.push_back(line_in(2, 17 + pass, 60 + i));
+      end
+      for (int i = 0; i < 300; i++) begin
+        push_write(REDO, line_pool[i % line_pool.size()], epoch);
+      end
+      read_recent_percent = 0;
+      auto_reads = 1'b1;
+      start = cycle;
+      media0 = count_media;
+      wait_writes(6000);
+      $display("index lag pass %0d: 300 writes of %0d lines in %0d cycles, %0d drained", pass, line_pool.size(),
+               cycle - start, count_media - media0);
+      drain(6000);
+    end
+  endtask
+
   // run
   initial begin
     int unsigned seed_arg;
@@ -1825,6 +2163,7 @@ module wab_tb;
       "epochs": test_epochs();
       "capacity": test_capacity();
       "sets": test_sets();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
