@@ -63,7 +63,8 @@
       "+test=epochs",
       "+test=capacity",
       "+test=sets",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=boundaries"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_seq"

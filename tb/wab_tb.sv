@@ -679,19 +679,25 @@ module wab_tb;
     if (durable_shown >= 0 && stat_durable_valid !== 1'b1) begin
       fail("stat_durable_valid fell without a reset");
     end
+    // An epoch number can come back after a wrap, so the newest use of it between the
+    // last shown and the durable epoch is the one taken.
     if (stat_durable_valid === 1'b1) begin
-      if (!epoch_seq_of.exists(int'(stat_durable_epoch))) begin
-        fail($sformatf("stat_durable_epoch %h names no epoch since reset", stat_durable_epoch));
-      end else begin
-        shown = epoch_seq_of[int'(stat_durable_epoch)];
-        if (shown < durable_shown) begin
-          fail($sformatf("stat_durable_epoch went back to %h", stat_durable_epoch));
+      shown = -1;
+      for (int k = durable_seq; k >= 0 && k >= durable_shown; k--) begin
+        if (epoch_number[k] === stat_durable_epoch) begin
+          shown = k;
+          break;
         end
+      end
+      if (shown >= 0) begin
         durable_shown = shown;
-        if (shown > durable_seq) begin
-          fail($sformatf("stat_durable_epoch %h reported early (durable is %s)", stat_durable_epoch,
-                         durable_seq < 0 ? "none" : $sformatf("%h", epoch_number[durable_seq])));
-        end
+      end else if (!epoch_seq_of.exists(int'(stat_durable_epoch))) begin
+        fail($sformatf("stat_durable_epoch %h names no epoch since reset", stat_durable_epoch));
+      end else if (epoch_seq_of[int'(stat_durable_epoch)] > durable_seq) begin
+        fail($sformatf("stat_durable_epoch %h reported early (durable is %s)", stat_durable_epoch,
+                       durable_seq < 0 ? "none" : $sformatf("%h", epoch_number[durable_seq])));
+      end else begin
+        fail($sformatf("stat_durable_epoch went back to %h", stat_durable_epoch));
       end
     end
     if (!durable_matched) begin
@@ -2137,6 +2143,173 @@ module wab_tb;
     end
   endtask
 
+  // Move the current epoch to the target through accepted records, in steps of at most 2^14.
+  task automatic move_epoch(logic [15:0] target, ref int moves);
+    logic [15:0] next;
+    while (!(have_epoch && !cur_closed && cur_epoch == target)) begin
+      next = !have_epoch || epoch_newer(target, cur_epoch) ? target : cur_epoch + 16'h4000;
+      push_write(REDO, line_in(moves % 4, 56 + (moves / 4) % 4, 170), next);
+      moves++;
+      wait_writes(100);
+    end
+  endtask
+
+  // One record with epoch probe while current is open, then its accept or drop on stat_error[0].
+  task automatic probe_epoch(logic [15:0] current, logic [15:0] probe, ref int moves);
+    bit newer;
+    move_epoch(current, moves);
+    newer = epoch_newer(probe, current);
+    push_write(moves % 3 == 0 ? UNDO : REDO, line_in(moves % 4, 60, 171), probe);
+    moves++;
+    wait_writes(100);
+    cycles(ERROR_SET_LATENCY + 2);
+    if (stat_error[0] !== !newer) begin
+      fail($sformatf("record of epoch %h with %h open: stat_error[0] %b, expected %b", probe, current, stat_error[0],
+                     !newer));
+    end
+    if (!newer) begin
+      drops_expected++;
+      push_config(REG_ERROR_CLEAR, 64'h1);
+      wait_writes(100);
+      cycles(ERROR_CLEAR_LATENCY + 1);
+    end
+  endtask
+
+  // epoch compare, descriptor ring limit and set hash at their boundaries
+  task automatic test_boundaries();
+    int moves;
+    logic [15:0] patterns [3];
+    logic [15:0] distances [5] = '{16'h7ffe, 16'h7fff, 16'h8000, 16'h8001, 16'h8002};
+    logic [15:0] bases [5];
+    drops_expected = 0;
+    traffic_defaults();
+    moves = 0;
+
+    // Epoch pairs one bit apart at every position, each way, with the other bits clear, set
+    // and random, then distances around half the range.
+    patterns = '{16'h0000, 16'hffff, 16'(random_next())};
+    for (int k = 0; k < 16; k++) begin
+      foreach (patterns[p]) begin
+        probe_epoch(patterns[p] & ~16'(1 << k), patterns[p] | 16'(1 << k), moves);
+        probe_epoch(patterns[p] | 16'(1 << k), patterns[p] & ~16'(1 << k), moves);
+      end
+    end
+    bases = '{16'h0000, 16'hffff, 16'h7fff, 16'h8000, 16'(random_next())};
+    foreach (bases[b]) begin
+      foreach (distances[d]) begin
+        probe_epoch(bases[b], bases[b] + distances[d], moves);
+      end
+    end
+    $display("FIGURE epoch_probe_drops %0d", drops_expected);
+    drain(2000);
+
+    // One bank fills its descriptor ring with media stalled. The records of the older epoch
+    // in bank 0 come first and keep the later epoch from being selected, so every record of
+    // bank 1 holds a descriptor, and the write channel must stop at 256 of them. In the
+    // second round bank 1 reaches the limit with writes to bank 2 between its own.
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] older;
+      int banks [$];
+      int accepted;
+      int bank1;
+      older = cur_epoch + 16'h0010;
+      media_mode = MEDIA_OFF;
+      for (int i = 0; i < 40; i++) begin
+        push_write(REDO, line_in(0, i, 180 + round), older);
+        banks.push_back(0);
+      end
+      for (int i = 0; i < (round == 0 ? 300 : 450); i++) begin
+        if (round == 1 && i % 3 == 2) begin
+          push_write(REDO, line_in(2, i % 32, 182), older + 16'h1);
+          banks.push_back(2);
+        end else begin
+          push_write(i % 5 == 4 ? UNDO : REDO, line_in(1, i % 16, 183 + round), older + 16'h1);
+          banks.push_back(1);
+        end
+      end
+      wait_write_stall(30, 2000, accepted);
+      bank1 = 0;
+      for (int i = 0; i < accepted && i < banks.size(); i++) begin
+        bank1 += banks[i] == 1 ? 1 : 0;
+      end
+      $display("FIGURE ring_limit_bank1_records_%0d %0d", round, bank1);
+      if (bank1 != 256) begin
+        fail($sformatf("write channel stopped at %0d records of bank 1 with its ring at the limit, expected 256", bank1));
+      end
+      cycles(100);
+      media_mode = MEDIA_RANDOM;
+      media_percent = 10;
+      cycles(600);
+      drain(6000);
+    end
+
+    // Under a seed with every hash bit in use, 256 random lines of bank 3, four in each set,
+    // must all be taken with media stalled, and the write channel may only blink meanwhile.
+    // The seed adds a constant into the set number, so it moves a group of lines to another
+    // set but never changes which lines share one.
+    begin
+      int per_set [64];
+      bit taken [logic [39:0]];
+      logic [39:0] lines [$];
+      logic [39:0] line;
+      longint start;
+      int low_run;
+      int longest;
+      int waited;
+      push_config(REG_HASH_SEED, 64'h0047);
+      wait_writes(100);
+      cycles(ERROR_SET_LATENCY + 2);
+      if (bench_seed !== 16'h0047) begin
+        fail("HASH_SEED 0047 not taken with the buffer empty");
+      end
+      foreach (per_set[i]) begin
+        per_set[i] = 0;
+      end
+      while (lines.size() < 256) begin
+        line = {8'h5c, 32'(random_next())};
+        if (bank_of(line, bench_seed) == 2'd3 && per_set[set_of(line, bench_seed)] < 4 && !taken.exists(line)) begin
+          per_set[set_of(line, bench_seed)]++;
+          taken[line] = 1'b1;
+          lines.push_back(line);
+        end
+      end
+      media_mode = MEDIA_OFF;
+      foreach (lines[i]) begin
+        push_write(REDO, lines[i], cur_epoch);
+      end
+      start = count_writes;
+      low_run = 0;
+      longest = 0;
+      waited = 0;
+      while (count_writes - start < 256 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+        low_run = host_wr_ready === 1'b0 ? low_run + 1 : 0;
+        if (low_run > longest) begin
+          longest = low_run;
+        end
+      end
+      $display("FIGURE hash_fill_longest_ready_low %0d", longest);
+      if (count_writes - start < 256) begin
+        fail($sformatf("bank 3 took %0d of 256 lines spread four to a set", count_writes - start));
+        write_queue.delete();
+        flush_offers = 1'b1;
+      end else if (longest > 8) begin
+        fail($sformatf("host_wr_ready low for %0d cycles while no set of bank 3 was full", longest));
+      end
+      for (int i = 0; i < 64; i++) begin
+        read_queue.push_back(lines[random_below(256)]);
+      end
+      wait_reads(200);
+      cycles(READ_LIMIT + 2);
+      drain(4000);
+      push_config(REG_HASH_SEED, 64'h0);
+      wait_writes(100);
+      cycles(ERROR_SET_LATENCY + 2);
+      expect_errors(4'b0000, "after the set hash fill");
+    end
+  endtask
+
   // run
   initial begin
     int unsigned seed_arg;
@@ -2164,6 +2337,7 @@ module wab_tb;
       "capacity": test_capacity();
       "sets": test_sets();
       "protocol": test_protocol();
+      "boundaries": test_boundaries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
