@@ -2245,8 +2245,8 @@ module wab_tb;
 
     // Under a seed with every hash bit in use, 256 random lines of bank 3, four in each set,
     // must all be taken with media stalled, and the write channel may only blink meanwhile.
-    // The seed adds a constant into the set number, so it moves a group of lines to another
-    // set but never changes which lines share one.
+    // The seed is XORed into the set number, so it moves a group of lines to another set
+    // but never changes which lines share one.
     begin
       int per_set [64];
       bit taken [logic [39:0]];
