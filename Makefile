@@ -166,3 +166,4 @@ clean:
 FORCE:
 
 -include signoff.mk
+-include flow/backend.mk
