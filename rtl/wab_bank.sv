@@ -118,6 +118,7 @@ module wab_bank
   logic lk_line_read;
   logic [SLOT_W-1:0] lk_line_slot;
   logic lk_line_claim;
+  logic lk_queued_hit;
 
   // macro ports
   logic line_ce;
@@ -221,6 +222,7 @@ module wab_bank
     .line_claim(lk_line_claim),
     .queue_select(queue_select),
     .queue_entry(queue_entry),
+    .queued_hit(lk_queued_hit),
     .line_rdata(line_rdata),
     .queue_line(queue_line),
     .lk_hit(lk_hit),
@@ -241,6 +243,7 @@ module wab_bank
     .lk_line_read(lk_line_read),
     .lk_line_slot(lk_line_slot),
     .lk_line_claim(lk_line_claim),
+    .lk_queued_hit(lk_queued_hit),
     .index_waiting(index_waiting),
     .index_cycles(index_cycles),
     .drain_owed(drain_owed),

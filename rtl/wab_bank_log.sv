@@ -4,7 +4,8 @@
 // drain pointer and freed at the release pointer. Every data and metadata macro cycle goes to
 // a lookup hit first, then to the log write of the write-queue head, then to a drain read.
 // When waiting work has yielded to lookups four cycles in a row, we ask the top to hold reads
-// off for as many cycles as that work needs.
+// off for long enough that every kind of waiting work gets its macro cycles once the lookups
+// already accepted have passed.
 module wab_bank_log
   import wab_pkg::*;
 #(
@@ -26,6 +27,7 @@ module wab_bank_log
   input  logic              lk_line_read,
   input  logic [SLOT_W-1:0] lk_line_slot,
   input  logic              lk_line_claim,
+  input  logic              lk_queued_hit,
 
   // index work waiting for the index macro
   input  logic              index_waiting,
@@ -75,6 +77,7 @@ module wab_bank_log
   logic log_full;
   logic log_ready;
   logic slot_done;
+  logic drain_room;
   logic drain_ready_work;
 
   assign log_full = slots_used[SLOT_W];
@@ -86,7 +89,8 @@ module wab_bank_log
   assign slot_done = (drain_ptr != log_tail) && !(work_head_valid && (work_head_slot == drain_ptr[SLOT_W-1:0]));
   // Slots are read ahead of their requests, which come in log order. A line granted in this
   // cycle leaves the buffer at the edge of the read, so it frees its place for the read.
-  assign drain_ready_work = slot_done && ((drain_lines - LINES_W'(grant_q)) < LINES_W'(DRAIN_LINES)) && (drained_unreleased < PTR_W'(DRAIN_AHEAD));
+  assign drain_room = ((drain_lines - LINES_W'(grant_q)) < LINES_W'(DRAIN_LINES)) && (drained_unreleased < PTR_W'(DRAIN_AHEAD));
+  assign drain_ready_work = slot_done && drain_room;
   assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
 
   assign log_slot = log_tail[SLOT_W-1:0];
@@ -156,6 +160,8 @@ module wab_bank_log
   logic drain_yield;
   logic index_yield;
   logic yield;
+  logic log_waiting;
+  logic drain_waiting;
   logic [1:0] line_cycles;
   logic [1:0] hold_cycles;
   logic [1:0] yield_run;
@@ -167,8 +173,23 @@ module wab_bank_log
   assign drain_yield = drain_ready_work && drain_owed && lk_line_claim;
   assign index_yield = index_waiting && lk_busy;
   assign yield = log_yield || drain_yield || index_yield;
-  assign line_cycles = 2'(log_yield) + 2'(drain_yield);
-  assign hold_cycles = (index_yield && (index_cycles > line_cycles)) ? index_cycles : line_cycles;
+
+  // The hold is sized for the work that will be waiting once the index update has run, so a
+  // log write stalled on a full index-work queue and a drain read stalled on the undone head
+  // slot both count. A hit on a queued line claims the line port for two cycles, so while such
+  // hits are in the pipeline we add a cycle for one that may be accepted just before the hold
+  // takes effect.
+  assign log_waiting = head_valid && !log_full;
+  assign drain_waiting = drain_owed && (drain_ptr != log_tail) && drain_room;
+  assign line_cycles = lk_line_claim ? 2'(log_waiting) + 2'(drain_waiting) : 2'd0;
+
+  always_comb begin
+    hold_cycles = line_cycles + 2'((line_cycles != '0) && lk_queued_hit);
+    if (index_yield && (index_cycles > hold_cycles)) begin
+      hold_cycles = index_cycles;
+    end
+  end
+
   assign hold_start = yield && (yield_run == 2'd3) && !rd_hold_q;
 
   always_ff @(posedge clk) begin
@@ -211,6 +232,10 @@ module wab_bank_log
         else $error("log: slot count out of step with the pointers");
       assert (drained_unreleased == (drain_ptr - release_ptr))
         else $error("log: drained count out of step with the pointers");
+      if (hold_start) begin
+        assert (hold_cycles != '0)
+          else $error("log: read hold started with no waiting work");
+      end
       if (release_q) begin
         assert (sent_ptr != release_ptr)
           else $error("log: release of slot %0d, which was not drained", release_slot);

@@ -46,6 +46,7 @@ module wab_bank_lookup
   output logic               line_claim,
   output logic               queue_select,
   output logic [ENTRY_W-1:0] queue_entry,
+  output logic               queued_hit,
   input  logic [LINE_W-1:0]  line_rdata,
   input  logic [LINE_W-1:0]  queue_line,
 
@@ -159,6 +160,7 @@ module wab_bank_lookup
   assign line_claim = lk3_hit || lk4_in_queue;
   assign queue_select = lk4_in_queue;
   assign queue_entry = lk4_entry;
+  assign queued_hit = lk2_in_queue || lk3_in_queue || lk4_in_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
