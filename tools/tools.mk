@@ -25,7 +25,7 @@ endef
 define run_equivalence
 $(PYTHON) tools/equiv/equiv.py --top $(1) --netlist $(2) --work $(3) --sources $(4) \
 	$(foreach box,$(5),--blackbox $(box)) $(if $(6),--stages $(6)) \
-	$(foreach lib,$(LIBERTY),--lib $(lib)) --wall $(EQUIV_WALL) $(7)
+	$(foreach lib,$(LIBERTY),--lib $(lib)) --wall $(EQUIV_WALL) --strict-wall $(EQUIV_STRICT_WALL) $(7)
 endef
 
 # Constraint checks and ideal-clock timing of a netlist: netlist, top, SDC, report folder,

@@ -60,6 +60,8 @@ def main():
                         help="the netlist has scan: hold scan_en at 0 and compare without scan_out")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--wall", type=int, default=1800, help="wall budget in seconds")
+    parser.add_argument("--strict-wall", type=int, default=240,
+                        help="wall budget of the first try, where a looser one follows")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -114,10 +116,8 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(libs)}",
         "mode: replace",
-        f"golden_x: {'dont_care' if loose else 'free'}",
         "coarse_cells: true",
         "clock: ['clk']",
-        f"budget_wall_s: {args.wall}",
         f"threads: {args.threads}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
@@ -128,17 +128,26 @@ def main():
         job.append("constants: {scan_en: 0}")
     if physical:
         job.append(f"ignored_cells: {quoted(physical)}")
-    (work / "job.yaml").write_text("\n".join(job) + "\n")
-    if loose:
-        print(f"equiv: the reference holds {', '.join(loose)}, so its x may take any value")
 
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    (work / "eqcheck.out").write_text(result.stdout)
-    verdict = [line for line in result.stdout.splitlines() if "Verdict" in line]
-    print("\n".join(verdict) if verdict else result.stdout[-3000:])
+    # The netlist must first agree whatever an x of the reference holds. Only
+    # where the reference has an x (a read past an end, say) and that fails may
+    # the x take any value.
+    tries = ["free", "dont_care"] if loose else ["free"]
+    for golden_x in tries:
+        if golden_x == "dont_care":
+            print(f"equiv: the reference holds {', '.join(loose)}; trying again with golden_x: dont_care")
+        wall = args.wall if golden_x == tries[-1] else min(args.wall, args.strict_wall)
+        (work / "job.yaml").write_text("\n".join(job + [f"golden_x: {golden_x}", f"budget_wall_s: {wall}"]) + "\n")
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        (work / f"eqcheck.{golden_x}.out").write_text(result.stdout)
+        verdict = [line for line in result.stdout.splitlines() if "Verdict" in line]
+        print("\n".join(verdict) if verdict else result.stdout[-3000:])
+        if result.returncode == 0:
+            break
     (work / "verdict.json").write_text(json.dumps({"top": args.top, "exit": result.returncode,
-                                                    "verdict": verdict}, indent=1) + "\n")
+                                                    "golden_x": golden_x, "verdict": verdict},
+                                                   indent=1) + "\n")
     sys.exit(result.returncode)
 
 
