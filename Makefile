@@ -6,6 +6,7 @@ LEVELS := wab_bank wab_seq wab_top
 SEED ?= 1
 BENCH_TOP ?= wab_tb
 EQUIV_WALL ?= 1800
+EQUIV_STRICT_WALL ?= 240
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow scripts that hold the ASAP7 platform)
@@ -129,7 +130,7 @@ equiv-top: $(BUILD)/wab_top/equiv/pass
 
 $(BUILD)/%/equiv/inputs.sha: $(BUILD)/%/synth/synth.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $$(cat $(BUILD)/$*/synth/sources.f) tools/equiv/equiv.py \
-		$(LIBERTY) --text "$(EQUIV_TOOL_ID)" --text "$(EQUIV_WALL)"
+		$(LIBERTY) --text "$(EQUIV_TOOL_ID)" --text "$(EQUIV_WALL) $(EQUIV_STRICT_WALL)"
 
 $(BUILD)/%/equiv/pass: $(BUILD)/%/equiv/inputs.sha
 	@rm -f $@
