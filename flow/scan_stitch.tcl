@@ -40,11 +40,38 @@ proc port_centre {block name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Whether a net reaches a port, directly or through a few repeaters
+proc drives_port {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [drives_port [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc nearest_flop {flops point skip} {
   set best ""
   set best_distance inf
   foreach flop $flops {
     if {$skip ne "" && [string match *${skip}* [$flop getName]]} {
+      continue
+    }
+    if {$skip ne "" && [drives_port [[$flop findITerm QN] getNet] 3]} {
       continue
     }
     set box [$flop getBBox]
@@ -86,6 +113,24 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# The flops nearest the scan ports start and end the chains, since the port
+# paths are timed at the functional clock. They are taken from all flops,
+# as the ports of both chains may lie at one end of the edge. A chain never
+# ends on the reset synchronizer's first stage, nor on a flop that already
+# drives a port of its own.
+set ends {}
+set taken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pool [lmap item $flops {expr {[lsearch -exact $taken [lindex $item 0]] < 0 ? [lindex $item 0] : [continue]}}]
+  set first [nearest_flop $pool [port_centre $block "scan_in\[$chain\]"] {}]
+  lappend taken $first
+  set pool [lsearch -all -inline -not -exact $pool $first]
+  set last [nearest_flop $pool [port_centre $block "scan_out\[$chain\]"] rst_meta_q]
+  lappend taken $last
+  lappend ends [list $first $last]
+}
+set flops [lmap item $flops {expr {[lsearch -exact $taken [lindex $item 0]] < 0 ? $item : [continue]}}]
+
 set flops [lsort -real -index 1 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 set column_width 10.0
@@ -97,7 +142,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # An even number of columns brings the chain back to the edge where it began.
   set columns [expr {max(2, 2 * int(round($span / (2 * $column_width))))}]
-  set order {}
+  set order [list [lindex $ends $chain 0]]
   set size [llength $group]
   for {set column 0} {$column < $columns} {incr column} {
     set part [lrange $group [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
@@ -110,14 +155,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend order [lindex $item 0]
     }
   }
-
-  # The flops nearest the scan ports start and end the chain, since the
-  # port paths are timed at the functional clock. A chain never ends on the
-  # reset synchronizer's first stage.
-  set first [nearest_flop $order [port_centre $block "scan_in\[$chain\]"] {}]
-  set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
-  set last [nearest_flop [lrange $order 1 end] [port_centre $block "scan_out\[$chain\]"] rst_meta_q]
-  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+  lappend order [lindex $ends $chain 1]
 
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach flop $order {
