@@ -63,6 +63,7 @@ class Floorplan:
         self.die = [v / units for v in design.die]
         self.core = [v / units for v in design.core()]
         self.macros = []
+        self.blockages = []
         self.anchors = {}
         self.commands = []
 
@@ -161,6 +162,13 @@ class Floorplan:
                 y = rows[row]
             self.add_macro(component, x, y, orient)
         self.anchors["spine"] = (rows["south"] + bank_height + rows["north"]) / 2
+
+        # The change order's spare cells and longer media wires need the east
+        # strip and the area north of the sequencer, so no cell is placed there.
+        sequencer = next(box for box in self.macros if box[0].master == "wab_seq")
+        east_of_banks_x = columns[1] + bank_width
+        self.blockages.append((sequencer[3], core[1], core[2], core[3]))
+        self.blockages.append((east_of_banks_x, sequencer[4], sequencer[3], core[3]))
 
     def pin_slots(self, edge, layers):
         horizontal_edge = edge in ("top", "bottom")
@@ -313,6 +321,17 @@ class Floorplan:
         for component, x0, y0, x1, y1, orient in self.macros:
             lines.append("place_macro -macro_name {%s} -location {%.3f %.3f} -orientation %s -exact"
                          % (component.name, x0, y0, orient))
+        if self.blockages:
+            # An exclusive region with no members keeps every movable cell
+            # out, while the taps in it stay for the spare cells to come.
+            lines.append("")
+            lines.append("# areas kept free of cells")
+            lines.append("set spare_region [odb::dbRegion_create [ord::get_db_block] spare]")
+            lines.append("$spare_region setRegionType EXCLUSIVE")
+            lines.append("odb::dbGroup_create $spare_region spare")
+            for box in self.blockages:
+                lines.append("odb::dbBox_create $spare_region %d %d %d %d"
+                             % tuple(round(v * self.design.units) for v in box))
         lines.append("")
         lines.append("# pins")
         lines.extend(self.commands)
