@@ -27,6 +27,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# A second round on the legal placement mends what legalization moved.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # results
