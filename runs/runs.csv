@@ -2,3 +2,17 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 synth-1,2026-12-25,6287dbf,wab_bank,synth,0.00,0.00,,,,11651.4,22032,"estimated slack with wires -8 ps; ideal worst slack 48.57 ps; SLVT 9.4%; EPOCHS 16, first full synthesis of all three levels"
 synth-1,2026-12-25,6287dbf,wab_seq,synth,0.00,0.00,,,,4628.1,20228,"estimated slack with wires 2 ps; ideal worst slack 46.74 ps; SLVT 1.3%; EPOCHS 16, first full synthesis of all three levels"
 synth-1,2026-12-25,6287dbf,wab_top,synth,0.00,0.00,,,,684.9,4660,"estimated slack with wires -11 ps; ideal worst slack 13.39 ps; SLVT 0.5%; EPOCHS 16, first full synthesis of all three levels"
+synth-2,2026-12-25,f06fb9c,wab_bank,synth,0.00,0.00,,,,11651.4,22032,estimated slack with wires -8 ps; ideal worst slack 48.57 ps; SLVT 9.4%; EPOCHS 16
+synth-2,2026-12-25,f06fb9c,wab_seq,synth,0.00,0.00,,,,4628.1,20228,estimated slack with wires 2 ps; ideal worst slack 46.74 ps; SLVT 1.3%; EPOCHS 16
+synth-2,2026-12-25,f06fb9c,wab_top,synth,0.00,0.00,,,,697.2,4718,estimated slack with wires -11 ps; ideal worst slack 13.39 ps; SLVT 0.3%; EPOCHS 16
+synth-epochs-8,2026-12-25,f06fb9c,wab_seq,synth,0.00,0.00,,,,4462.3,19395,estimated slack with wires 2 ps; ideal worst slack 44.84 ps; SLVT 1.7%; EPOCHS_TRIAL=8
+synth-epochs-8,2026-12-25,f06fb9c,wab_top,synth,0.00,0.00,,,,698.4,4745,estimated slack with wires -10 ps; ideal worst slack 13.39 ps; SLVT 0.2%; EPOCHS_TRIAL=8
+synth-epochs-12,2026-12-25,f06fb9c,wab_seq,synth,0.00,0.00,,,,4537.3,19468,estimated slack with wires 3 ps; ideal worst slack 40.54 ps; SLVT 1.2%; EPOCHS_TRIAL=12
+synth-epochs-12,2026-12-25,f06fb9c,wab_top,synth,0.00,0.00,,,,698.1,4741,estimated slack with wires -11 ps; ideal worst slack 13.39 ps; SLVT 0.2%; EPOCHS_TRIAL=12
+synth-epochs-20,2026-12-25,f06fb9c,wab_seq,synth,0.00,0.00,,,,4723.6,21318,estimated slack with wires 1 ps; ideal worst slack 40.54 ps; SLVT 1.2%; EPOCHS_TRIAL=20
+synth-epochs-20,2026-12-25,f06fb9c,wab_top,synth,0.00,0.00,,,,698.5,4744,estimated slack with wires -10 ps; ideal worst slack 13.39 ps; SLVT 0.3%; EPOCHS_TRIAL=20
+synth-epochs-24,2026-12-25,f06fb9c,wab_seq,synth,0.00,0.00,,,,4805.8,21776,estimated slack with wires 1 ps; ideal worst slack 39.13 ps; SLVT 5.0%; EPOCHS_TRIAL=24
+synth-epochs-24,2026-12-25,f06fb9c,wab_top,synth,0.00,0.00,,,,698.4,4741,estimated slack with wires -11 ps; ideal worst slack 13.39 ps; SLVT 0.3%; EPOCHS_TRIAL=24
+synth-3,2026-12-25,1879bb7,wab_bank,synth,0.00,0.00,,,,11643.4,22059,"estimated slack with wires -5 ps; ideal worst slack 45.66 ps; SLVT 9.8%; EPOCHS 16, RTL of 8b0c7cb"
+synth-3,2026-12-25,1879bb7,wab_seq,synth,0.00,0.00,,,,4628.1,20228,"estimated slack with wires 2 ps; ideal worst slack 46.74 ps; SLVT 1.3%; EPOCHS 16, RTL of 8b0c7cb"
+synth-3,2026-12-25,1879bb7,wab_top,synth,0.00,0.00,,,,697.2,4718,"estimated slack with wires -11 ps; ideal worst slack 13.39 ps; SLVT 0.3%; EPOCHS 16, RTL of 8b0c7cb"
