@@ -2119,6 +2119,40 @@ module wab_tb;
       check_set_free(1, 40, 160, epoch);
     end
 
+    // Records of bank 2 wait for media while every read hits one of them, so the drain
+    // reads get the line port only through the read hold.
+    begin
+      logic [39:0] lines [$];
+      logic [39:0] waiting [$];
+      int waited;
+      traffic_defaults();
+      media_mode = MEDIA_OFF;
+      for (int i = 0; i < 64; i++) begin
+        lines.push_back(line_in(2, i % 16, 190 + i / 16));
+        push_write(REDO, lines[i], epoch);
+      end
+      wait_writes(200);
+      cycles(20);
+      media_mode = MEDIA_ON;
+      waited = 0;
+      while (pending_records > 0 && waited < 1500) begin
+        if (read_queue.size() == 0) begin
+          waiting = lines.find(line) with (records[serial_t'(last_redo[line])].media_cycle < 0);
+          if (waiting.size() > 0) begin
+            read_queue.push_back(waiting[random_below(waiting.size())]);
+          end
+        end
+        @(negedge clk);
+        waited++;
+      end
+      $display("FIGURE hit_reads_drain_cycles %0d", waited);
+      if (pending_records > 0) begin
+        fail($sformatf("%0d records of bank 2 not on media after %0d cycles of reads that hit them", pending_records,
+                       waited));
+      end
+      drain(1000);
+    end
+
     // Index updates fall behind the log writes of one set while reads to that bank arrive
     // in every cycle, so the drain catches up with them. The second pass uses six lines,
     // so records also wait for a way to come free.
