@@ -2,7 +2,7 @@
 package wab_pkg;
 
   // sizing
-  localparam int EPOCHS = 16;
+  localparam int EPOCHS = 24;
   localparam int EIDX_W = 5;
   localparam int BANKS = 4;
   localparam int SLOTS = 256;
