@@ -32,3 +32,12 @@ model = ["sim/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
+
+# Partition ports are registered at the edge; the partition side keeps 20% of
+# the period and the top's wire and the far register take the other 80%.
+[[timing.port]]
+name = "*"
+input_pct = [0, 80]
+output_pct = [0, 80]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -24,3 +24,21 @@ reason = "scan flops are swapped in and chained after the first global placement
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
+
+# The media write port crosses only the top's east strip, so it carries the
+# top's 40% and 45% budgets plus the strip's wire, not the partition rule.
+[[timing.port]]
+name = "media_wr_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Partition ports are registered at the edge; the partition side keeps 20% of
+# the period and the top's wire and the far register take the other 80%.
+[[timing.port]]
+name = "*"
+input_pct = [0, 80]
+output_pct = [0, 80]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -43,3 +43,16 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n comes from outside the block, unrelated to clk"
+
+# Hardened partitions, with the views that their own layout writes
+[[macro]]
+name = "wab_bank"
+lef = "build/wab_bank/views/wab_bank.lef"
+gds = "build/wab_bank/final/final.gds"
+lib = { slow = "build/wab_bank/views/wab_bank_slow.lib", typical = "build/wab_bank/views/wab_bank_typical.lib", fast = "build/wab_bank/views/wab_bank_fast.lib" }
+
+[[macro]]
+name = "wab_seq"
+lef = "build/wab_seq/views/wab_seq.lef"
+gds = "build/wab_seq/final/final.gds"
+lib = { slow = "build/wab_seq/views/wab_seq_slow.lib", typical = "build/wab_seq/views/wab_seq_typical.lib", fast = "build/wab_seq/views/wab_seq_fast.lib" }
