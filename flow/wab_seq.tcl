@@ -19,7 +19,7 @@ set pin_layers {left {M4 M6} right {M4 M6}}
 set clock_pin {left 0.5 clk}
 set pin_groups {
   {left >0 {scan_in scan_out}}
-  {right 0.5 {media_wr_data media_wr_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
+  {right 0.5 {media_wr_data media_wr_line_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
   {left 0.5 {drain_data drain_line_addr drain_id drain_kind drain_valid}}
   {left 0.5 {*}}
 }

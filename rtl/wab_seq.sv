@@ -34,7 +34,7 @@ module wab_seq
 
   output logic                media_wr_valid,
   output logic                media_wr_kind,
-  output logic [ADDR_W-1:0]   media_wr_addr,
+  output logic [LADDR_W-1:0]  media_wr_line_addr,
   output logic [ID_W-1:0]     media_wr_id,
   output logic [EPOCH_W-1:0]  media_wr_epoch,
   output logic [LINE_W-1:0]   media_wr_data,
@@ -240,7 +240,7 @@ module wab_seq
     .media_wr_ready(media_wr_ready),
     .media_wr_valid(media_wr_valid),
     .media_wr_kind(media_wr_kind),
-    .media_wr_addr(media_wr_addr),
+    .media_wr_line_addr(media_wr_line_addr),
     .media_wr_id(media_wr_id),
     .media_wr_epoch(media_wr_epoch),
     .media_wr_data(media_wr_data),

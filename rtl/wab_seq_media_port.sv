@@ -29,7 +29,7 @@ module wab_seq_media_port
   input  logic                  media_wr_ready,
   output logic                  media_wr_valid,
   output logic                  media_wr_kind,
-  output logic [ADDR_W-1:0]     media_wr_addr,
+  output logic [LADDR_W-1:0]    media_wr_line_addr,
   output logic [ID_W-1:0]       media_wr_id,
   output logic [EPOCH_W-1:0]    media_wr_epoch,
   output logic [LINE_W-1:0]     media_wr_data,
@@ -132,8 +132,7 @@ module wab_seq_media_port
   end
 
   assign media_wr_valid = media_valid_q;
-  assign {media_wr_kind, media_wr_addr[ADDR_W-1:6], media_wr_id, media_wr_data} = media_record_q;
-  assign media_wr_addr[5:0] = '0;
+  assign {media_wr_kind, media_wr_line_addr, media_wr_id, media_wr_data} = media_record_q;
   assign media_wr_epoch = media_epoch_q;
 
   // release to the bank at acceptance

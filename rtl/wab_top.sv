@@ -364,6 +364,7 @@ module wab_top
   );
   // sequencer
   logic seq_media_wr_valid;
+  logic [LADDR_W-1:0] media_wr_line_addr;
   logic seq_stat_durable_valid;
 
   // Ready is masked like the valids, so the sequencer and media agree on
@@ -394,7 +395,7 @@ module wab_top
     .release_valid(drain_release),
     .media_wr_valid(seq_media_wr_valid),
     .media_wr_kind(media_wr_kind),
-    .media_wr_addr(media_wr_addr),
+    .media_wr_line_addr(media_wr_line_addr),
     .media_wr_id(media_wr_id),
     .media_wr_epoch(media_wr_epoch),
     .media_wr_data(media_wr_data),
@@ -404,6 +405,7 @@ module wab_top
   );
 
   assign media_wr_valid = seq_media_wr_valid && rst_sync;
+  assign media_wr_addr = {media_wr_line_addr, 6'b0};
   assign stat_durable_valid = seq_stat_durable_valid && rst_sync;
 
   // the top's own chains are stitched in layout
