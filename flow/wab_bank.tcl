@@ -1,8 +1,8 @@
 # Log bank settings by stage
 
 # floorplan
-set die_width 222.912
-set die_height 110.70
+set die_width 222.372
+set die_height 111.24
 set core_margin 1.08
 set target_utilization 53
 set utilization_tolerance 2

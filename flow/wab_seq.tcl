@@ -1,7 +1,7 @@
 # Epoch sequencer settings by stage
 
 # floorplan
-set die_width 108.108
+set die_width 113.292
 set die_height 100.44
 set core_margin 1.08
 set target_utilization 53

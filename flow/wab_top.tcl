@@ -1,8 +1,8 @@
 # Top level settings by stage
 
 # floorplan
-set die_width 635.580
-set die_height 288.900
+set die_width 637.956
+set die_height 289.980
 set core_margin 1.08
 set die_aspect 2.2
 
@@ -25,7 +25,7 @@ set macro_halo 1.08
 # The reset synchronizer and fan-out sit in the middle of the die, which
 # evens out the ready and valid masks to both edges and the partitions' resets.
 set cell_regions {
-  {reset u_reset.* {308.0 134.0 328.0 154.0}}
+  {reset u_reset.* {309.0 135.0 329.0 155.0}}
 }
 
 # pins
