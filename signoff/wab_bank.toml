@@ -41,3 +41,11 @@ input_pct = [0, 80]
 output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# The set index hashes seed bits 7 to 2 only. Bits 1 and 0 choose the bank,
+# which the top does, and no hash reads bits 15 to 8.
+[[allow]]
+what = "unread_input"
+names = ["cfg_seed[0]", "cfg_seed[1]", "cfg_seed[8]", "cfg_seed[9]", "cfg_seed[10]", "cfg_seed[11]",
+         "cfg_seed[12]", "cfg_seed[13]", "cfg_seed[14]", "cfg_seed[15]"]
+reason = "the bank hashes only cfg_seed[7:2] into its set index; the bank select bits [1:0] are used in the top and bits [15:8] by no hash"
