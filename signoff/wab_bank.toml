@@ -49,3 +49,9 @@ what = "unread_input"
 names = ["cfg_seed[0]", "cfg_seed[1]", "cfg_seed[8]", "cfg_seed[9]", "cfg_seed[10]", "cfg_seed[11]",
          "cfg_seed[12]", "cfg_seed[13]", "cfg_seed[14]", "cfg_seed[15]"]
 reason = "the bank hashes only cfg_seed[7:2] into its set index; the bank select bits [1:0] are used in the top and bits [15:8] by no hash"
+
+# The bank is tested where it stands, in the top's bench, which also holds
+# the sequencer's descriptor memory.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
