@@ -42,3 +42,10 @@ input_pct = [0, 80]
 output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# The sequencer knows from its own grants when a line arrives on the drain
+# bus, so drain_valid feeds only the assertions that check it.
+[[allow]]
+what = "unread_input"
+names = ["drain_valid"]
+reason = "arrivals on the drain bus follow the sequencer's own grants at a fixed latency; drain_valid is read only by the assertions that check this"
