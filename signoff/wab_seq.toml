@@ -49,3 +49,17 @@ load_ff = 10
 what = "unread_input"
 names = ["drain_valid"]
 reason = "arrivals on the drain bus follow the sequencer's own grants at a fixed latency; drain_valid is read only by the assertions that check this"
+
+# The sequencer is tested where it stands, in the top's bench, which also
+# holds the banks' memories.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
