@@ -15,7 +15,7 @@ set partition_slots {
   {wab_bank 1 north R0}
   {wab_seq east middle R0}
 }
-set host_strip_width 40
+set host_strip_width 34
 set spine_height 65
 set bank_channel 12
 set sequencer_channel 12
