@@ -3,6 +3,7 @@
 NUM_THREADS ?= 4
 PLACE_HOOKS ?= tools/place_hooks.tcl
 PICTURE_WIDTH ?= 800
+PICTURE_WIDTH_wab_bank := 900
 
 FLOW_COMMON := flow/kit.tcl flow/settings.py flow/def_file.py
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl $(FLOW_COMMON)
@@ -62,7 +63,7 @@ check-floorplan-$(2): $(BUILD)/$(1)/place/placed.odb
 
 picture-$(2): $(BUILD)/$(1)/place/placed.odb
 	@mkdir -p doc/images
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place/placed.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place/placed.def PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(1)),$(PICTURE_WIDTH)) \
 		PICTURE_PNG=$(CURDIR)/doc/images/$(1)_placed.png BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))" \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/place/picture.log; exit 1; }

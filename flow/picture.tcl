@@ -15,9 +15,12 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply nets and taps would hide the cells.
+# Supply nets would hide the cells. Cells under a pixel high are not drawn,
+# so a coarse picture shows the placement density instead.
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[ord::dbu_to_microns [$die dx]] / double($::env(PICTURE_WIDTH))}]
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {$resolution > 0.26} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
