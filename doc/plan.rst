@@ -112,8 +112,23 @@ the log write of a queued record comes before a drain read.
 
 If a bank's write or drain work has yielded to lookups in four cycles in a row,
 the bank raises ``rd_hold`` and the top holds ``host_rd_ready`` low for as many
-cycles as the waiting work needs (two for a set read and write). Only yields to
-lookups count.
+cycles as the waiting work needs. Only yields to lookups count.
+
+The hold takes effect only after two registers (the bank's ``rd_hold`` and the
+top's ready), so the reads accepted just before it still use the macros during
+the hold. We therefore size it for the work that will be waiting once those
+reads have passed. While a lookup claims the line port, the bank counts one
+cycle for a waiting log write and one for a waiting drain read, including a log
+write held by a full index-work queue and a drain read held by the undone slot
+at the head of that queue, since the index update that the hold lets through
+frees both. A hit on a queued line claims the line port in two cycles rather
+than one, so while such a hit is anywhere in the lookup pipeline one more cycle
+is added. Index work that yielded needs two cycles for a set read
+and write, or one for a set write alone, and the hold is the larger of the two
+counts. It is never longer than three cycles. For example, a bank with a record
+in its write queue, a drain request owed and a queued-line hit in the pipeline
+holds reads for three cycles, which leaves the line port two free cycles and
+the index macro three.
 
 Sequencer
 ---------
@@ -155,12 +170,27 @@ The bank moves the record into its write queue and logs the line and metadata
 at its log tail at the first macro cycle that lookups leave free. The queue
 entry is then freed and ``wr_credit`` is pulsed. For a redo record the bank
 also queues index work (line address and slot) in its index-work queue of
-``IQ_RECORDS`` entries. The index work reads the set, replaces the way that
-holds the same line (the supersede check) or takes a free way, and writes the
-set back. Every set write sets the way's valid flop and the slot's way and
-indexed flops, and the choice of a free way skips ways reserved by set writes
-still in flight. A full set holds only the index update, never the log write,
-until a release frees one of its ways.
+``IQ_RECORDS`` entries. The log write of a redo record waits while that queue
+is full, so every logged redo record has its place there. Undo records are
+logged regardless.
+
+The index work installs one record at a time, in log order. It reads the set,
+replaces the way that holds the same line (the supersede check) or takes a free
+way, and writes the set back. Every set write sets the way's valid flop and the
+slot's way and indexed flops. On a supersede it also clears the indexed flop of
+the old slot, so that the old record's release later leaves the way alone. A
+full set holds only the index update, never the log write. The record stays at
+the head of the queue with its set word held in flops, and no set read is
+issued behind it, until a release frees one of its ways. A set write and a
+release that meet on one way in the same cycle (the write supersedes the
+released record) leave the way valid, because the set write wins.
+
+Because no second set read can overlap a waiting set write, two cases that the
+protocol models found cannot arise in this bank: two set writes choosing the
+same free way, and a supersede of a line whose own set write is still in
+flight. A bank that pipelines its index work must skip ways reserved by set
+writes in flight and compare the line with those writes (see the protocol
+models).
 
 A slot is done when its line, its metadata and (for a redo record) its index
 update are all written. A write stays in the lookup compare set from its
@@ -196,20 +226,34 @@ it closes. The oldest epoch drains even while it is open, because nothing older
 remains, so draining never waits on the write channel. Lines in flight carry
 their epoch number, so a retired entry can be reused at once.
 
-A bank reads the selected slot into its two-line drain buffer (``DRAIN_LINES``)
-and pulses ``drain_ready``. Its drain pointer never passes a slot that is not
-done. The bank drives the drain bus only in a cycle that the sequencer grants,
-and the sequencer grants one bank per cycle, the one whose oldest outstanding
-selection is oldest. The granted line reaches the sequencer a fixed number of
-cycles after the grant, and the sequencer knows which reorder buffer entry it
-fills. The reorder buffer (``ROB_LINES`` = 12) sends lines to the media output
-register in selection order.
+Drain requests always reach a bank in log order, so the bank need not wait for
+them. It reads done slots ahead into its drain buffer of ``DRAIN_LINES`` = 4
+lines, whenever the data and metadata macros are free of lookups and log
+writes. Its drain pointer never passes a slot that is not done, and it stops
+reading ahead once ``DRAIN_AHEAD`` = ``ROB_LINES`` + ``DRAIN_LINES`` = 16 of
+its slots are drained and not yet released. The bank counts the requests it
+owes and pulses ``drain_ready`` once for each line that is both requested and
+in the buffer, at most one a cycle and at the earliest in the cycle in which
+the line enters the buffer. Each ``drain_req`` is thus answered by exactly one
+``drain_ready``, in log order.
+
+The bank drives the drain bus only in a cycle that the sequencer grants, and
+the sequencer grants one bank per cycle, the one whose oldest outstanding
+selection is oldest. It counts each bank's announced lines (``drain_ready``
+pulses less grants) and grants only a bank with a line announced. The granted
+line reaches the sequencer a fixed number of cycles after the grant, and the
+sequencer knows which reorder buffer entry it fills. The reorder buffer
+(``ROB_LINES`` = 12) sends lines to the media output register in selection
+order.
 
 ``media_wr_ready`` drives the media output register enable and the reorder
 buffer pop directly (see `Timing budgets`_). When media accepts a line, the
-sequencer pulses ``release`` to the line's bank. The bank frees its oldest
-drained slot and clears the index way if that slot is still the indexed one. A
-slot is reused no sooner than the lookup pipeline's depth after its release.
+sequencer pulses ``release_valid`` to the line's bank. The bank frees its
+oldest drained slot and clears the index way if that slot is still the indexed
+one. A released slot counts as used for three more cycles, so it is reused no
+sooner than the lookup pipeline's depth after its release. The sequencer sends
+the line address to the top as 40 bits (``media_wr_line_addr``), and the top
+appends the six zero bits of ``media_wr_addr``.
 
 The durable epoch is kept by the sequencer. It is the newest closed epoch whose
 records, and those of every earlier epoch, have all been accepted by media. The
@@ -217,6 +261,22 @@ line in the media output register counts as not accepted until its acceptance
 edge. The sequencer keeps the numbers of retired epochs in a FIFO, and moves
 the head into the durable register once no record of that epoch or an older one
 is left in the reorder buffer or the media output register.
+
+Hash seed changes
+-----------------
+
+A ``HASH_SEED`` packet is applied only while the buffer is empty, which the top
+judges from a count of the records held. It adds each record sent to a bank and
+takes one off for each ``release_valid`` pulse on its way from the sequencer to
+the bank, not at media acceptance. The reason is the first counterexample of
+the protocol models: a bank answers lookups for a slot until it has freed it,
+so a seed change counted from media acceptance could send a later read of the
+same line back to a bank that still holds the old record after a second seed
+change. The bank captures the pulse at the same edge as the top's counter and
+frees the slot at the next one, before the new seed reaches it. In the RTL a
+packet accepted at the edge at which media accepts the last record is dropped,
+and one accepted at the next edge or later is applied, which lies inside the
+window that the interface specification allows.
 
 Reads
 -----
@@ -292,53 +352,114 @@ The other depths follow the same aim of at least 95% on each channel.
      - redo records waiting for their index update while lookups win the index
        (6 gave 94% of the write rate in the review's model, 8 gave 99%)
    * - ``DRAIN_LINES``
-     - 2
-     - lets a bank read ahead while a lookup hit delays its next drain read
+     - 4
+     - covers the turnaround of a buffer line (see below)
+   * - ``DRAIN_AHEAD``
+     - 16
+     - ``ROB_LINES`` + ``DRAIN_LINES``: drained, unreleased slots per bank,
+       room for a full buffer and a full reorder buffer
    * - ``ROB_LINES``
      - 12
      - covers the grant and drain bus loop (10 gave 95%, 12 gave 98%)
    * - Drain requests
-     - 12 per bank
-     - each bank's drain request queue is as deep as the reorder buffer, so a
-       selection does not wait for a bank
+     - counted
+     - each bank counts the requests it owes, and the reorder buffer bounds
+       them to 12, so a selection never waits for a bank
    * - ``EPOCHS``
-     - 16
+     - 24
      - see below
+
+The drain buffer is sized from its own loop. A buffer line turns around in
+about six cycles: the fill after the macro read, the bank's ``drain_ready``
+register, the sequencer's input and grant registers, the bank's grant input
+register and the drive onto the bus. With two lines a bank could drain only
+about a third of a line per cycle, and the reorder buffer, whose entries live
+9 to 10 cycles from selection to the media register, stayed nearly full.
+Draining then lagged, records piled up in the banks, full index sets held back
+the index updates, and the write rate fell too. Four lines cover the loop when
+the banks share the drain bus evenly, and the workload run then meets its goals
+(``runs/throughput.rst``):
+
+.. list-table:: Workload rates (percent of cycles)
+   :header-rows: 1
+
+   * - ``DRAIN_LINES``
+     - Write
+     - Drain
+     - Lookup
+   * - 2 (seeds 1 and 2)
+     - 91, 97
+     - 85, 87
+     - 97, 97
+   * - 4 (seeds 1 to 5)
+     - 99 to 100
+     - 97 to 98
+     - 96 to 97
+
+The two extra lines cost about 2,400 cells per bank.
 
 Epoch table size
 ----------------
 
-``EPOCHS`` sets the number of epochs that can be open or waiting to drain. It
-is 16 until the first synthesis, and may be set anywhere from 8 to 24 as long
-as the throughput does not change. Entries retire at selection, not at media
-acceptance, so the table only has to cover the epochs whose records are still
-waiting to be selected. The epoch index field stays 5 bits wide. The value is
-chosen from the cell count of the first synthesis, checked with the workload
-run, and recorded in ``runs/``.
+``EPOCHS`` sets the number of epochs that can be open or waiting to drain.
+Entries retire at selection, not at media acceptance, so the table only has to
+cover the epochs whose records are still waiting to be selected, and any value
+from 8 to 24 leaves the throughput unchanged. The epoch index field stays 5
+bits wide. We synthesized the sequencer and the top at five sizes
+(``runs/synthesis.rst``). The bank does not depend on ``EPOCHS``, so each total
+counts four banks of 22,059 cells.
+
+.. list-table:: Cells by epoch table size
+   :header-rows: 1
+
+   * - ``EPOCHS``
+     - Sequencer
+     - Whole buffer
+   * - 8
+     - 19,395
+     - 112,376
+   * - 16
+     - 20,228
+     - 113,182
+   * - 24
+     - 21,776
+     - 114,753
+
+Every size stays under the specification's estimate of about 117,000 cells,
+and 24 comes nearest (1.9% under), so ``EPOCHS`` = 24. The workload run gives the same
+rates with 24 entries as with 16.
 
 Floorplan
 =========
 
 The top is a rectangle 2.2 times as wide as it is high. The host ports are on
 the west edge, the media ports on the south half of the east edge, and clock,
-reset and scan at the southwest corner.
+reset and scan at the southwest corner. The figures below are those of the
+floorplan settings (``flow/wab_bank.tcl``, ``flow/wab_seq.tcl`` and
+``flow/wab_top.tcl``), in um.
 
 ::
 
-    x=0  33                 258 270               495 507      577  590
-    +----+------------------+---+-----------------+---+--------+----+ y=268
+    x=0  35                 258 269               492 504      617  638
+    +----+------------------+---+-----------------+---+--------+----+ y=290
     |    | u_bank2 (R0)     |   | u_bank3 (R0)    |   | spare  |    |
     |host| pins on south    |   | pins on south   |   | area   | e  |
-    |    | edge             |   | edge            |   +--------+ a  | y=201
+    |    | edge             |   | edge            |   +--------+ a  | y=195
     |rsp +------------------+---+-----------------+---+ u_seq  | s  |
-    |    | spine (68 um): write and lookup broadcast, | drain  | t  |
+    |    | spine (65 um): write and lookup broadcast, | drain  | t  |
     |stat| response and drain OR reduction            | pins W |    |
     |    +------------------+---+-----------------+---+ media  | s  |
     |    | u_bank0 (MX)     |   | u_bank1 (MX)    |   | pins E | t  |
-    |    | pins on north    |   | pins on north   |   +--------+ r  | y=67
+    |    | pins on north    |   | pins on north   |   +--------+ r  | y=95
     |clk*| edge             |   | edge            |   | media  | i  |
     |    |                  |   |                 |   | ports  | p  |
     +----+------------------+---+-----------------+---+--------+----+ y=0
+
+.. figure:: images/wab_top_placed.png
+   :width: 100%
+
+   The placed top, with the partitions' outlines and the placement density of
+   the top's own cells in the west strip, the spine and the channels.
 
 The banks form a 2 by 2 array on each side of a horizontal spine of top logic
 that carries the 512-bit buses. The south banks are mirrored copies (MX), so
@@ -352,9 +473,11 @@ south half of the east edge, and after the change order to the north half.
 Sizes
 -----
 
-The sizes below are first estimates. Each partition's outline is set again from
-its first synthesis at 53% utilization, and the figures are recorded in
-``runs/``.
+The partitions are sized at 53% utilization from a placement of their
+netlists, and the top is sized from the partitions. A scan flop (``SDFHx1``,
+0.3645 um2) is 0.0729 um2 larger than the flop that synthesis maps, and
+placement adds taps and repair buffers, so a size taken from synthesis alone
+comes out too small.
 
 The spine is sized from the wires that cross it between the two bank columns.
 
@@ -392,11 +515,15 @@ The spine is sized from the wires that cross it between the two bank columns.
      - about 1,850
 
 East-west wires use M4 (48 nm pitch) and M6 (64 nm pitch), 36.5 tracks per um
-together. We allow 75% of them for signals, leaving the rest to power straps
-and detours, which gives 27.3 wires per um. The spine is therefore about 1,850
-/ 27.3 = 68 um high.
+together. At 75% of them for signals, leaving the rest to power straps and
+detours, 1,850 wires would need 68 um. The floorplan sets a spine of at least
+65 um, the figure of the design review (from its count of about 1,780 wires),
+and the partition grid makes it 65.2 um. Our count then takes 78% of the
+M4 and M6 tracks in the spine, which leaves less room for straps and detours
+than planned. The global route of the top with the current settings ends
+without overflow, in the spine or elsewhere.
 
-A bank is sized from its flops and its macros. The flop count follows from the
+A bank is sized from its flops and its macros. Its flop count follows from the
 queue depths above.
 
 .. list-table:: Flops in one bank
@@ -405,74 +532,108 @@ queue depths above.
 
    * - Group
      - Flops
-   * - write input register
-     - 575
-   * - write queue, 6 lines of 574 bits
+   * - write queue, 6 entries of 574 bits (also the write input register)
      - 3,444
-   * - drain buffer, 2 lines of 569 bits
-     - 1,138
+   * - drain buffer, 4 lines of 569 bits
+     - 2,276
    * - drain bus output register
      - 570
    * - lookup output register (data, hit, miss)
      - 514
    * - index-work queue, 8 x (address 40, slot 8)
      - 384
-   * - way valid (256), slot done, indexed and way number (4 x 256)
-     - 1,280
-   * - lookup pipeline, pointers, counters and control
-     - about 500
-   * - Total
-     - about 8,400
+   * - way valid (256), slot indexed (256) and slot way number (512)
+     - 1,024
+   * - lookup pipeline, pointers, counters and control (the rest)
+     - 609
+   * - Total, as synthesized
+     - 8,821
 
-.. list-table:: Partition areas at 53%
+The sequencer's flops are mostly its reorder buffer (12 lines of about 585
+bits, about 7,000 flops) and its drain input and media output registers (about
+570 each). The placements of the current settings give these areas:
+
+.. list-table:: Partition sizes at 53%
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Item
      - Bank
      - Sequencer
-     - Notes
+   * - Scan flops
+     - 8,821
+     - 9,800
+   * - Standard cells after placement, with taps
+     - 4,833 um2
+     - 5,000 um2
    * - Macros
      - 7,876 um2
      - 702 um2
-     - 4 x 1,404, 702 and 1,556 um2, 2 x 351 um2
-   * - Scan flops at 0.36 um2
-     - 8,400: 3,060 um2
-     - 9,700: 3,540 um2
-     - ``SDFHx1``
-   * - Other cells at about 0.08 um2
-     - 13,600: 1,090 um2
-     - 9,300: 740 um2
-     - of 22,000 and 19,000 cells
-   * - Total at 53%
-     - 22,700 um2
-     - 9,400 um2
-     -
-   * - Outline
-     - about 225 x 100 um
-     - about 70 x 135 um
-     -
+   * - Core
+     - 220.21 x 109.08 um, 24,021 um2
+     - 111.13 x 98.28 um, 10,922 um2
+   * - Utilization
+     - 52.9%
+     - 52.2%
+   * - Die (core and a 1.08 um margin)
+     - 222.37 x 111.24 um
+     - 113.29 x 100.44 um
 
-The sequencer's flops are mostly its reorder buffer (12 lines of 585 bits,
-7,020 flops), its drain input register (570) and its media output register
-(586). Note that the flops and macros alone would fill 53% of a 190 x 106 um
-bank (the first estimate, from about 3,300 flops) and more than 53% of a 70 x
-100 um sequencer, so neither can be that small. The banks are 100 um high and
-take the extra area in width.
+The first estimates were far smaller, about 190 x 106 um for the bank (from
+about 3,300 flops) and 70 x 100 um for the sequencer.
 
-The top's height is two banks and the spine, 2 x 100 + 68 = 268 um, and at
-2.2:1 its width is 590 um. From west to east it holds the host strip (33 um), a
-bank column (225 um), a channel (12 um), the second bank column (225 um), a
-channel (12 um), the sequencer (70 um) and the east strip (at least 13 um). The
-channels between partitions are plain and at most 12 um wide. If the first
-synthesis makes the banks wider, the host strip gives up its width first, and
-after that the outline grows in both directions at 2.2:1.
+The top's height is the two bank rows, the spine and the core margin: 2 x
+111.24 + 65.2 + 2.3 = 290.0 um (289.98), and at 2.2:1 its width is 637.96
+um. From west to east it holds:
 
-The east strip carries the 593 media write wires from the sequencer's east edge
-to their pins. At the sequencer's south edge they all run north to south on the
-vertical layers M3, M5 and M7, which give 27.8 + 20.8 + 15.6 = 64.2 tracks per
-um, or 48 wires per um at 75%. The 593 wires need 12.3 um, so the strip is at
-least 13 um wide. The same width carries them north after the change order.
+.. list-table:: Top floorplan, west to east
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Width
+   * - host strip, from the die edge
+     - 35.1 um
+   * - bank column (``u_bank0``, ``u_bank2``)
+     - 222.4 um
+   * - channel
+     - 11.9 um
+   * - bank column (``u_bank1``, ``u_bank3``)
+     - 222.4 um
+   * - channel
+     - 11.9 um
+   * - sequencer, y 94.7 to 195.1 um
+     - 113.3 um
+   * - east strip
+     - 21.0 um
+   * - Total
+     - 638.0 um
+
+Partitions sit on a 0.144 x 0.192 um grid, which keeps their edge pins on the
+top's tracks, so the 12 um channels come out at 11.9 um. The channels between
+partitions are plain.
+
+The bank's height is a choice. Its core area is fixed near 24,000 um2 by the
+53% target, so a taller bank is narrower, and it also makes the top taller and
+so wider at 2.2:1. With a host strip of 40 um, a core of 404 rows (109.08 um)
+is the lowest that leaves the east strip at least 13 um wide beside a sequencer
+of 113.3 um, which is what 24 epoch entries take. With 16 entries the sequencer
+was 108.1 um wide, and a bank of 402 rows (110.70 um high) in a top of 635.6 x
+288.9 um was enough. The host strip was then narrowed to 34 um, which the host
+input registers allow (the farthest stays 8 um from its pin), to give the east
+strip the room that routing showed it needs (below).
+
+The east strip carries the media write wires from the sequencer's east edge to
+their pins. The sequencer drives 587 of them (valid, ready, kind, 40 address
+bits, ID, epoch and data), and the top ties the six low address bits to zero.
+Past the sequencer's south edge they all run north to south on the vertical
+layers M3, M5 and M7, which give 27.8 + 20.8 + 15.6 = 64.2 tracks per um, or
+48 wires per um at 75%. The 587 wires need 12.2 um there, so the strip must be
+at least 13 um wide. That count leaves out the corner at the sequencer's
+southeast edge, where the wires leave the sequencer eastward and turn south.
+With a 14.9 um strip the top's global route ended with 347 tracks of overflow
+at that corner, and with 21.0 um it has none, so the strip is 21.0 um. The
+same width carries the wires north after the change order.
 
 Macro placement
 ---------------
@@ -485,8 +646,10 @@ lies between the macros and the spine edge, and room for about five hold
 buffers per macro input is left beside the pins. The bank's bus pins are on its
 spine edge, and its clock pin is at the middle of that edge.
 
-The sequencer puts its two macros against its west edge. Its drain bus pins are
-on the west edge and its media pins on the east edge, facing the east strip.
+The sequencer's two macros stand at the north and south ends of its west edge,
+mirrored (MY) so that their pins face east into the logic. Its drain bus pins
+are on the west edge and its media pins on the east edge, facing the east
+strip.
 
 Clocking
 ========
@@ -495,7 +658,7 @@ There is one clock domain. The clock enters at the southwest corner. A trunk on
 upper layers with a non-default rule runs to the middle of the spine and
 branches to each partition's clock pin, which is placed at the middle of the
 partition's spine edge (the west edge for the sequencer). The longest branch
-runs to the sequencer, about 510 um east and 135 um north of the corner.
+runs to the sequencer, about 505 um east and 145 um north of the corner.
 
 .. list-table::
    :header-rows: 1
