@@ -201,7 +201,10 @@ Ready may fall while valid is high. ``host_wr_ready`` falls when any bank's
 write queue, any bank's descriptor ring or the epoch table could not take one
 more write, so it can fall even for a write whose bank has room.
 ``host_rd_ready`` falls while a bank asks for cycles for its waiting write or
-drain work, for as many cycles as that work needs (two for an index update).
+drain work. A bank asks once its work has yielded to reads in four cycles in a
+row, and each request holds ``host_rd_ready`` low for one to three cycles. The
+same bank asks again only after its work has yielded in four more cycles in a
+row, but requests of different banks can follow one another.
 
 ``media_wr_valid`` comes from the media output register. Once a record is
 offered, it stays offered with the same payload until media accepts it.
@@ -294,13 +297,21 @@ A config packet writes one register. The registers cannot be read back.
 Value bits above those listed are ignored. A config packet takes effect for the
 writes and reads accepted after it, and after all writes accepted before it.
 
-The buffer is empty when all records accepted before the packet have been
-accepted by media. A ``HASH_SEED`` packet accepted 4 or more cycles after media
-accepted the last such record is applied. One accepted while any such record is
-still waiting for media is dropped. In the cycles in between either outcome may
-occur, and ``stat_error[1]`` tells which one did. A read accepted in the same
-cycle as a ``HASH_SEED`` packet finds the buffer empty, so it misses under
-either seed and the order between them is free.
+The buffer is empty when every record accepted before the packet has been
+accepted by media and its bank has freed the record's slot. The bank frees the
+slot a few cycles after media acceptance, so the outcome of a ``HASH_SEED``
+packet depends on the edge ``A`` at which media accepted the last record that
+was accepted before the packet:
+
+- a packet accepted while any such record still waits for media (before ``A``)
+  is dropped and sets ``stat_error[1]``,
+- a packet accepted at ``A`` or at one of the three edges after it (``A`` to
+  ``A + 3``) is either applied or dropped, and ``stat_error[1]`` tells which,
+- a packet accepted at ``A + 4`` or later is applied.
+
+A packet with no record accepted before it since reset is applied. A read
+accepted in the same cycle as an applied ``HASH_SEED`` packet finds the buffer
+empty, so it misses under either seed and the order between them is free.
 
 Status
 ======
@@ -380,8 +391,8 @@ Every epoch is opened by a record, so no epoch is ever without records. If all
 records of the current epoch have already drained when its close packet
 arrives, the epoch closes and retires at once, and it becomes durable as below.
 
-The epoch table holds ``EPOCHS`` epochs (16 until the first synthesis) that are
-open or still have records to select for draining. While it is full,
+The epoch table holds ``EPOCHS`` (24) epochs that are open or still have
+records to select for draining. While it is full,
 ``host_wr_ready`` is low, even for a write that would not open a new epoch.
 
 Durable epoch
@@ -492,13 +503,40 @@ Reset
 ``clk``, which covers the two synchronizer stages, the fan-out register, each
 level's reset register and the clearing of all pipelines and handshakes.
 
-The readys and the output valids (``host_wr_ready``, ``host_rd_ready``,
-``host_rsp_valid``, ``media_rd_valid``, ``media_wr_valid``,
-``stat_durable_valid``) fall at the synchronizer's output edge, the second edge
-at which ``rst_n`` is sampled low. A transfer offered in the two cycles before
-that edge may still be accepted. It is then lost with the rest of the buffer,
-so the host must not count on it. No port accepts a transfer while the logic
-behind it is in reset.
+The readys and the output valids fall at the synchronizer's output edge, the
+second edge at which ``rst_n`` is sampled low. A transfer offered in the two
+cycles before that edge may still be accepted. It is then lost with the rest of
+the buffer, so the host must not count on it. No port accepts a transfer while
+the logic behind it is in reset.
+
+Counting the edges at which ``rst_n`` is sampled low from 1, the outputs are
+defined as follows. Before the edge given, an output still follows the logic
+behind it, and after a power-up it may be unknown.
+
+.. list-table:: Outputs after ``rst_n`` falls
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Outputs
+     - From edge
+     - Value in reset
+   * - ``host_wr_ready``, ``host_rd_ready``, ``host_rsp_valid``,
+       ``media_rd_valid``, ``media_wr_valid``, ``stat_durable_valid``
+     - 2
+     - 0
+   * - ``stat_error``
+     - 5
+     - 0
+   * - ``host_rsp_id``, ``host_rsp_data``, ``media_rd_addr``,
+       ``media_rd_id``, ``media_wr_kind``, ``media_wr_addr``,
+       ``media_wr_id``, ``media_wr_epoch``, ``media_wr_data``,
+       ``stat_durable_epoch``
+     - none
+     - defined only while their valid is high
+
+``stat_error`` is a register behind the synchronizer, the fan-out register and
+the top's own reset register, so it clears three edges after the readys fall.
+Every flop that has a reset clears at that same fifth edge, at every level.
 
 A reset loses all buffered records. Records not yet accepted by media do not
 reach it, and reads not yet answered get no result. A record that media
@@ -614,13 +652,14 @@ broadcasts the payload buses to all four banks.
      - hit data, zero otherwise
    * - ``rd_hold``
      - out
-     - level: asks the top to hold ``host_rd_ready`` low
+     - level: asks the top to hold ``host_rd_ready`` low, for one to three
+       cycles at a time
    * - ``drain_req``
      - in
      - pulse: the sequencer selected this bank's next record, in log order
    * - ``drain_ready``
      - out
-     - pulse: one more line entered the drain buffer
+     - pulse: one requested line is in the drain buffer and may be granted
    * - ``drain_grant``
      - in
      - pulse: drive the oldest drain buffer line on the drain bus in the next
@@ -629,7 +668,7 @@ broadcasts the payload buses to all four banks.
        ``drain_id[15:0]``, ``drain_data[511:0]``
      - out
      - drain bus
-   * - ``release``
+   * - ``release_valid``
      - in
      - pulse: media accepted this bank's oldest drained record that is not yet
        released, so its slot is freed
@@ -638,6 +677,18 @@ The lookup latencies are counted from the edge at which the bank's lookup input
 register captures the lookup to the edge at which its output register holds the
 result. ``LK_HIT_LATENCY`` may be raised to 5 if the bank's timing needs it,
 which puts a hit at edge 8.
+
+The bank reads done slots into its drain buffer of ``DRAIN_LINES`` (4) lines
+before they are requested. It answers every ``drain_req`` with exactly one
+``drain_ready``, in log order, at most one a cycle. A ``drain_ready`` comes at
+the earliest two cycles after its ``drain_req``, when the line is already in
+the buffer. The sequencer may grant a bank only as many lines as it has
+announced and not yet had granted. The bank never holds more than
+``DRAIN_AHEAD`` (16) drained slots that are not yet released.
+
+The log write of a redo record waits while the bank's index-work queue
+(``IQ_RECORDS``, 8) is full, so its ``wr_credit`` waits too. Undo records do not
+wait for that queue.
 
 Sequencer
 ---------
@@ -679,14 +730,15 @@ Sequencer
        ``drain_id[15:0]``, ``drain_data[511:0]``
      - in
      - OR of the four banks' drain buses
-   * - ``release[3:0]``
+   * - ``release_valid[3:0]``
      - out
-     - pulse per bank when media accepts one of that bank's lines
-   * - ``media_wr_valid``, ``media_wr_kind``, ``media_wr_addr[45:0]``,
+     - pulse per bank in the cycle after media accepts one of that bank's lines
+   * - ``media_wr_valid``, ``media_wr_kind``, ``media_wr_line_addr[39:0]``,
        ``media_wr_id[15:0]``, ``media_wr_epoch[15:0]``,
        ``media_wr_data[511:0]``
      - out
-     - media output register at the east edge, ``addr[5:0]`` zero
+     - media output register at the east edge. The top drives
+       ``media_wr_addr`` as ``media_wr_line_addr`` followed by six zero bits.
    * - ``media_wr_ready``
      - in
      - not registered: enables the media output register and the reorder buffer
