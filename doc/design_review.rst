@@ -35,15 +35,16 @@ each case. Their results are kept in ``runs/``.
      - ``+test=capacity``: one bank (and, separately, the epoch table) filled
        with media stalled, then writes of one line accepted as credits return
        while that line is read in every cycle. Every read returns the newest
-       write.
+       write. ``+test=protocol``: a line rewritten while its first record
+       waits at media, and read in every cycle.
    * - 2
      - The selector picked bank 0 and then bank 1. A lookup hit delayed bank
        0's drain read by a cycle, both banks drove the OR-reduced drain bus in
        the same cycle, and media got the OR of two lines.
      - serious
-     - Each bank keeps a two-line drain buffer and drives the bus only in a
-       cycle that the sequencer grants. The reorder buffer restores selection
-       order.
+     - Each bank keeps a drain buffer (four lines, see 17) and drives the bus
+       only in a cycle that the sequencer grants. The reorder buffer restores
+       selection order.
      - ``+test=workload`` and ``+test=backpressure``, with hits on the draining
        banks and a scoreboard on every media line, and the sequencer's
        assertion that at most one bank is granted in a cycle
@@ -54,8 +55,8 @@ each case. Their results are kept in ``runs/``.
      - serious
      - The ring head comes straight from the pair flops when the ring holds no
        full row.
-     - ``+test=epochs``: one write to bank 2, a close, and a wait for the
-       durable epoch under a watchdog
+     - ``+test=epochs``: a lone write in each bank, a close, and a wait for
+       the durable epoch under a watchdog
    * - 4
      - ``media_wr_ready`` was registered at the partition edge and arrived a
        cycle late, so the output register either sent an accepted line again or
@@ -74,7 +75,8 @@ each case. Their results are kept in ``runs/``.
      - Records are logged at once, and only the index update waits for a way.
        The drain pointer never passes a slot that is not done (see 16).
      - ``+test=sets``: five lines of one set rewritten while they drain, and
-       all reads to one bank while it drains
+       all reads to one bank while it drains. ``+test=protocol``: index updates
+       of one set falling behind their log writes under reads in every cycle.
    * - 6
      - With media stalled and the epoch table full, an epoch retired when its
        last record was selected and its entry was reused before media took the
@@ -118,36 +120,45 @@ each case. Their results are kept in ``runs/``.
        ``stat_durable_valid`` qualifies the durable epoch.
      - ``+test=reset`` and ``+test=epochs``: first record after reset at 0x9000
        and at 0xFFFF, durable valid low until the first closed epoch is fully
-       accepted.
+       accepted. ``+test=boundaries``: every bit of the epoch age compare.
    * - 10
      - With reads hammering one bank, a one-cycle read hold freed one index
        access, but a redo write needs two.
      - minor
-     - The hold lasts as many cycles as the waiting work needs.
+     - The hold lasts as many cycles as the waiting work needs. It counts the
+       waiting log write and drain read, also those that wait on the index
+       update, and one more cycle while a hit on a queued line is in the lookup
+       pipeline, so it lasts at most three cycles (``runs/bank_read_hold.rst``).
      - ``+test=sets``: every read to bank 0 with writes over all banks, and a
-       bound on write progress
+       bound on write progress. ``+test=capacity``: a line streamed into one
+       bank and read in every cycle. ``+test=protocol``: a bank draining while
+       every read hits one of its waiting records.
    * - 11
      - The platform's simulation models OR a write into the old word, so the
        first reuse of a slot read corrupt data.
      - minor
      - The project keeps overwrite models of the macros for simulation.
      - ``+test=capacity``: more than 256 writes to one bank with every read
-       checked, and the gate-level runs with the corrected macro models
+       checked. ``+test=protocol``: a released slot reused by the bank's log
+       wrapping round. The gate-level runs use the same macro models.
    * - 12
      - At the cut between the bank columns the spine carries about 1,780 wires,
        against 1,640 M4 and M6 tracks in the 45 um first planned, before power
        straps.
      - serious
-     - The spine is sized from its wire count at 75% of the M4 and M6 tracks,
-       and the top grows with it.
-     - top global route with no overflow in the spine, and its congestion map
+     - The spine is sized from its wire count, and the top grows with it. The
+       floorplan has a 65.2 um spine, in which our count of about 1,850 wires
+       takes 78% of the M4 and M6 tracks, in a top of 638.0 x 290.0 um.
+     - top global route with no overflow in the spine, and its congestion map.
+       The global route of the current floorplan has no overflow.
    * - 13
      - At 190 x 100 um and 53%, the bank left 0.053 um2 for each cell after its
        3,300 scan flops, less than the smallest gate.
      - serious
-     - The bank is sized from its flop count and its macros, and from the first
-       synthesis after that.
-     - cell area of the first synthesis, and the utilization script at 53%
+     - The bank is sized from its flop count and its macros, and from its
+       placement after that. It is 222.4 x 111.2 um, at 52.9% with 8,821 scan
+       flops.
+     - cell area of the placement, and the utilization script at 53%
    * - 14
      - Partition sides budgeted at half a period each left nothing for the
        top's wire (up to about 400 ps on the spine), so the bank to sequencer
@@ -163,7 +174,9 @@ each case. Their results are kept in ``runs/``.
        order.
      - serious
      - A strip of top area at least 13 um wide runs between the sequencer and
-       the east edge.
+       the east edge. At 14.9 um the top's global route overflowed by 347
+       tracks where the media wires turn south at the sequencer's southeast
+       corner, so the strip is now 21.0 um.
      - top global route and the pin-side check, in both revisions
    * - 16
      - A redo write's index update fell behind its log write. Its record was
@@ -179,7 +192,10 @@ each case. Their results are kept in ``runs/``.
        way's valid flop and the slot's way and indexed flops, and the choice of
        a free way skips ways reserved by set writes in flight.
      - ``+test=sets``: one set filled and rewritten while its ways drain, and
-       random supersedes mixed with releases
+       random supersedes mixed with releases. ``+test=protocol``: the cases of
+       the protocol models (two new lines into a set with one free way,
+       back-to-back writes of a line, a superseded record released and its
+       slot reused).
    * - 17
      - The plan lacked the queue sizes and selector policy that the throughput
        needs. In the review's model, 6 records of index work gave 94% of the
@@ -187,8 +203,12 @@ each case. Their results are kept in ``runs/``.
        98%, and a fixed-priority selector gave 79 to 91%.
      - minor
      - 8 records of index work per bank (address and slot only), a reorder
-       buffer of 12 lines, drain request queues as deep as the reorder buffer,
-       and a rotating selector.
+       buffer of 12 lines, drain requests counted in the bank and bounded by the
+       reorder buffer, and a rotating selector. The workload run later showed
+       that a two-line drain buffer drained only 85 and 87% of cycles (seeds 1
+       and 2), because a buffer line takes about six cycles to turn around. The
+       drain buffer is four lines, which gives 97 to 98% on seeds 1 to 5
+       (``runs/throughput.rst``).
      - ``+test=workload`` and its goals
    * - 18
      - With media busy and distinct redo lines, the first full index set blocks
@@ -198,7 +218,8 @@ each case. Their results are kept in ``runs/``.
      - The interface specification states this effective capacity, and the set
        hash uses no bank-select bits.
      - ``+test=capacity``: media stalled, counting the lines accepted before
-       ``host_wr_ready`` stays low
+       ``host_wr_ready`` stays low. ``+test=boundaries``: 256 lines of one bank
+       packed four to a set under a seed that uses every hash bit.
    * - 19
      - Ordering rule 1 spoke of any write, but undo records are never returned
        to a read. The read hold also counted yields to drains and writes, not
@@ -224,7 +245,8 @@ each case. Their results are kept in ``runs/``.
        current epoch and its closed flag, before anything goes to a bank or the
        sequencer.
      - ``+test=epochs``: a late write to a closed epoch, then a newer write to
-       the same bank. ``+test=errors``: stale writes.
+       the same bank. ``+test=errors``: stale writes. ``+test=boundaries``:
+       records one bit away from the open epoch, each accepted or dropped.
    * - 22
      - Once the last closed epoch had drained, the durable epoch was undefined.
      - serious
@@ -237,5 +259,7 @@ each case. Their results are kept in ``runs/``.
        bank it cannot see.
      - serious
      - Fixed. ``WQ_LINES`` is 6 per bank, sized for the credit round trip plus
-       the write accepted before ready falls.
+       the write accepted before ready falls. With a two-line drain buffer the
+       workload run still gave 91 and 97% of writes, because slow draining held
+       back the index updates. With four drain lines it gives 99 to 100%.
      - ``+test=workload`` and the reference model's cycle model
