@@ -14,3 +14,4 @@ strictly in epoch order.
    integration
    protocol_models
    design_review
+   verification

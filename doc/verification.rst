@@ -1,0 +1,117 @@
+==================================================
+Write-ahead persistence buffer: verification notes
+==================================================
+
+The buffer is verified at its top-level ports by a self-checking testbench
+(``tb/wab_tb.sv``) written from the interface specification. The bench keeps
+its own model of every record, epoch and read, and checks each result on
+``host_rsp``, ``media_rd``, ``media_wr`` and the status outputs against it as
+it happens. It also carries assertions on the handshakes and reset, and the
+RTL carries its own assertions inside the banks, the sequencer and the top
+(drain bus, lookup answers, credits, slot and index state). The numbers and
+rules that the bench checks are those of the interface specification, and
+they are not repeated here.
+
+Testbench runs
+==============
+
+Each run is chosen with ``+test=NAME`` and, where given, ``+seed=N``. The
+twelve runs below are the bench's list, and all of them pass on the RTL as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - a write and a read offered in every cycle with addresses spread over the
+       banks and media ready, and prints the workload figures
+   * - ``backpressure`` (seeds 1 to 3)
+     - random traffic with ``media_wr_ready`` random in every cycle, and bursts
+       of back-pressure
+   * - ``reset`` (seeds 1 and 3)
+     - resets at the minimum length in mid-traffic, from a full buffer with
+       media stalled, again before the readys rise, and an access in the first
+       cycle after reset
+   * - ``errors``
+     - stale writes, bad closes, unknown config registers, set and clear of
+       ``stat_error`` in one cycle, refused seed changes, a seed change exactly
+       4 cycles after the last media acceptance, and every bit of the epoch age
+       compare
+   * - ``epochs``
+     - a lone closed write in each bank, the last line of a closed epoch held
+       in the media output register, an epoch drained while open, a late write
+       to a closed epoch, a full epoch table, the epoch wrap and the first
+       write after reset at 0x9000 and 0xFFFF
+   * - ``capacity``
+     - distinct lines into the first full index set, one bank full with media
+       stalled, a line streamed into one bank while it is read in every cycle,
+       a full epoch table, and more than 256 writes to one bank
+   * - ``sets``
+     - five lines of one set rewritten while they drain, random supersedes
+       mixed with releases, a write and a read of one line in one cycle, and
+       every read to bank 0
+   * - ``protocol``
+     - the six cases of the protocol models, and a bank draining while every
+       read hits one of its waiting records
+   * - ``boundaries``
+     - epochs one bit apart at every position in both directions and around
+       half the range, a descriptor ring filled to 256 behind an older epoch,
+       and 256 lines packed four to a set under a seed that uses every hash bit
+
+Reset from an unknown state is checked by a short four-state simulation
+(``tests/fourstate/wab_fourstate_tb.sv``) on the RTL and on netlists. It starts
+with every flop unknown, holds ``rst_n`` low for 8 edges and then runs light
+traffic, and it checks each control output from the edge given in the
+interface specification (edge 2 for the readys and valids, edge 5 for
+``stat_error``). Checked from edge 2, ``stat_error`` is unknown at edges 2 to
+4, which is why the specification gives it a later edge
+(``runs/own_checks.rst``).
+
+Mutants
+=======
+
+The sign-off mutation check of the top, run with the twelve runs above, leaves
+two survivors. An earlier run, before the ``boundaries`` run existed, left
+three more: one in a descriptor credit compare of the top's credit counters and
+two in the epoch age compare of the write front end. Each of those was put in
+by hand and the ``boundaries`` run fails on it (a descriptor sent without a
+credit, and a lost record). The two survivors cannot be killed at the ports,
+and we keep them for these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Why no port shows it
+   * - ``u_bank3.seed_q[6]`` inverted (``wab_bank.sv``)
+     - Bit 6 of the bank's copy of the seed feeds only its set hash, where it
+       is XORed into the set number. Inverting it maps every set of that bank
+       to another set, the same way for writes, lookups and releases, so the
+       same lines share a set and every outcome at the ports is unchanged. It
+       only renames the sets.
+   * - ``drain_room`` inverted in ``drain_waiting`` of one bank's log
+       (``wab_bank_log.sv``)
+     - ``drain_waiting`` only sizes a read hold, by one cycle for a drain read.
+       The mutant counts that cycle when the drain buffer is full instead of
+       when it has room, which shortens or lengthens some holds by a cycle.
+       That changes when reads are accepted, but no result, no order and none
+       of the rates that the specification states, and the bench checks
+       nothing finer.
+
+A hold that is cut altogether does show. With one bank's ``rd_hold`` tied low,
+the ``protocol`` run leaves 47 of that bank's 64 records off media after 1,500
+cycles, where the bank as built drains them in about 250.
+
+Not covered
+===========
+
+- The mutation figures are those of the top. The mutation runs of the bank and
+  sequencer levels have not yet given a result.
+- No netlist from a routed layout has been simulated. The four-state check and
+  the scan flush have run on placed netlists only.
+- The read hold's exact length is not checked at the ports, only its effect on
+  write progress and the rates.
