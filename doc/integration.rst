@@ -29,8 +29,9 @@ The host and media sides must meet these rules:
 Placement and pins
 ==================
 
-The block is a rectangle of about 590 x 268 um at the first estimate, 2.2 times
-as wide as it is high. The final size is in the LEF of each revision.
+The block is a rectangle of 637.96 x 289.98 um, 2.2 times as wide as it is
+high, as its floorplan sets it now. The final size is in the LEF of each
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +118,7 @@ the remaining flops of the top. All chains start and end at the top ports.
 In shift, ``scan_en`` is 1 and ``rst_n`` must be held at 1. ``scan_en`` also
 enables all clock gates, so the whole block shifts on each edge. In functional
 use ``scan_en`` must be 0. The longest chains are the sequencer's, with about
-4,900 flops at the first estimate. The netlist of each revision gives the exact
+4,900 flops each in its placement. The netlist of each revision gives the exact
 chain order and lengths.
 
 Hand-off views

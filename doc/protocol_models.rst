@@ -302,8 +302,9 @@ counterexample was needed for them:
 Bench tests
 ===========
 
-Each counterexample above calls for one directed test on the top-level bench.
-A read is checked against the reference model in every case.
+Each counterexample above calls for one directed test on the top-level bench,
+and the testbench's protocol run (``+test=protocol``) holds all six. A read is
+checked against the reference model in every case.
 
 .. list-table:: Tests called for by the models
    :header-rows: 1
