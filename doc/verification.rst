@@ -96,8 +96,9 @@ and we keep them for these reasons.
    * - ``drain_room`` inverted in ``drain_waiting`` of one bank's log
        (``wab_bank_log.sv``)
      - ``drain_waiting`` only sizes a read hold, by one cycle for a drain read.
-       The mutant counts that cycle when the drain buffer is full instead of
-       when it has room, which shortens or lengthens some holds by a cycle.
+       The mutant counts that cycle when the bank has no room to read ahead
+       instead of when it has, which shortens or lengthens some holds by a
+       cycle.
        That changes when reads are accepted, but no result, no order and none
        of the rates that the specification states, and the bench checks
        nothing finer.
