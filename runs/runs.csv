@@ -16,3 +16,6 @@ synth-epochs-24,2026-12-25,f06fb9c,wab_top,synth,0.00,0.00,,,,698.4,4741,estimat
 synth-3,2026-12-25,1879bb7,wab_bank,synth,0.00,0.00,,,,11643.4,22059,"estimated slack with wires -5 ps; ideal worst slack 45.66 ps; SLVT 9.8%; EPOCHS 16, RTL of 8b0c7cb"
 synth-3,2026-12-25,1879bb7,wab_seq,synth,0.00,0.00,,,,4628.1,20228,"estimated slack with wires 2 ps; ideal worst slack 46.74 ps; SLVT 1.3%; EPOCHS 16, RTL of 8b0c7cb"
 synth-3,2026-12-25,1879bb7,wab_top,synth,0.00,0.00,,,,697.2,4718,"estimated slack with wires -11 ps; ideal worst slack 13.39 ps; SLVT 0.3%; EPOCHS 16, RTL of 8b0c7cb"
+place-1,2026-12-25,6da5660,wab_bank,place,0.00,0.00,,0,,12709.5,23587,"global placement with repair; worst slack +29.4 ps (func, SS, 5% OCV, ideal clocks); utilization 52.91%; 8821 scan flops in 2 chains; hold not judged before the clock tree; overflow from a global route; netlist of RTL 9834980"
+place-1,2026-12-25,6da5660,wab_seq,place,0.00,0.00,,0,,5702.0,22652,"global placement with repair; worst slack +29.3 ps (func, SS, 5% OCV, ideal clocks); utilization 52.21%; 9800 scan flops in 2 chains; EPOCHS 24; hold not judged before the clock tree; netlist of RTL 01e1c26"
+place-1,2026-12-25,6da5660,wab_top,place,-112.70,-1702.50,,0,,2497.7,20209,"global placement on the partitions' placed abstracts (slow view only, an estimate); worst: scan_out[11] from u_seq -112.7 ps, media_rd_id from a register mid-spine -111.1 ps, stat_durable from u_seq -103.4 ps, reset masks of ready and valid outputs to -47 ps, write front end to far partitions to -33 ps; area is the top's own cells and taps; netlist of RTL 01e1c26"
