@@ -12,7 +12,6 @@ import def_file  # noqa: E402
 import settings as settings_file  # noqa: E402
 
 SITE_WIDTH = 0.054
-ROW_HEIGHT = 0.27
 # Macro pins sit on M4 at 0.06 um plus multiples of 0.288 from the macro's
 # origin, so a macro whose y is a multiple of the M4 pitch has them on track.
 MACRO_Y_STEP = 0.048
@@ -20,7 +19,6 @@ MACRO_Y_STEP = 0.048
 # (M3 and M5 across x, M4 and M6 across y).
 PARTITION_X_STEP = 0.144
 PARTITION_Y_STEP = 0.192
-ORIENT_DEF = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 PIN_TRACK_STEP = 2
 PIN_CORNER_GAP = 2.0
 PIN_LEAST_GAP = 0.04

@@ -10,7 +10,6 @@ set utilization_tolerance 2
 # macros
 set macro_style column
 set macro_column {fakeram7_256x32 fakeram7_256x32}
-set macro_edge left
 set macro_orientation MY
 set macro_halo 1.08
 

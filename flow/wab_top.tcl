@@ -4,7 +4,6 @@
 set die_width 637.956
 set die_height 289.980
 set core_margin 1.08
-set die_aspect 2.2
 
 # partitions
 set macro_style partitions
