@@ -1,4 +1,4 @@
-# Clock tree stage: register tree, macros hung on it, port buffers, setup repair at both corners
+# Clock tree stage: one tree for registers and macros, port buffers, setup repair at both corners
 
 set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
@@ -23,68 +23,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 # the platform's average of all layers (51 ohm/um against 19).
 set_wire_rc -clock -layer M5
 
-# Macro clock pins are taken off the clock net, or the tree builder gives
-# them a tree of their own that arrives well before the registers.
-set block [ord::get_db_block]
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  lappend macro_clock_pins $pin
-  $pin disconnect
-}
-
-# register tree
+# The macros stay on the clock net while the tree is built. This tree
+# builder balances them with the registers (their clock pins come 10 to
+# 25 ps after the mean), whereas moving them onto leaf nets afterwards put
+# them 90 to 110 ps late, over the long way from the nearest ungated leaf.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 45
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
-
-# Each macro clock pin gets a buffer of its own beside it, fed from the net
-# that feeds the nearest leaf buffer, so the macro is clocked about when the
-# registers around it are. A leaf net alone would reach it over 50 um of wire.
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![string match BUF* [$master getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lappend leaf_drivers $inst
-      break
-    }
-  }
-}
-foreach pin $macro_clock_pins {
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach driver $leaf_drivers {
-    set location [$driver getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-  $pin connect $feed
-  set macro [[$pin getInst] getName]
-  set name [string map {. _} $macro]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $macro/clk] \
-    -location [list [ord::dbu_to_microns [expr {$x - 2000}]] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_${name} -net_name clknet_${name}
-  puts "clock tree: $macro/clk fed from [$feed getName], beside [$best getName]"
-}
-detailed_placement
 
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
