@@ -38,6 +38,32 @@ flop's SE pin taken off its net, which it reported as ``1 scan flops have
 SE off the scan_en tree``. A settings file that is missing, or lacks a
 setting that the check reads, also ends in ``FAIL inputs`` and exit 1.
 
+Stage checks
+------------
+
+The placement stage itself (``flow/checks.tcl``, after the placed DEF and
+netlist are written) fails on a constraint that matches nothing, an
+unconstrained endpoint, a macro outside the die, off its grid or on another
+macro, and a supply pin off its net or a grid that is not connected. A
+scratch session read the placed bank with one extra constraint on a pin
+that does not exist, moved ``u_data1.u_ram`` 5 nm off its grid onto
+``u_data2.u_ram``, moved ``u_index.u_ram`` past the east edge and took one
+cell's VDD pin off its net. The checks listed seven faults and stopped:
+
+::
+
+   check: constraint: [WARNING STA-0363] pin 'u_no_such_cell/D' not found.
+   check: constraint: [WARNING STA-0473] set_false_path does nothing: one of its lists is empty.
+   check: macro: u_data1.u_ram at (60001 26160) is off its placement grid
+   check: macro: u_index.u_ram lies outside the die
+   check: macro: u_index.u_ram at (215000 26160) is off its placement grid
+   check: macro: u_data1.u_ram overlaps u_data2.u_ram
+   check: supply: _26883_/VDD is not on a POWER net
+
+The unconstrained-endpoint check failed for real on a top netlist of 05:05,
+whose ``media_wr_addr[5:0]`` came from the sequencer's tied outputs; the
+RTL of 01e1c26 drives them in the top, and that check now passes.
+
 What the check does not cover
 -----------------------------
 
