@@ -13,9 +13,8 @@ if {[regexp -all {not found|does nothing} $sdc_messages] > 0} {
     }
   }
 }
-# A partition output that its timing view gives no arc (a tied bit such as
-# media_wr_addr[5:0]) leaves its top port untimed. Such ports are listed, but
-# they are no fault.
+# A partition output that its timing view gives no arc (a tied bit) leaves
+# its top port untimed. Such ports are listed, but they are no fault.
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
 set untimed {}
 set tied {}
