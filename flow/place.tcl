@@ -13,6 +13,9 @@ with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
 puts -nonewline $sdc_messages
 set_kit_parasitics
 set_routing_layers -signal [join $signal_layers -]
+
+# Repairs add no SLVT cells, which keeps the SLVT share at what synthesis
+# chose, well under the 28% limit.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 
 # first placement and scan chains
