@@ -44,6 +44,23 @@ module wab_bank_drain
   output logic [LINE_W-1:0]  drain_data
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int HELD_W = $clog2(DRAIN_AHEAD);
   localparam int SETS_HELD = 2 ** HELD_W;
   localparam int OWED_W = SLOT_W + 1;
@@ -204,7 +221,7 @@ module wab_bank_drain
 
   // drain checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!(grant_q && (buffer_count == '0)))
         else $error("drain: grant with an empty drain buffer");
       assert (!(grant_q && (announced == '0)))

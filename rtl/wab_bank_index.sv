@@ -58,6 +58,23 @@ module wab_bank_index
   output logic [1:0]         work_cycles
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int WAY_BITS = LADDR_W + SLOT_W;
 
   // index-work queue
@@ -280,7 +297,7 @@ module wab_bank_index
 
   // index checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!(push && queue_full))
         else $error("index: record pushed into a full index-work queue");
       assert (queue_full == queue_valid[queue_tail])

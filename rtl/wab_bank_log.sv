@@ -58,6 +58,23 @@ module wab_bank_log
   output logic              rd_hold
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int PTR_W = SLOT_W + 1;
 
   // pointers, with one wrap bit
@@ -223,7 +240,7 @@ module wab_bank_log
   assign sent_ptr = drain_ptr - PTR_W'(drain_lines);
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       if (drain_go) begin
         assert (slot_done)
           else $error("log: drain pointer passed slot %0d before it was done", drain_slot);

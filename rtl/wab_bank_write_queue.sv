@@ -40,6 +40,23 @@ module wab_bank_write_queue
   output logic [ENTRY_W-1:0] lk_match_entry
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   logic [ENTRY_W-1:0] head;
   logic wr_valid_q;
   logic [WQ_LINES-1:0] tail_onehot;
@@ -210,7 +227,7 @@ module wab_bank_write_queue
 
   // queue checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!(wr_valid && ((landing & ~valid_now) == '0)))
         else $error("write queue: record arrived with no free entry");
       assert (!(pop && !valid_now[head]))

@@ -44,6 +44,23 @@ module wab_seq
   output logic [EPOCH_W-1:0]  stat_durable_epoch
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   // Four banks of 256 descriptors plus the records still in their write queues.
   localparam int COUNT_W = $clog2(BANKS * (SLOTS + WQ_LINES) + 1);
 
@@ -283,7 +300,7 @@ module wab_seq
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert ($onehot0(drain_grant)) else $error("more than one drain grant in a cycle");
     end
   end

@@ -27,6 +27,23 @@ module wab_seq_desc_ring
   output logic [1:0][EIDX_W-1:0]  pop_eidx
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int HEAD_DEPTH = 4;
   localparam int ROW_W = 7;
 
@@ -201,7 +218,7 @@ module wab_seq_desc_ring
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!(push[0] && push[1])) else $error("two descriptors for one macro in one cycle");
       for (int b = 0; b < 2; b++) begin
         assert (!pop[b] || (head_count_q[b] != 3'd0)) else $error("pop of an empty descriptor head");

@@ -18,6 +18,23 @@ module wab_seq_durable
   output logic [EPOCH_W-1:0]  stat_durable_epoch
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   // Entries hold distinct marks, so the queue never holds more than the lines in flight (the
   // reorder buffer, the media register and the registered acceptance) plus one.
   localparam int PTR_W = $clog2(ROB_LINES + 3);
@@ -120,7 +137,7 @@ module wab_seq_durable
   assign stat_durable_epoch = durable_epoch_q;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!push || pull || (count_q != (PTR_W+1)'(DEPTH))) else $error("durable queue overflow");
     end
   end

@@ -26,6 +26,23 @@ module wab_seq_epoch_table
   output logic [EPOCH_W-1:0]  target_number
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   function automatic logic [EIDX_W-1:0] ring_next(input logic [EIDX_W-1:0] index);
     return (index == EIDX_W'(EPOCHS - 1)) ? '0 : index + 1'b1;
   endfunction
@@ -168,7 +185,7 @@ module wab_seq_epoch_table
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!(ep_open && ep_close)) else $error("ep_open and ep_close in one cycle");
       assert (!ep_open || !(|(live_q & open_onehot_q))) else $error("ep_open into a live epoch entry");
       assert (!desc_valid || ep_open || (|(increment & live_q & ~closed_q & current_onehot_q)))

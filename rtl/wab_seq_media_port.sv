@@ -37,6 +37,23 @@ module wab_seq_media_port
   output logic                  accept
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int RECORD_W = 1 + LADDR_W + ID_W + LINE_W;
 
   // drain input register
@@ -152,7 +169,7 @@ module wab_seq_media_port
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!drain_valid_q || arrive_valid) else $error("drain bus line without a grant in flight");
       assert (!arrive_valid || drain_valid_q) else $error("granted line missing on the drain bus");
     end

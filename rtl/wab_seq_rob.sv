@@ -29,6 +29,23 @@ module wab_seq_rob
   output logic [EPOCH_W-1:0]    head_epoch
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int OCC_W = $clog2(ROB_LINES + 1);
   localparam int LINES_W = $clog2(DRAIN_LINES + 1);
 
@@ -213,7 +230,7 @@ module wab_seq_rob
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!alloc || rob_free_q) else $error("reorder buffer allocation while full");
       assert (!pop || head_ready) else $error("reorder buffer pop without a line");
       for (int b = 0; b < BANKS; b++) begin

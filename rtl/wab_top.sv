@@ -51,6 +51,23 @@ module wab_top
   logic rst_fanout_q;
   logic rst_q;
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   wab_top_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -417,7 +434,7 @@ module wab_top
   assign in_reset = !rst_sync || !rst_q;
 
   always_ff @(posedge clk) begin
-    if (in_reset) begin
+    if (in_reset && checks_armed) begin
       assert (!(host_wr_valid && host_wr_ready))
         else $error("host write accepted in reset");
       assert (!(host_rd_valid && host_rd_ready))

@@ -18,6 +18,23 @@ module wab_top_config
   output logic [3:0]         stat_error
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   // A bank holds at most its log and its write queue.
   localparam int HELD_MAX = BANKS * (SLOTS + WQ_LINES);
   localparam int HELD_W = $clog2(HELD_MAX + 1);
@@ -108,7 +125,7 @@ module wab_top_config
 
   // held count stays in range
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (held_q >= HELD_W'(released_q))
         else $error("release without a held record");
       assert (held_q != HELD_W'(HELD_MAX) || !sent_q)

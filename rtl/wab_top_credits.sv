@@ -22,6 +22,23 @@ module wab_top_credits
   output logic               host_wr_ready
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   localparam int WQ_W = $clog2(WQ_LINES + 1);
   localparam int DESC_W = $clog2(DESC_CREDITS + 1);
   localparam int EP_W = $clog2(EPOCHS + 1);
@@ -149,7 +166,7 @@ module wab_top_credits
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!bank_send[b] || wq_now[b] != '0)
           else $error("record sent to bank %0d without a write-queue credit", b);

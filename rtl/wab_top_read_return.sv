@@ -27,6 +27,23 @@ module wab_top_read_return
   output logic [ID_W-1:0]      media_rd_id
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   // Stage k of the delay line holds the read accepted k edges earlier. The
   // bank's lk register is stage 1, so its answer sits in stage 1 + latency.
   localparam int HIT_STAGE = 1 + LK_HIT_LATENCY;
@@ -138,7 +155,7 @@ module wab_top_read_return
 
   // every lookup gets exactly one answer, at the stage its latency gives
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!lk_hit || due_q[HIT_STAGE])
         else $error("lookup hit with no read due at the hit stage");
       assert (!lk_miss || due_q[MISS_STAGE])

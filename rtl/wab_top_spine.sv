@@ -26,6 +26,23 @@ module wab_top_spine
   output logic [LINE_W-1:0]                lk_data
 );
 
+  // checks armed after reset
+  // Two reset edges in a row must pass before any assertion is judged, so a
+  // random power-up state that the reset pipeline has not yet cleared never
+  // trips one. The power-up value is for simulation only.
+  logic [1:0] reset_edges = 2'b00;
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end else if (!checks_armed) begin
+      reset_edges <= 2'b00;
+    end
+  end
+
+  assign checks_armed = reset_edges[1];
+
   // Every bank drives its buses to zero while their valid is low.
   always_comb begin
     drain_valid = 1'b0;
@@ -53,7 +70,7 @@ module wab_top_spine
   // lookup's hit. Hits and misses are checked apart, and the read return checks that
   // every lookup gets exactly one of them.
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert ((bank_drain_valid & (bank_drain_valid - 1'b1)) == '0)
         else $error("more than one bank drives the drain bus");
       assert ((bank_lk_hit & (bank_lk_hit - 1'b1)) == '0)
