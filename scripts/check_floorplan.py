@@ -367,9 +367,6 @@ class Checker:
                 loose += 1
         if loose:
             faults.append("%d scan flops have SE off the scan_en tree" % loose)
-        missing = scan_flops - covered
-        if missing:
-            faults.append("%d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
         if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths) + 1:
             faults.append("chains of %s flops are unbalanced" % lengths)
         if self.level == "wab_top":
@@ -381,6 +378,25 @@ class Checker:
                     net = port_net.get(port)
                     if net is None or not reaches(net, (name, "scan_in[%d]" % bit), set()):
                         faults.append("%s does not reach %s/scan_in[%d]" % (port, name, bit))
+                    # A partition chain reaches its scan_out port directly or
+                    # through one flop of the top that the partition feeds.
+                    port = "scan_out[%d]" % (2 + 2 * index + bit)
+                    source = by_pin.get((name, "scan_out[%d]" % bit))
+                    stages = [flop for flop in scan_flops - covered
+                              if by_pin.get((flop, "QN")) and reaches(by_pin[(flop, "QN")], ("PIN", port), set())]
+                    if source is None:
+                        faults.append("%s/scan_out[%d] drives nothing" % (name, bit))
+                    elif len(stages) > 1:
+                        faults.append("%s is driven by %d flops" % (port, len(stages)))
+                    elif stages:
+                        if not reaches(source, (stages[0], "SI"), set()):
+                            faults.append("%s/scan_out[%d] does not reach %s" % (name, bit, stages[0]))
+                        covered.add(stages[0])
+                    elif not reaches(source, ("PIN", port), set()):
+                        faults.append("%s/scan_out[%d] does not reach %s" % (name, bit, port))
+        missing = scan_flops - covered
+        if missing:
+            faults.append("%d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
         self.result("scan chains", not faults,
                     faults[0] if faults else "%d chains of %s flops, %d scan flops in all" % (count, lengths, len(scan_flops)))
 
