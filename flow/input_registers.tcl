@@ -1,7 +1,7 @@
-# Input registers beside their pins: the first register behind an input,
-# reached through repeaters and at most one gate, is moved next to the pin
-# with the cells on the way. They are held there while the rest of the logic
-# is placed again around them.
+# Port registers beside their pins: the first register behind an input, or
+# the last register before an output, reached through repeaters and at most
+# one gate, is moved next to the pin with the cells on the way. They are held
+# there while the rest of the logic is placed again around them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,6 +18,15 @@ proc is_repeater {inst} {
 
 proc gate_count {inst gates} {
   expr {[is_repeater $inst] ? $gates : $gates + 1}
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Registers whose D an input reaches, each with the cells on the way
@@ -47,56 +56,96 @@ proc register_loads {net path gates} {
   return $found
 }
 
-set moved 0
-set registers 0
-set input_cells {}
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "INPUT"} {
-    continue
-  }
-  set matched 0
-  foreach pattern $input_registers {
-    if {[string match $pattern [$port getName]]} {
-      set matched 1
-    }
-  }
-  if {!$matched} {
-    continue
-  }
-  set pin [$port getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $pin_x))}]
-  set y [expr {max([$core yMin], min([$core yMax], $pin_y))}]
-  foreach pair [register_loads [$port getNet] {} 0] {
-    set register [lindex $pair 0]
-
-    # Registers kept in a region, such as the reset synchronizer, stay there.
-    if {[$register getGroup] ne "NULL"} {
+# Registers that drive an output, each with the cells on the way
+proc register_drivers {net path gates} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
       continue
     }
-    incr registers
-    foreach inst [concat [list $register] [lindex $pair 1]] {
-      set box [$inst getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$distance > $reach} {
-        $inst setLocation $x $y
-        incr moved
+    set inst [$term getInst]
+    if {[is_register $inst]} {
+      lappend found [list $inst $path]
+      continue
+    }
+    set through [gate_count $inst $gates]
+    if {$through > 1 || [llength $path] > 8 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend found {*}[register_drivers [$input getNet] [concat $path [list $inst]] $through]
       }
-      lappend input_cells $inst
+    }
+  }
+  return $found
+}
+
+if {![info exists output_registers]} {
+  set output_registers {}
+}
+
+set moved 0
+set registers [dict create INPUT 0 OUTPUT 0]
+set port_cells {}
+
+# Inputs go first. A register that an input reaches stays at that input's
+# pin, even when it also drives an output (the end of a scan chain).
+set input_side {}
+foreach direction {INPUT OUTPUT} {
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne $direction} {
+      continue
+    }
+    if {$direction eq "INPUT" && [matches_any [$port getName] $input_registers]} {
+      set pairs [register_loads [$port getNet] {} 0]
+    } elseif {$direction eq "OUTPUT" && [matches_any [$port getName] $output_registers]} {
+      set pairs [register_drivers [$port getNet] {} 0]
+    } else {
+      continue
+    }
+    set pin [$port getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $pin_x))}]
+    set y [expr {max([$core yMin], min([$core yMax], $pin_y))}]
+    foreach pair $pairs {
+      set register [lindex $pair 0]
+
+      # Registers kept in a region, such as the reset synchronizer, stay
+      # there, and so do the cells on their way to the pin.
+      if {[$register getGroup] ne "NULL"} {
+        continue
+      }
+      if {$direction eq "INPUT"} {
+        lappend input_side $register
+      } elseif {[lsearch -exact $input_side $register] >= 0} {
+        continue
+      }
+      dict incr registers $direction
+      foreach inst [concat [list $register] [lindex $pair 1]] {
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$distance > $reach} {
+          $inst setLocation $x $y
+          incr moved
+        }
+        lappend port_cells $inst
+      }
     }
   }
 }
-puts "input registers: $registers found, $moved cells moved beside their pins"
+puts "input registers: [dict get $registers INPUT] found, [dict get $registers OUTPUT] output registers,\
+  $moved cells moved beside their pins"
 
 # They are legalized where they stand, so that the later legalization moves
 # them little.
-set input_cells [lsort -unique $input_cells]
+set port_cells [lsort -unique $port_cells]
 detailed_placement
-foreach inst $input_cells {
+foreach inst $port_cells {
   $inst setPlacementStatus LOCKED
 }
 global_placement -incremental -density $place_density
-foreach inst $input_cells {
+foreach inst $port_cells {
   $inst setPlacementStatus PLACED
 }

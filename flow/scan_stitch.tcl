@@ -176,3 +176,61 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   remove_dead_drivers $old_net
   puts "scan stitch: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# Each partition chain gets one more scan flop beside its scan_out port. Its D
+# and SI both take the partition's scan output, so that the wire across the
+# die becomes a register to register path in every mode. The flop's QN adds
+# one inversion to the chain.
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [$block findNet scan_en]
+set stage_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+# The partition pin behind a net, through repeaters
+proc partition_source {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $term
+    }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        return [partition_source $input]
+      }
+    }
+  }
+  return ""
+}
+
+set stages 0
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$port getName] -> chain] || $chain < $scan_chains} {
+    continue
+  }
+  set net [$port getNet]
+  if {$net eq "NULL" || [partition_source $net] eq ""} {
+    error "scan stitch: no partition drives [$port getName]"
+  }
+  set stage [odb::dbInst_create $block $stage_master "scan_out_stage_$chain"]
+  set stage_net [odb::dbNet_create $block "scan_out_stage_${chain}_qn"]
+  $port disconnect
+  $port connect $stage_net
+  [$stage findITerm QN] connect $stage_net
+  [$stage findITerm D] connect $net
+  [$stage findITerm SI] connect $net
+  [$stage findITerm SE] connect $scan_enable
+  [$stage findITerm CLK] connect $clock_net
+  lassign [port_centre $block [$port getName]] x y
+  $stage setLocation [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $x))}] \
+    [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, $y))}]
+  $stage setPlacementStatus PLACED
+  incr stages
+}
+if {$stages > 0} {
+  global_connect
+  puts "scan stitch: $stages partition chains end on a flop beside their scan_out port"
+}

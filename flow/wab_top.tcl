@@ -41,8 +41,10 @@ set pin_groups {
 }
 
 # Host inputs go straight into registers at their pins, so that the host
-# input budget can tighten.
+# input budget can tighten. The output registers sit at their pins as well,
+# so that the paths into them get the whole period to cross the die.
 set input_registers {host_wr_* host_rd_*}
+set output_registers {host_rsp_* media_rd_* stat_* scan_out*}
 set input_register_reach 20
 
 # power
