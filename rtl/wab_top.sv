@@ -383,6 +383,7 @@ module wab_top
   logic seq_media_wr_valid;
   logic [LADDR_W-1:0] media_wr_line_addr;
   logic seq_stat_durable_valid;
+  logic [EPOCH_W-1:0] seq_stat_durable_epoch;
 
   // Ready is masked like the valids, so the sequencer and media agree on
   // every acceptance in the reset window.
@@ -418,12 +419,32 @@ module wab_top
     .media_wr_data(media_wr_data),
     .media_wr_ready(media_wr_ready && rst_sync),
     .stat_durable_valid(seq_stat_durable_valid),
-    .stat_durable_epoch(stat_durable_epoch)
+    .stat_durable_epoch(seq_stat_durable_epoch)
   );
 
   assign media_wr_valid = seq_media_wr_valid && rst_sync;
   assign media_wr_addr = {media_wr_line_addr, 6'b0};
-  assign stat_durable_valid = seq_stat_durable_valid && rst_sync;
+
+  // Durable status register at the west edge. The sequencer sits at the east
+  // edge, so its status takes one more cycle to cross the die, which adds one
+  // cycle to the durable lag.
+  logic               durable_valid_q;
+  logic [EPOCH_W-1:0] durable_epoch_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      durable_valid_q <= 1'b0;
+    end else begin
+      durable_valid_q <= seq_stat_durable_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    durable_epoch_q <= seq_stat_durable_epoch;
+  end
+
+  assign stat_durable_valid = durable_valid_q && rst_sync;
+  assign stat_durable_epoch = durable_epoch_q;
 
   // the top's own chains are stitched in layout
   assign scan_out[1:0] = 2'b00;
