@@ -14,7 +14,15 @@ STREAM_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS_$(1)),$(PLATFORM)/lef/$(macro).lef)
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts-bank cts-seq route-bank route-seq final-bank final-seq views-bank views-seq layout-partitions
+.PHONY: cts-bank cts-seq route-bank route-seq eco-bank eco-seq final-bank final-seq views-bank views-seq \
+	layout-partitions
+
+# The hold ECO times the routed layout on the parasitics that a sign-off run
+# extracted from that same layout, so it is run by hand once that run is done
+# (make eco-bank, then make final-bank FINAL_FROM=eco). The parasitics are no
+# stage input: a later sign-off of the ECO's own layout must not start it again.
+FINAL_FROM ?= route
+ECO_PARASITICS ?= $(SIGNOFF_OUT)
 
 # One stage of one level: level, stage, environment. As in the placement,
 # a stage that fails loses its database, so that the next call runs it again.
@@ -25,7 +33,7 @@ define run_backend_stage
 	/usr/bin/time -f "%e s, %M kB" -o $(BUILD)/$(1)/$(2)/time.txt \
 	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
 	|| { grep -v '^read \|STA-1122\|STA-1140' $(BUILD)/$(1)/$(2)/log.txt | tail -n 40; rm -f $@; exit 1; }
-@grep -h '^$(2): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
+@grep -h '^eco: \|^$(2): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
 	$(BUILD)/$(1)/$(2)/log.txt || true
 @echo "$(2) of $(1): $$(cat $(BUILD)/$(1)/$(2)/time.txt)"
 endef
@@ -48,12 +56,22 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 	$$(call run_backend_stage,$(1),route,CTS_ODB=$(BUILD)/$(1)/cts/cts.odb \
 		SDC=constraints/$(1)_func.sdc FLOW_SDC=constraints/$(1)_flow.sdc)
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route/route.def flow/final.tcl flow/gds_merge.py $(BACKEND_COMMON) \
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route/route.def flow/eco.tcl flow/$(1).tcl $(BACKEND_COMMON) \
 		constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
 
+$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha
+	$$(call run_backend_stage,$(1),eco,ROUTE_ODB=$(BUILD)/$(1)/route/route.odb SDC=constraints/$(1)_func.sdc \
+		ECO_PARASITICS=$(ECO_PARASITICS)/$(1)/parasitics)
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/$(FINAL_FROM)/$(FINAL_FROM).odb FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/$(FINAL_FROM)/$(FINAL_FROM).def flow/final.tcl flow/gds_merge.py \
+		$(BACKEND_COMMON) constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
+
 $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/final/final.odb &: $(BUILD)/$(1)/final/inputs.sha
-	$$(call run_backend_stage,$(1),final,ROUTE_ODB=$(BUILD)/$(1)/route/route.odb SDC=constraints/$(1)_func.sdc)
+	$$(call run_backend_stage,$(1),final,ROUTE_ODB=$(BUILD)/$(1)/$(FINAL_FROM)/$(FINAL_FROM).odb SDC=constraints/$(1)_func.sdc)
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def flow/gds_merge.py
 	@$(PYTHON_KLAYOUT) flow/gds_merge.py --def $$< --tech $(PLATFORM)/KLayout/asap7.lyt \
@@ -79,6 +97,7 @@ $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/view
 
 cts-$(2): $(BUILD)/$(1)/cts/cts.odb
 route-$(2): $(BUILD)/$(1)/route/route.odb
+eco-$(2): $(BUILD)/$(1)/eco/eco.odb
 final-$(2): $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.gds
 views-$(2): $(BUILD)/$(1)/views/$(1).lef
 endef

@@ -1,0 +1,49 @@
+# Hold ECO on the routed partition, timed on the sign-off's extraction of the same layout
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+source $flow_dir/$design.tcl
+source $flow_dir/kit.tcl
+source $flow_dir/corners.tcl
+set_thread_count $::env(NUM_THREADS)
+read_corner_liberty {slow fast}
+read_db $::env(ROUTE_ODB)
+if {[info exists ::env(BACKEND_HOOKS)] && [file exists $::env(BACKEND_HOOKS)]} {
+  source $::env(BACKEND_HOOKS)
+  backend_repair_settings
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_kit_parasitics
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock M2-$top_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
+
+# The router's own extraction reads setup 6 to 15 ps worse than sign-off,
+# which stops hold repair at the inputs. The sign-off's parasitics of this
+# same layout show the room that is really there.
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+puts "eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Hold may take setup here, since both are read as sign-off reads them.
+# Setup repair then wins back what it can.
+set hold_margin 0
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -allow_setup_violations
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental
+puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# route the touched nets, fill again
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
