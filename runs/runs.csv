@@ -19,3 +19,7 @@ synth-3,2026-12-25,1879bb7,wab_top,synth,0.00,0.00,,,,697.2,4718,"estimated slac
 place-1,2026-12-25,6da5660,wab_bank,place,0.00,0.00,,0,,12709.5,23587,"global placement with repair; worst slack +29.4 ps (func, SS, 5% OCV, ideal clocks); utilization 52.91%; 8821 scan flops in 2 chains; hold not judged before the clock tree; overflow from a global route; netlist of RTL 9834980"
 place-1,2026-12-25,6da5660,wab_seq,place,0.00,0.00,,0,,5702.0,22652,"global placement with repair; worst slack +29.3 ps (func, SS, 5% OCV, ideal clocks); utilization 52.21%; 9800 scan flops in 2 chains; EPOCHS 24; hold not judged before the clock tree; netlist of RTL 01e1c26"
 place-1,2026-12-25,6da5660,wab_top,place,-112.70,-1702.50,,0,,2497.7,20209,"global placement on the partitions' placed abstracts (slow view only, an estimate); worst: scan_out[11] from u_seq -112.7 ps, media_rd_id from a register mid-spine -111.1 ps, stat_durable from u_seq -103.4 ps, reset masks of ready and valid outputs to -47 ps, write front end to far partitions to -33 ps; area is the top's own cells and taps; netlist of RTL 01e1c26"
+place-2,2026-12-25,3f0f1cf,wab_top,place,-118.20,-1399.40,,,,2514.0,20337,"output registers of host_rsp, media_rd and stat_error held at their pins (flow in the working tree, committed with the scan stages in 3645deb); worst scan_out[11] from u_seq -118.2 ps, write front end to u_credits.ready_q -65.4 ps; media_rd met"
+place-3,2026-12-25,3645deb,wab_top,place,-55.00,-557.80,,,,2544.0,20371,"and a scan flop beside each partition chain's scan_out port; worst stat_durable_epoch[10] straight from u_seq -55.0 ps"
+place-4,2026-12-25,2638417,wab_top,place,-8.10,-8.10,,0,,2524.4,20407,"and the durable status registered in the top at its pins; only scan_in[11] to u_seq/scan_in[1] misses, -8.1 ps; reset masks +44.6 ps or more, write front end +28.3 ps or more; shift mode +5040.5 ps; hold not judged before the clock tree; overflow from a global route"
+place-5,2026-12-25,2638417,wab_top,place,-52.40,-345.00,,,,2560.0,20749,"trial, not kept: place-4 with repair_design -max_wire_length 150; reset masks to -52.4 ps, write front end to -20.8 ps"
