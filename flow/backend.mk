@@ -23,6 +23,7 @@ STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # stage input: a later sign-off of the ECO's own layout must not start it again.
 FINAL_FROM ?= route
 ECO_PARASITICS ?= $(SIGNOFF_OUT)
+ECO_HOLD_TAKES_SETUP_wab_seq := 1
 
 # One stage of one level: level, stage, environment. As in the placement,
 # a stage that fails loses its database, so that the next call runs it again.
@@ -59,11 +60,11 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
 	@mkdir -p $$(@D)
 	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route/route.def flow/eco.tcl flow/$(1).tcl $(BACKEND_COMMON) \
-		constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC)
+		constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC) --text "$(ECO_HOLD_TAKES_SETUP_$(1))"
 
 $(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha
 	$$(call run_backend_stage,$(1),eco,ROUTE_ODB=$(BUILD)/$(1)/route/route.odb SDC=constraints/$(1)_func.sdc \
-		ECO_PARASITICS=$(ECO_PARASITICS)/$(1)/parasitics)
+		ECO_PARASITICS=$(ECO_PARASITICS)/$(1)/parasitics HOLD_TAKES_SETUP=$(ECO_HOLD_TAKES_SETUP_$(1)))
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/$(FINAL_FROM)/$(FINAL_FROM).odb FORCE
 	@mkdir -p $$(@D)

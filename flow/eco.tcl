@@ -28,12 +28,17 @@ read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 puts "eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
-# Hold may take setup here, since both are read as sign-off reads them.
-# Setup repair then wins back what it can.
-set hold_margin 0
+# Where a level allows it, hold may take setup, since both are read here as
+# sign-off reads them, and setup repair then wins back what it can. In the
+# bank that moved the miss to setup (114 endpoints), so it keeps setup.
+set hold_margin 4
+set hold_options {}
+if {[info exists ::env(HOLD_TAKES_SETUP)] && $::env(HOLD_TAKES_SETUP) eq "1"} {
+  lappend hold_options -allow_setup_violations
+}
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 {*}$hold_options
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
