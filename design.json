@@ -73,7 +73,9 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "wab_bank",
+    "wab_seq"
   ],
   "platform": "asap7",
   "flow": {
