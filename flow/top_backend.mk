@@ -1,0 +1,81 @@
+# Top from placement to GDS: clock tree, routing, final files and the merged GDS
+
+TOP_DIR := $(BUILD)/wab_top
+PARTITION_VIEWS := $(BUILD)/wab_bank/views/wab_bank $(BUILD)/wab_seq/views/wab_seq
+PARTITION_VIEW_FILES := $(foreach view,$(PARTITION_VIEWS),$(view).lef $(view)_slow.lib $(view)_fast.lib)
+PARTITION_GDS := $(BUILD)/wab_bank/final/final.gds $(BUILD)/wab_seq/final/final.gds
+TOP_SDC_FILES := constraints/wab_top_func.sdc constraints/wab_top_flow.sdc $(SDC_SHARED_wab_top) $(SIGNOFF_SDC)
+TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_SDC_FILES) $(PARTITION_VIEW_FILES)
+
+# The partitions' views are stage inputs by content only. Their own stages
+# run first through TOP_NEEDS, which may be set empty to take the views as
+# they stand (while a partition's hand-run ECO is the current layout, say).
+TOP_NEEDS ?= views-bank views-seq
+
+.PHONY: cts-top route-top final-top layout-top
+
+# One stage of the top: stage, script, environment. As in the partitions,
+# a stage that fails loses its database.
+define run_top_stage
+@echo "$(1) of wab_top"
+@mkdir -p $(TOP_DIR)/$(1)
+@env DESIGN=wab_top OUT_DIR=$(TOP_DIR)/$(1) NUM_THREADS=$(NUM_THREADS) BACKEND_HOOKS=$(BACKEND_HOOKS) \
+	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(3) \
+	/usr/bin/time -f "%e s, %M kB" -o $(TOP_DIR)/$(1)/time.txt \
+	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(TOP_DIR)/$(1)/log.txt 2>&1 \
+	|| { grep -v '^read \|STA-1122\|STA-1140' $(TOP_DIR)/$(1)/log.txt | tail -n 40; rm -f $@; exit 1; }
+@grep -h '^$(1): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
+	$(TOP_DIR)/$(1)/log.txt || true
+@echo "$(1) of wab_top: $$(cat $(TOP_DIR)/$(1)/time.txt)"
+endef
+
+# The top was placed on the placed partitions' abstracts, so their routed
+# views must have the same outline and pins.
+$(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/placed.odb FORCE | $(TOP_NEEDS)
+	@mkdir -p $(@D)
+	@for level in wab_bank wab_seq; do \
+		cmp -s $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/views/$$level.lef \
+		|| { echo "$$level: the routed view's LEF differs from the abstract that the top was placed on"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/place/placed.def flow/top_cts.tcl $(TOP_COMMON)
+
+$(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/inputs.sha
+	$(call run_top_stage,cts,top_cts,PLACED_ODB=$(TOP_DIR)/place/placed.odb \
+		SDC=constraints/wab_top_func.sdc FLOW_SDC=constraints/wab_top_flow.sdc)
+
+$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/cts/cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/cts/cts.def flow/top_route.tcl flow/route.tcl $(TOP_COMMON)
+
+# The top goes on to the detailed route with setup misses of up to
+# TOP_ROUTE_GATE_PS. Its worst path is the reset input (-267 ps at global
+# route), whose budget counts from the tree's mean arrival while its bound
+# ignores clock latency, and which routing cannot mend. The router's
+# extraction is needed to judge the rest.
+TOP_ROUTE_GATE_PS ?= 300
+
+$(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
+	$(call run_top_stage,route,top_route,CTS_ODB=$(TOP_DIR)/cts/cts.odb ROUTE_GATE_PS=$(TOP_ROUTE_GATE_PS) \
+		SDC=constraints/wab_top_func.sdc FLOW_SDC=constraints/wab_top_flow.sdc)
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/route/route.odb FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/route/route.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON)
+
+$(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.odb &: $(TOP_DIR)/final/inputs.sha
+	$(call run_top_stage,final,top_final,ROUTE_ODB=$(TOP_DIR)/route/route.odb SDC=constraints/wab_top_func.sdc)
+
+# The partitions' GDS go in whole, under their own cell names.
+$(TOP_DIR)/final/gds_inputs.sha: $(TOP_DIR)/final/final.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/top_gds.py $(PARTITION_GDS) $(foreach view,$(PARTITION_VIEWS),$(view).lef)
+
+$(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/gds_inputs.sha
+	@$(PYTHON_KLAYOUT) flow/top_gds.py --def $(TOP_DIR)/final/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(foreach lef,$(call STREAM_LEFS,wab_top) $(foreach view,$(PARTITION_VIEWS),$(view).lef),--lef $(lef)) \
+		$(foreach gds,$(STREAM_GDS),--gds $(gds)) $(foreach gds,$(PARTITION_GDS),--partition $(gds)) \
+		--empty 'fakeram*' --out $@ > $(TOP_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/final/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(TOP_DIR)/final/gds.log
+
+cts-top: $(TOP_DIR)/cts/cts.odb
+route-top: $(TOP_DIR)/route/route.odb
+final-top: $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.gds
+layout-top: final-top
