@@ -168,3 +168,4 @@ FORCE:
 
 -include signoff.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
