@@ -23,3 +23,15 @@ place-2,2026-12-25,3f0f1cf,wab_top,place,-118.20,-1399.40,,,,2514.0,20337,"outpu
 place-3,2026-12-25,3645deb,wab_top,place,-55.00,-557.80,,,,2544.0,20371,"and a scan flop beside each partition chain's scan_out port; worst stat_durable_epoch[10] straight from u_seq -55.0 ps"
 place-4,2026-12-25,2638417,wab_top,place,-8.10,-8.10,,0,,2524.4,20407,"and the durable status registered in the top at its pins; only scan_in[11] to u_seq/scan_in[1] misses, -8.1 ps; reset masks +44.6 ps or more, write front end +28.3 ps or more; shift mode +5040.5 ps; hold not judged before the clock tree; overflow from a global route"
 place-5,2026-12-25,2638417,wab_top,place,-52.40,-345.00,,,,2560.0,20749,"trial, not kept: place-4 with repair_design -max_wire_length 150; reset masks to -52.4 ps, write front end to -20.8 ps"
+backend-1,2026-12-25,72b608f,wab_bank,cts,0.0,0.0,-27.2,,,5052.4,26843,propagated clocks on placement estimates before hold repair; insertion 229.9 ps late at slow with the port's driving cell; register arrival spread 15.3 ps
+backend-1,2026-12-25,72b608f,wab_bank,route,-11.0,-1007.7,-18.0,0,2,5299.7,29650,router's timing on global routes after detailed routing; hold at fast -18.0 ps; global route overflow 0
+backend-1,2026-12-25,72b608f,wab_bank,final,-6.9,-373.4,-17.3,0,2,5299.7,29650,"extracted by the router; setup slow -6.9 ps, hold fast -17.3 ps, hold slow -16.8 ps; clock pin slew at most 45.2 ps at slow; utilization 54.85%"
+backend-1,2026-12-25,72b608f,wab_seq,cts,0.0,0.0,-19.7,,,5152.2,24405,propagated clocks on placement estimates before hold repair; insertion 234.9 ps late at slow with the port's driving cell; register arrival spread 11.2 ps
+backend-1,2026-12-25,72b608f,wab_seq,route,-1.0,-2.6,-8.3,0,0,5405.2,27644,router's timing on global routes after detailed routing; hold at fast -8.3 ps; global route overflow 0
+backend-1,2026-12-25,72b608f,wab_seq,final,0.0,0.0,-8.8,0,0,5405.2,27644,"extracted by the router; setup slow 2.7 ps, hold fast -8.8 ps, hold slow -2.9 ps; clock pin slew at most 49.0 ps at slow; utilization 55.92%"
+backend-1,2026-12-25,72b608f,wab_bank,signoff,0.0,,-18.8,,0,5299.7,29650,"SIGNOFF FAIL: gatesim, ir (VDD 1.33%), slack (hold -18.8 ps at FF on 63 write queue inputs), record; setup +2.1 ps; 24 checks pass"
+backend-1,2026-12-25,72b608f,wab_seq,signoff,0.0,,-10.3,,0,5405.2,27644,"SIGNOFF FAIL: gatesim, slack (hold -10.3 ps at FF on 14 drain bus inputs), record; setup +4.7 ps; IR 0.97%"
+backend-2,2026-12-25,9d27894,wab_bank,eco,-7.0,-398.4,-1.1,0,2,5424.1,31343,"after the hold ECO on the sign-off's SPEF (1,693 buffers, setup kept); router's extraction"
+backend-2,2026-12-25,9d27894,wab_seq,eco,0.0,0.0,2.4,0,0,5486.9,28753,"after the hold ECO on the sign-off's SPEF (1,109 buffers, hold may take setup); router's extraction"
+backend-2,2026-12-25,9d27894,wab_seq,signoff,0.0,,1.8,,0,5486.9,28753,SIGNOFF FAIL on record alone (no runs/signoff.csv row); all 27 other checks pass; IR 0.91%; power 23.8 mW
+backend-2,2026-12-25,9d27894,wab_bank,signoff,-2.3,,-1.9,,0,5424.1,31343,"SIGNOFF FAIL: ir (VDD 1.33%), slack (setup -2.3 ps on 5 and hold -1.9 ps on 12 write queue inputs), record; 25 checks pass; power 46.4 mW"
