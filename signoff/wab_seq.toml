@@ -38,7 +38,7 @@ load_ff = 10
 # the period and the top's wire and the far register take the other 80%.
 [[timing.port]]
 name = "*"
-input_pct = [0, 80]
+input_pct = [3, 80]
 output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
