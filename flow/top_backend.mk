@@ -5,7 +5,8 @@ PARTITION_VIEWS := $(BUILD)/wab_bank/views/wab_bank $(BUILD)/wab_seq/views/wab_s
 PARTITION_VIEW_FILES := $(foreach view,$(PARTITION_VIEWS),$(view).lef $(view)_slow.lib $(view)_fast.lib)
 PARTITION_GDS := $(BUILD)/wab_bank/final/final.gds $(BUILD)/wab_seq/final/final.gds
 TOP_SDC_FILES := constraints/wab_top_func.sdc constraints/wab_top_flow.sdc $(SDC_SHARED_wab_top) $(SIGNOFF_SDC)
-TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_SDC_FILES) $(PARTITION_VIEW_FILES)
+TOP_BACKEND_HOOKS ?= tools/top_backend_hooks.tcl
+TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEND_HOOKS) $(TOP_SDC_FILES) $(PARTITION_VIEW_FILES)
 
 # The partitions' views are stage inputs by content only. Their own stages
 # run first through TOP_NEEDS, which may be set empty to take the views as
@@ -19,7 +20,7 @@ TOP_NEEDS ?= views-bank views-seq
 define run_top_stage
 @echo "$(1) of wab_top"
 @mkdir -p $(TOP_DIR)/$(1)
-@env DESIGN=wab_top OUT_DIR=$(TOP_DIR)/$(1) NUM_THREADS=$(NUM_THREADS) BACKEND_HOOKS=$(BACKEND_HOOKS) \
+@env DESIGN=wab_top OUT_DIR=$(TOP_DIR)/$(1) NUM_THREADS=$(NUM_THREADS) BACKEND_HOOKS=$(TOP_BACKEND_HOOKS) \
 	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(3) \
 	/usr/bin/time -f "%e s, %M kB" -o $(TOP_DIR)/$(1)/time.txt \
 	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(TOP_DIR)/$(1)/log.txt 2>&1 \
