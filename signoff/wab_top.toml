@@ -1,6 +1,10 @@
 include = "signoff/wab_top.limits.toml"
 design = "design.json"
 
+# The merged GDS holds all five partitions' layouts, and DRC reads a fifth
+# of the die's 1,856 windows of 10 um, several times a partition's area.
+patience = 3
+
 [files]
 synth = "build/wab_top/synth/synth.v"
 def = "build/wab_top/final/final.def"
