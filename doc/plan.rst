@@ -262,6 +262,13 @@ edge. The sequencer keeps the numbers of retired epochs in a FIFO, and moves
 the head into the durable register once no record of that epoch or an older one
 is left in the reorder buffer or the media output register.
 
+The sequencer's durable register sits at the east edge, about 520 um from the
+status ports, and a path straight across the die does not fit in the output
+budget. The top therefore registers the status once more beside its pins on the
+west edge (``durable_valid_q`` and ``durable_epoch_q``), which adds one cycle
+of lag. The bench now measures the full lag that the interface specification
+allows, so another stage on this path would need the specification changed.
+
 Hash seed changes
 -----------------
 
@@ -655,10 +662,14 @@ Clocking
 ========
 
 There is one clock domain. The clock enters at the southwest corner. A trunk on
-upper layers with a non-default rule runs to the middle of the spine and
-branches to each partition's clock pin, which is placed at the middle of the
-partition's spine edge (the west edge for the sequencer). The longest branch
-runs to the sequencer, about 505 um east and 145 um north of the corner.
+upper layers with a non-default rule runs up the host strip and along the spine
+to a hub between the two bank columns. From there one branch goes to each bank
+column and one to the sequencer, and each ends at a partition's clock pin,
+which is placed at the middle of the partition's spine edge (the west edge for
+the sequencer). The longest branch runs to the sequencer, about 505 um east and
+145 um north of the corner. The top's own registers get a tree of their own
+from the port, after each clock gate has been moved to the registers that it
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -676,12 +687,43 @@ runs to the sequencer, about 505 um east and 145 um north of the corner.
      - 100 ps, aimed at 60 ps
 
 The two parts leave 55 ps of margin. The registers of the top itself are
-balanced to the partitions' registers, not to the partition pins. The macros'
-clock pins are sinks of the same tree as the flops and are balanced with them.
-Clock gates (``wab_clock_gate``) sit on the wide load-enabled register groups
-(write queue, drain buffer, reorder buffer, input and output data registers),
-one gate per group, and count in the budget of their level. Insertion delay and
-skew are measured on the flat design by the project's scripts.
+balanced to the partitions' registers, not to the partition pins. Clock gates
+(``wab_clock_gate``) sit on the wide load-enabled register groups (write queue,
+drain buffer, reorder buffer, input and output data registers), one gate per
+group, and count in the budget of their level. Insertion delay and skew are
+measured on the flat design by the project's scripts.
+
+The macros' clock pins stay on the clock net while a partition's tree is built,
+so the tree builder balances them with the flops. We first took them off the
+net, built the register tree and then hung each macro on a nearby leaf net.
+That clocked the data macros 90 to 110 ps later than the registers (296 to 315
+ps against a register mean of about 210 ps), which left hold at their inputs
+about 75 ps short. The nearest leaf of the data macros also turned out to lie
+behind a drain line's clock gate. Left on the net, they are clocked at 218 to
+232 ps.
+
+A partition's tree uses LVT buffers, with a skew target of 30 ps. Measured from
+the partition's clock pin at the slow corner, the trees come out as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition tree
+     - Bank
+     - Sequencer
+   * - Mean insertion delay at the registers
+     - 191 ps
+     - 201 ps
+   * - Skew
+     - 19 ps
+     - 12 ps
+   * - Worst clock pin slew (typical corner)
+     - 33 ps
+     - 33 ps
+
+Both stay under the 220 ps of a partition. The top's tree and the flat
+insertion delay and skew have not been measured yet.
 
 Reset and scan
 ==============
@@ -712,8 +754,33 @@ two more, twelve in all, brought out as ``scan_in[11:0]`` and
 placement. No chain ends on the synchronizer's first stage, so that stage
 drives only the second stage and has a whole cycle to settle. In the ``shift``
 mode ``scan_en`` is 1 and ``rst_n`` is 1 by case analysis, and ``scan_en`` is
-also the test enable of all clock gates. With the flop counts above the longest
-chains are the sequencer's, at about 4,900 flops.
+also the test enable of all clock gates.
+
+The scan ports sit at the southwest corner, up to 594 um from a partition's
+scan pins, and the functional constraints hold them to the port budgets
+too. Each partition chain therefore ends on one scan flop of the top
+(``scan_out_stage_2`` to ``scan_out_stage_11``), placed beside its
+``scan_out`` port. The flop takes the partition's ``scan_out`` on both D and
+SI and drives the port from QN, so every partition chain is one flop longer and
+inverts once more than the partition alone. The placed design gives these
+chain lengths, counting that flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - ``scan_out`` bits
+     - Flops each
+   * - top
+     - [1:0]
+     - 795
+   * - each bank
+     - [3:2] to [9:8]
+     - 4,412 and 4,411
+   * - sequencer
+     - [11:10]
+     - 4,901
 
 Power grid and IR drop
 ======================
@@ -756,6 +823,28 @@ power, and the standard cells take their activity from the workload run.
      - 3 mW
 
 All macros together draw 63 mW, or 100 mA at 0.63 V.
+
+The routed partitions give these static drops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition
+     - VDD
+     - VSS
+   * - Bank
+     - 1.33% (9.34 mV)
+     - 1.16% (8.12 mV)
+   * - Sequencer
+     - 0.91% (6.38 mV)
+     - 0.86% (6.05 mV)
+
+The sequencer meets its 1%, and the bank does not. The bank's worst drop is
+at the top edge of its core (155 um, 109 um), about 9 um above its topmost M6
+VDD strap at y = 100.2 um. The partition's power pins are already whole M6
+straps, so more feed points from the top would not help. The bank's grid needs
+a strap closer to that edge, and that change has not been made yet.
 
 Timing budgets
 ==============
@@ -802,6 +891,12 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
    * - Macro read
      - 218 ps clock to output, 50 ps setup
      - plus a 10% derate, since the Liberty is typical only
+   * - Minimum delay at a partition input
+     - 3% (27 ps)
+     - every such input is launched by an edge register of the top or of
+       another partition, whose clock to output alone is over 20 ps at FF.
+       ``scan_en``, ``scan_in`` and ``media_wr_ready`` come straight from the
+       top's pins and get 0.
 
 Every partition input and output is registered at the partition edge, so each
 path between partitions is one register-to-register cycle through the top.
@@ -811,9 +906,105 @@ again or let a younger line overtake it. The media write port crosses only the
 east strip, so the sequencer takes its budgets from the top's port budgets
 rather than from the 20% rule.
 
+The minimum input delay of a partition used to be 0, which left the bank's
+write queue inputs a window of only a few ps. At SS the 5% derates on a 200 ps
+tree take about 34 ps of the input's setup budget, and at FF the same registers
+need about 33 ps of data delay for hold, so a bit whose six write queue entries
+lie far apart could not meet both. The 27 ps minimum is the partition's side of
+that budget. The top's side must be shown by flat hold timing across the
+levels.
+
+The host response, media read, status and scan outputs of the top are driven
+by registers held within 16 um of their pins, and each AND with ``rst_sync_q``
+that masks a ready or valid sits at its pin as the last gate. An output path
+then has its 473 ps for a short wire only, and the long wire across the die
+lies between two registers with the full period. The single synchronizer stays
+in the middle of the die, and its net to each edge is one buffered path.
+
 The only timing exceptions are on ``rst_n``, which is asynchronous to ``clk``.
 It takes the host input budget, its path to the first synchronizer stage is
 bounded by one period with clock latency ignored, and it has no hold check.
+
+Timing closure
+==============
+
+The placed top first missed the clock by 112.7 ps, on paths that crossed 300 to
+600 um of die straight to an output port. Three changes turned those wires into
+register-to-register paths: the output registers at their pins, the scan flop
+at the end of each partition chain and the durable status register in the top.
+The top is timed here at SS on estimated wires and ideal clocks, with the
+partitions' placed abstracts.
+
+.. list-table:: Placed top
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Change
+     - Worst slack
+     - TNS
+   * - none
+     - -112.7 ps
+     - -1,702.5 ps
+   * - output registers at their pins
+     - -118.2 ps
+     - -1,399.4 ps
+   * - and a scan flop at each partition chain's ``scan_out``
+     - -55.0 ps
+     - -557.8 ps
+   * - and the durable status register in the top
+     - -8.1 ps
+     - -8.1 ps
+
+The one path left is ``scan_in[11]`` to ``u_seq/scan_in[1]``, 594 um of wire
+behind the 40% input budget. A scan flop beside each chain's ``scan_in`` port
+would mend it in the same way as the outputs. The reset masks now meet the
+clock with 44.6 ps or more, and the write front end to the far partitions with
+28.3 ps or more, without changes to the RTL there.
+
+The partitions were taken through clock tree, routing and a hold ECO. Hold
+repair during routing is not allowed to take setup slack, and the router's own
+extraction reads setup 6 to 15 ps worse than sign-off, so it left hold at the
+write queue inputs unmended. The ECO therefore times the routed layout on the
+sign-off's own extraction of it, pads hold to 4 ps, routes the touched nets and
+fills again. In the bank it keeps setup, and in the sequencer it may take
+setup slack. After the ECO the partitions give these figures, at SS for setup
+and at the worst corner for hold:
+
+.. list-table:: Routed partitions
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bank
+     - Sequencer
+   * - Setup
+     - -2.3 ps, 5 endpoints
+     - +4.3 ps
+   * - Hold
+     - -1.9 ps at FF, 12 endpoints
+     - +1.8 ps
+   * - Hold buffers added by the ECO
+     - 1,693
+     - 1,109
+   * - Cells, without fill and taps
+     - 31,343
+     - 28,753
+   * - Utilization
+     - 55.4%
+     - 56.7%
+   * - Power
+     - 46.4 mW
+     - 23.8 mW
+   * - Global route overflow
+     - 0
+     - 0
+
+Both layouts pass DRC, LVS and the gate-level runs of the bench. The sequencer
+meets every sign-off limit. The bank's misses all lie at write queue inputs
+(``wr_data`` into ``u_write_queue``), and both were measured with a minimum
+input delay of 0, before the 27 ps minimum above. The bank also misses its IR
+drop limit (see `Power grid and IR drop`_), and it has not been signed off
+again since.
 
 Vt mix and routing layers
 =========================
