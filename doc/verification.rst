@@ -61,6 +61,25 @@ stands.
        half the range, a descriptor ring filled to 256 behind an older epoch,
        and 256 lines packed four to a set under a seed that uses every hash bit
 
+Every run also prints ``FIGURE durable_lag_max``, the largest number of cycles
+by which the durable status lagged the later of the two edges that make an
+epoch durable. The bench fails any lag over 4 cycles (``DURABLE_LAG``), the
+bound of the interface specification. Since the status is registered once more
+in the top, the figure is 4 in the ``errors``, ``epochs``, ``capacity``,
+``sets`` and ``boundaries`` runs, 3 in the others and 0 in the ``protocol``
+run. Before that register it was at most 3, so the bench now sits exactly at
+the bound.
+
+The RTL assertions are not judged until two reset edges in a row have passed
+(``checks_armed`` in every module that has assertions). A gate-level run of one
+partition starts the other levels' RTL from a random or all-ones state, and
+before the guard the top's credit assertions fired at the first edge, before
+the reset pipeline had cleared anything. The guard's counter has a power-up
+value for simulation only, and synthesis drops it with the assertions. The
+twelve bench runs pass from zero, random and all-ones starts, and so do the
+gate-level runs of sign-off for the bank and the sequencer (three random starts
+and all ones, on the synthesized and the routed netlists).
+
 Reset from an unknown state is checked by a short four-state simulation
 (``tests/fourstate/wab_fourstate_tb.sv``) on the RTL and on netlists. It starts
 with every flop unknown, holds ``rst_n`` low for 8 edges and then runs light
@@ -107,12 +126,22 @@ A hold that is cut altogether does show. With one bank's ``rd_hold`` tied low,
 the ``protocol`` run leaves 47 of that bank's 64 records off media after 1,500
 cycles, where the bank as built drains them in about 250.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 2638417, the durable status register in the top.
+No commit since has touched ``rtl/`` (``git log 2638417..HEAD -- rtl/`` is
+empty), so every layout and sign-off run from then on is of that RTL. The RTL
+commit just before it, 3f0f1cf, only adds the assertion guard above, and the
+synthesized sequencer netlist is byte for byte the same with and without it.
+
 Not covered
 ===========
 
-- The mutation figures are those of the top. The mutation runs of the bank and
-  sequencer levels have not yet given a result.
-- No netlist from a routed layout has been simulated. The four-state check and
-  the scan flush have run on placed netlists only.
+- The mutation figures above are those of the top. The bank and the sequencer
+  pass their own sign-off mutation checks, whose survivors have not been
+  studied.
+- The routed top has not been simulated. The four-state check and the scan
+  flush have run on placed netlists only.
 - The read hold's exact length is not checked at the ports, only its effect on
   write progress and the rates.
