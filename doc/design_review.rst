@@ -150,7 +150,9 @@ each case. Their results are kept in ``runs/``.
        floorplan has a 65.2 um spine, in which our count of about 1,850 wires
        takes 78% of the M4 and M6 tracks, in a top of 638.0 x 290.0 um.
      - top global route with no overflow in the spine, and its congestion map.
-       The global route of the current floorplan has no overflow.
+       The global route of the placed top after timing closure ends with no
+       overflow anywhere, using 13.55% of the routing resources. The routed
+       top has no recorded run yet.
    * - 13
      - At 190 x 100 um and 53%, the bank left 0.053 um2 for each cell after its
        3,300 scan flops, less than the smallest gate.
@@ -158,7 +160,10 @@ each case. Their results are kept in ``runs/``.
      - The bank is sized from its flop count and its macros, and from its
        placement after that. It is 222.4 x 111.2 um, at 52.9% with 8,821 scan
        flops.
-     - cell area of the placement, and the utilization script at 53%
+     - cell area of the placement, and the utilization script at 53%. The
+       floorplan check's utilization test (53 +- 2%) passes on the placed bank
+       at 52.91% and the placed sequencer at 52.21%. The clock tree and hold
+       buffers bring the routed partitions to 55.4% and 56.7%.
    * - 14
      - Partition sides budgeted at half a period each left nothing for the
        top's wire (up to about 400 ps on the spine), so the bank to sequencer
@@ -167,7 +172,10 @@ each case. Their results are kept in ``runs/``.
      - Each partition side gets 20% of the period (180 ps), and the top about
        520 ps.
      - placed timing of the top, and flat timing on the drain and response
-       paths
+       paths. The placed top misses by 8.1 ps on one scan input path only,
+       and the paths between partitions meet the clock. Flat timing has not
+       been run yet on routed layouts. So far it has only been tried out on
+       synthesized netlists without parasitics.
    * - 15
      - The sequencer abutted the east edge, so its 593 media pins had no room
        to reach the south-half ports, and none to move north in the change
@@ -177,7 +185,11 @@ each case. Their results are kept in ``runs/``.
        the east edge. At 14.9 um the top's global route overflowed by 347
        tracks where the media wires turn south at the sequencer's southeast
        corner, so the strip is now 21.0 um.
-     - top global route and the pin-side check, in both revisions
+     - top global route and the pin-side check, in both revisions. In the
+       base revision the placed top's global route has no overflow (see 12),
+       and the floorplan check's pin-side test, which keeps the media ports on
+       the south half of the east edge, passes. The change order revision
+       has not been built, so neither check has run on it.
    * - 16
      - A redo write's index update fell behind its log write. Its record was
        drained and released before the set write, which then installed a way
