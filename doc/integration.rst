@@ -117,9 +117,15 @@ the remaining flops of the top. All chains start and end at the top ports.
 
 In shift, ``scan_en`` is 1 and ``rst_n`` must be held at 1. ``scan_en`` also
 enables all clock gates, so the whole block shifts on each edge. In functional
-use ``scan_en`` must be 0. The longest chains are the sequencer's, with about
-4,900 flops each in its placement. The netlist of each revision gives the exact
-chain order and lengths.
+use ``scan_en`` must be 0.
+
+Each partition chain ends on one scan flop of the top, placed beside its
+``scan_out`` port, which drives the port from an inverting output. A test
+program must therefore take the polarity of each chain from the netlist rather
+than from the partition alone. In the placed design the top's chains hold 795
+flops each, the banks' 4,412 and 4,411, and the sequencer's 4,901 each,
+counting that last flop. The netlist of each revision gives the exact chain
+order, lengths and inversions.
 
 Hand-off views
 ==============
