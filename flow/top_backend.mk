@@ -8,10 +8,11 @@ TOP_SDC_FILES := constraints/wab_top_func.sdc constraints/wab_top_flow.sdc $(SDC
 TOP_BACKEND_HOOKS ?= tools/top_backend_hooks.tcl
 TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEND_HOOKS) $(TOP_SDC_FILES) $(PARTITION_VIEW_FILES)
 
-# The partitions' views are stage inputs by content only. Their own stages
-# run first through TOP_NEEDS, which may be set empty to take the views as
-# they stand (while a partition's hand-run ECO is the current layout, say).
-TOP_NEEDS ?= views-bank views-seq
+# The top's placement and the partitions' views are stage inputs by content
+# only. Their own stages run first through TOP_NEEDS, which may be set empty
+# to take them as they stand (while a partition's hand-run ECO is the
+# current layout, say), so that no partition stage starts.
+TOP_NEEDS ?= $(TOP_DIR)/place/placed.odb views-bank views-seq
 
 .PHONY: cts-top route-top final-top layout-top
 
@@ -32,7 +33,7 @@ endef
 
 # The top was placed on the placed partitions' abstracts, so their routed
 # views must have the same outline and pins.
-$(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/placed.odb FORCE | $(TOP_NEEDS)
+$(TOP_DIR)/cts/inputs.sha: FORCE | $(TOP_NEEDS)
 	@mkdir -p $(@D)
 	@for level in wab_bank wab_seq; do \
 		cmp -s $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/views/$$level.lef \
