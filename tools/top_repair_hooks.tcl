@@ -1,0 +1,10 @@
+# Timing repair of the top on its extracted routes, with the router in the loop
+
+source [file join [file dirname [file normalize [info script]]] top_backend_hooks.tcl]
+
+# The media write outputs leave the sequencer on up to 150 um of wire to
+# their pins, which the global routes underrated by up to 200 ps, so the
+# top is repaired once more on its extraction (repair_routed_timing).
+proc routed_timing_repair {rules} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 0 -hold_margin 0
+}
