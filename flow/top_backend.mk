@@ -6,6 +6,7 @@ PARTITION_VIEW_FILES := $(foreach view,$(PARTITION_VIEWS),$(view).lef $(view)_sl
 PARTITION_GDS := $(BUILD)/wab_bank/final/final.gds $(BUILD)/wab_seq/final/final.gds
 TOP_SDC_FILES := constraints/wab_top_func.sdc constraints/wab_top_flow.sdc $(SDC_SHARED_wab_top) $(SIGNOFF_SDC)
 TOP_BACKEND_HOOKS ?= tools/top_backend_hooks.tcl
+TOP_REPAIR_HOOKS ?= tools/top_repair_hooks.tcl
 TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEND_HOOKS) $(TOP_SDC_FILES) $(PARTITION_VIEW_FILES)
 
 # The top's placement and the partitions' views are stage inputs by content
@@ -14,7 +15,7 @@ TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEN
 # current layout, say), so that no partition stage starts.
 TOP_NEEDS ?= $(TOP_DIR)/place/placed.odb views-bank views-seq
 
-.PHONY: cts-top route-top final-top layout-top
+.PHONY: cts-top route-top repair-top final-top layout-top
 
 # One stage of the top: stage, script, environment. As in the partitions,
 # a stage that fails loses its database.
@@ -59,12 +60,21 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/inputs.sha
 	$(call run_top_stage,route,top_route,CTS_ODB=$(TOP_DIR)/cts/cts.odb ROUTE_GATE_PS=$(TOP_ROUTE_GATE_PS) \
 		SDC=constraints/wab_top_func.sdc FLOW_SDC=constraints/wab_top_flow.sdc)
 
-$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/route/route.odb FORCE
+# Timing repair on the extracted routes
+$(TOP_DIR)/repair/inputs.sha: $(TOP_DIR)/route/route.odb FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/route/route.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON)
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/route/route.def flow/top_repair.tcl $(TOP_REPAIR_HOOKS) $(TOP_COMMON)
+
+$(TOP_DIR)/repair/repair.odb: $(TOP_DIR)/repair/inputs.sha
+	$(call run_top_stage,repair,top_repair,ROUTE_ODB=$(TOP_DIR)/route/route.odb SDC=constraints/wab_top_func.sdc \
+		BACKEND_HOOKS=$(TOP_REPAIR_HOOKS))
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/repair/repair.odb FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/repair/repair.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON)
 
 $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.odb &: $(TOP_DIR)/final/inputs.sha
-	$(call run_top_stage,final,top_final,ROUTE_ODB=$(TOP_DIR)/route/route.odb SDC=constraints/wab_top_func.sdc)
+	$(call run_top_stage,final,top_final,ROUTE_ODB=$(TOP_DIR)/repair/repair.odb SDC=constraints/wab_top_func.sdc)
 
 # The partitions' GDS go in whole, under their own cell names.
 $(TOP_DIR)/final/gds_inputs.sha: $(TOP_DIR)/final/final.def FORCE
@@ -79,5 +89,6 @@ $(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/gds_inputs.sha
 
 cts-top: $(TOP_DIR)/cts/cts.odb
 route-top: $(TOP_DIR)/route/route.odb
+repair-top: $(TOP_DIR)/repair/repair.odb
 final-top: $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.gds
 layout-top: final-top
