@@ -34,6 +34,13 @@ set pdn_pin_layer M6
 set pdn_strap_pitch 10.8
 set pdn_macro_pitch 5.4
 
+# Rows beside the memories' halos were up to 10 um of M2 rail from an M5
+# strap, and the top rows 10 um above the last pin strap, which cost 1.33%
+# of drop. M5 therefore runs at half the pin pitch, and one more pin pair
+# stands 1.8 um below the core's top edge.
+set pdn_m5_pitch 5.4
+set pdn_extra_pin_offsets 106.9
+
 # scan
 set scan_chains 2
 
