@@ -1,0 +1,38 @@
+name,figure,value
+wab_seq,bench_backpressure_drain_rate_pct,57
+wab_seq,bench_backpressure_write_rate_pct,61
+wab_seq,bench_bank0_reads_lookup_rate_pct,72
+wab_seq,bench_bank0_reads_write_rate_pct,53
+wab_seq,bench_bank_full_lines,262
+wab_seq,bench_capacity_first_full_set,274
+wab_seq,bench_capacity_lines,316
+wab_seq,bench_capacity_longest_ready_low,0
+wab_seq,bench_cycles,2808
+wab_seq,bench_drain_rate_pct,98
+wab_seq,bench_durable_lag_max,3
+wab_seq,bench_epoch_full_lines,37
+wab_seq,bench_epoch_probe_drops,66
+wab_seq,bench_epochs_accepted_media_stalled,37
+wab_seq,bench_hash_fill_longest_ready_low,1
+wab_seq,bench_hit_reads_drain_cycles,252
+wab_seq,bench_lookup_latency_max,7
+wab_seq,bench_lookup_rate_pct,97
+wab_seq,bench_queued_line_reads_cycles,2903
+wab_seq,bench_ring_limit_bank1_records_0,256
+wab_seq,bench_ring_limit_bank1_records_1,256
+wab_seq,bench_same_cycle_write_read,134
+wab_seq,bench_seed_open_applied,6
+wab_seq,bench_seed_open_packets,8
+wab_seq,bench_write_rate_pct,100
+wab_seq,cell_area_um2,5486.86
+wab_seq,core_area_um2,10922.1
+wab_seq,die_area_um2,11379
+wab_seq,excepted_endpoints,0
+wab_seq,exceptions,2
+wab_seq,hold_slack_ns,0.003324
+wab_seq,period_ns,0.909
+wab_seq,power_mw,23.8212
+wab_seq,setup_slack_ns,0.004343
+wab_seq,synth_cells,21270
+wab_seq,timed_endpoints,40560
+wab_seq,wire_length_um,207923
