@@ -5,6 +5,10 @@ source [file join [file dirname [file normalize [info script]]] top_backend_hook
 # The media write outputs leave the sequencer on up to 150 um of wire to
 # their pins, which the global routes underrated by up to 200 ps, so the
 # top is repaired once more on its extraction (repair_routed_timing).
+# Unlike the earlier stages, this repair works on the worst ends first: with
+# -close_reachable 1 it counted the 537 media outputs, all over 100 ps late,
+# as met where they stood and changed three cells.
 proc routed_timing_repair {rules} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 0 -hold_margin 0
+  set_opt_config -close_reachable 0
+  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 0 -hold_margin 0
 }
