@@ -33,12 +33,17 @@ define run_top_stage
 endef
 
 # The top was placed on the placed partitions' abstracts, so their routed
-# views must have the same outline and pins.
+# views must have the same outline and signal pins. Supply pins may differ,
+# since the top's grid meets them only where its straps cross them.
+signal_lef = awk '/^  PIN (VDD|VSS)$$/ {skip = 1} !skip {print} /^  END (VDD|VSS)$$/ {skip = 0}' $(1)
+
 $(TOP_DIR)/cts/inputs.sha: FORCE | $(TOP_NEEDS)
 	@mkdir -p $(@D)
 	@for level in wab_bank wab_seq; do \
-		cmp -s $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/views/$$level.lef \
-		|| { echo "$$level: the routed view's LEF differs from the abstract that the top was placed on"; exit 1; }; \
+		$(call signal_lef,$(BUILD)/$$level/abstract/$$level.lef) > $(@D)/$$level.abstract.txt; \
+		$(call signal_lef,$(BUILD)/$$level/views/$$level.lef) > $(@D)/$$level.view.txt; \
+		cmp -s $(@D)/$$level.abstract.txt $(@D)/$$level.view.txt \
+		|| { echo "$$level: the routed view's outline or signal pins differ from the abstract that the top was placed on"; exit 1; }; \
 	done
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/place/placed.def flow/top_cts.tcl $(TOP_COMMON)
 
