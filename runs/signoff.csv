@@ -1,4 +1,41 @@
 name,figure,value
+wab_bank,bench_backpressure_drain_rate_pct,57
+wab_bank,bench_backpressure_write_rate_pct,61
+wab_bank,bench_bank0_reads_lookup_rate_pct,72
+wab_bank,bench_bank0_reads_write_rate_pct,53
+wab_bank,bench_bank_full_lines,262
+wab_bank,bench_capacity_first_full_set,274
+wab_bank,bench_capacity_lines,316
+wab_bank,bench_capacity_longest_ready_low,0
+wab_bank,bench_cycles,2808
+wab_bank,bench_drain_rate_pct,98
+wab_bank,bench_durable_lag_max,3
+wab_bank,bench_epoch_full_lines,37
+wab_bank,bench_epoch_probe_drops,66
+wab_bank,bench_epochs_accepted_media_stalled,37
+wab_bank,bench_hash_fill_longest_ready_low,1
+wab_bank,bench_hit_reads_drain_cycles,252
+wab_bank,bench_lookup_latency_max,7
+wab_bank,bench_lookup_rate_pct,97
+wab_bank,bench_queued_line_reads_cycles,2903
+wab_bank,bench_ring_limit_bank1_records_0,256
+wab_bank,bench_ring_limit_bank1_records_1,256
+wab_bank,bench_same_cycle_write_read,134
+wab_bank,bench_seed_open_applied,6
+wab_bank,bench_seed_open_packets,8
+wab_bank,bench_write_rate_pct,100
+wab_bank,cell_area_um2,5388.59
+wab_bank,core_area_um2,24020.7
+wab_bank,die_area_um2,24736.7
+wab_bank,excepted_endpoints,0
+wab_bank,exceptions,2
+wab_bank,hold_slack_ns,0.002286
+wab_bank,period_ns,0.909
+wab_bank,power_mw,46.2842
+wab_bank,setup_slack_ns,0.006222
+wab_bank,synth_cells,22053
+wab_bank,timed_endpoints,39134
+wab_bank,wire_length_um,247493
 wab_seq,bench_backpressure_drain_rate_pct,57
 wab_seq,bench_backpressure_write_rate_pct,61
 wab_seq,bench_bank0_reads_lookup_rate_pct,72
