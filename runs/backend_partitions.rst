@@ -7,8 +7,9 @@ a hold ECO timed on the sign-off's own extraction (``make eco-bank eco-seq``
 and ``make final-bank final-seq views-bank views-seq FINAL_FROM=eco``). Both
 layouts route clean and pass DRC, LVS, routing, placement, grid and clocks.
 After the ECO the sequencer fails sign-off only on its missing record row.
-The bank still misses setup and hold by about 2 ps on a few write queue
-inputs, and its IR drop (1.33%) is over the partition's 1%.
+The bank then still missed setup and hold by about 2 ps on a few write
+queue inputs, and its IR drop (1.33%) was over the partition's 1%. The last
+section tells how both were closed.
 
 Clock tree
 ----------
@@ -199,3 +200,85 @@ of the route stage's own layout, so a sign-off of the ECO's layout leaves
 the next ECO without valid input until the route stage is signed off again.
 The views were written but not yet read by the top, and the memory of the
 sign-off runs was not measured.
+
+Bank power grid and sign-off
+----------------------------
+
+The bank's drop was set less by the gap above the topmost M6 strap than by
+the M2 rails. A strap that falls inside a memory's halo meets no rail, so
+the rows right of ``u_meta`` were fed from the M5 strap at x = 164.6 um,
+10 um of rail away. We rebuilt the grid on the routed layout and ran the grid
+solver with the last sign-off's power of each instance, fed at the M6 pins
+as sign-off feeds them. On the old layout that gave 1.33%, as sign-off did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid on the routed bank
+     - VDD
+     - VSS
+   * - M5 and M6 at 10.8 um (before)
+     - 1.32%
+     - 1.10%
+   * - one more M6 pair at the core's top edge
+     - 1.21%
+     - 0.99%
+   * - M5 at 5.4 um
+     - 0.67%
+     - 0.58%
+   * - M5 at 5.4 um and the extra M6 pair (kept)
+     - 0.59%
+     - 0.51%
+
+The bank's M5 straps now stand at 5.4 um (``pdn_m5_pitch``), and one more
+M6 pin pair lies 1.8 um below the core's top edge (``pdn_extra_pin_offsets``).
+The M6 pins keep their places, so the top's M7 straps meet them as before.
+The sequencer's grid is unchanged. The router still closes with no global
+route overflow and the same two M4 markers between abutting memories.
+
+The layout was then rebuilt with the partition inputs' minimum delay of 3% of
+the period. The router's hold at the fast corner after routing went from -18.0 ps to
++1.5 ps, and the ECO on the sign-off's SPEF of the route layout had
+only -0.3 ps to mend (1,418 buffers, setup kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, sign-off
+     - Before (9d27894)
+     - After (3d03a44)
+   * - IR drop, VDD
+     - 1.33%
+     - 0.59%
+   * - IR drop, VSS
+     - 1.16%
+     - 0.57%
+   * - Setup at SS
+     - -2.3 ps, 5 endpoints
+     - +6.2 ps
+   * - Hold at FF
+     - -1.9 ps, 12 endpoints
+     - +2.6 ps
+   * - Hold, worst corner
+     - -1.9 ps at FF
+     - +2.3 ps at SS
+   * - Utilization
+     - 55.7%
+     - 55.6%
+   * - Cells (no fill or taps)
+     - 31,343
+     - 31,135
+   * - Power
+     - 46.4 mW
+     - 46.3 mW
+   * - Verdict
+     - FAIL (ir, slack, record)
+     - PASS, 27 checks
+
+The IR peak is still the clock buffer at (155.1, 109.4 um), now 4.1 mV.
+The first full run on this layout was stopped after six minutes because the
+bank's slack rows were still in ``signoff/pending``, and sign-off fails a
+pending row that nothing fails under. The rows were removed and the run was
+started again. The grid solver figures in the first table are estimates with
+the old run's power, and only the sign-off figures in the second were
+measured on the final layout.

@@ -38,3 +38,8 @@ backend-2,2026-12-25,9d27894,wab_bank,signoff,-2.3,,-1.9,,0,5424.1,31343,"SIGNOF
 top-1,2026-12-25,df6f27d,wab_top,final,-188.5,,6.2,0,0,,34275,"trunk and register tree from the port; partitions' routing stage at a layer adjustment of 0.05 with the router's crosstalk cures, which put 27158 buffers on the buses; worst u_bank1/lk_data to rsp_data_q; reset input -103.5 ps; extracted by the router; partition views of 05:57"
 top-2,2026-12-25,e68f293,wab_top,final,-212.5,-29114.2,-7.9,2,0,,26025,"crosstalk cures off (1404 buffers); 537 media write outputs fail, worst -212.5 ps, on detours south of u_seq; hold -7.9 ps at two partition inputs; extracted by the router"
 top-3,2026-12-25,add33f6,wab_top,final,-106.8,-16847.5,3.8,2,0,2873.0,25858,"and repair on the extracted routes, worst ends first; 448 ends fail: media write outputs to -106.8 ps, rst_n -63.6 ps, u_config.error_q[0] -11.0 ps; partition pins at 272 to 298 ps, top registers 404 to 450 ps (slow, late); bank views of 06:51"
+backend-3,2026-12-25,3d03a44,wab_bank,cts,0.0,0.0,-28.0,,,5047.7,26678,propagated clocks on placement estimates before hold repair; insertion 230.1 ps late at slow with the port's driving cell; register arrival spread 15.3 ps; M5 straps at 5.4 um and inputs with a minimum delay of 3% of the period
+backend-3,2026-12-25,3d03a44,wab_bank,route,-4.2,-53.1,1.5,0,2,5285.2,29717,router's timing on global routes after detailed routing; hold at fast +1.5 ps; global route overflow 0
+backend-3,2026-12-25,3d03a44,wab_bank,final,-0.8,,1.2,0,2,5285.2,29717,"route layout before the ECO, extracted by the router; setup slow -0.8 ps, hold fast +1.2 ps; utilization 54.79%"
+backend-3,2026-12-25,3d03a44,wab_bank,eco,-0.8,-4.5,2.2,0,2,5388.6,31135,"after the hold ECO on the sign-off's SPEF of the route layout (1,418 buffers, setup kept; on that SPEF setup +3.0 ps, hold -0.3 ps before and +2.6 ps after); router's extraction"
+backend-3,2026-12-25,3d03a44,wab_bank,signoff,6.2,,2.3,,0,5388.6,31135,"SIGNOFF PASS, 27 checks; IR 0.59% on VDD and 0.57% on VSS; hold +2.3 ps at SS and +2.6 ps at FF; power 46.3 mW; utilization 55.6%"
