@@ -17,12 +17,11 @@ STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 .PHONY: cts-bank cts-seq route-bank route-seq eco-bank eco-seq final-bank final-seq views-bank views-seq \
 	layout-partitions
 
-# The hold ECO times the routed layout on the parasitics that a sign-off run
-# extracted from that same layout, so it is run by hand once that run is done
-# (make eco-bank, then make final-bank FINAL_FROM=eco). The parasitics are no
-# stage input: a later sign-off of the ECO's own layout must not start it again.
-FINAL_FROM ?= route
-ECO_PARASITICS ?= $(SIGNOFF_OUT)
+# The hold ECO times the routed layout on the parasitics that sign-off extracts
+# from that same layout (its parasitics check alone, on the route stage's DEF),
+# and the final stage takes the ECO's result.
+FINAL_FROM ?= eco
+ECO_PARASITICS ?= $(BUILD)
 ECO_HOLD_TAKES_SETUP_wab_seq := 1
 
 # One stage of one level: level, stage, environment. As in the placement,
@@ -62,9 +61,16 @@ $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route/route.def flow/eco.tcl flow/$(1).tcl $(BACKEND_COMMON) \
 		constraints/$(1)_func.sdc $(SDC_SHARED_$(1)) $(SIGNOFF_SDC) --text "$(ECO_HOLD_TAKES_SETUP_$(1))"
 
-$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha
+$(BUILD)/$(1)/route_signoff/parasitics/SS.spef: $(BUILD)/$(1)/route/route.odb
+	@echo "sign-off extraction of the routed $(1)"
+	@signoff run signoff/$(1).toml --only parasitics -D stage=route -j $(NUM_THREADS) \
+		--out $(BUILD)/$(1)/route_signoff > $(BUILD)/$(1)/route/signoff_parasitics.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/route/signoff_parasitics.log; exit 1; }
+	@test -f $$@ || { echo "no $$@ after the extraction"; exit 1; }
+
+$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha $(BUILD)/$(1)/route_signoff/parasitics/SS.spef
 	$$(call run_backend_stage,$(1),eco,ROUTE_ODB=$(BUILD)/$(1)/route/route.odb SDC=constraints/$(1)_func.sdc \
-		ECO_PARASITICS=$(ECO_PARASITICS)/$(1)/parasitics HOLD_TAKES_SETUP=$(ECO_HOLD_TAKES_SETUP_$(1)))
+		ECO_PARASITICS=$(ECO_PARASITICS)/$(1)/route_signoff/parasitics HOLD_TAKES_SETUP=$(ECO_HOLD_TAKES_SETUP_$(1)))
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/$(FINAL_FROM)/$(FINAL_FROM).odb FORCE
 	@mkdir -p $$(@D)

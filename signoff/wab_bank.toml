@@ -1,9 +1,13 @@
 include = "signoff/wab_bank.limits.toml"
 design = "designs/wab_bank.json"
 
+# The hold ECO times the routed layout on this extraction: -D stage=route
+[vars]
+stage = "final"
+
 [files]
 synth = "build/wab_bank/synth/synth.v"
-def = "build/wab_bank/final/final.def"
+def = "build/wab_bank/$stage/$stage.def"
 gds = "build/wab_bank/final/final.gds"
 
 [[mode]]

@@ -1,9 +1,13 @@
 include = "signoff/wab_seq.limits.toml"
 design = "designs/wab_seq.json"
 
+# The hold ECO times the routed layout on this extraction: -D stage=route
+[vars]
+stage = "final"
+
 [files]
 synth = "build/wab_seq/synth/synth.v"
-def = "build/wab_seq/final/final.def"
+def = "build/wab_seq/$stage/$stage.def"
 gds = "build/wab_seq/final/final.gds"
 
 [[mode]]
