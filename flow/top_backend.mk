@@ -89,7 +89,9 @@ $(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/gds_inputs.sha
 	@$(PYTHON_KLAYOUT) flow/top_gds.py --def $(TOP_DIR)/final/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(foreach lef,$(call STREAM_LEFS,wab_top) $(foreach view,$(PARTITION_VIEWS),$(view).lef),--lef $(lef)) \
 		$(foreach gds,$(STREAM_GDS),--gds $(gds)) $(foreach gds,$(PARTITION_GDS),--partition $(gds)) \
-		--empty 'fakeram*' --out $@ > $(TOP_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/final/gds.log; rm -f $@; exit 1; }
+		--empty 'fakeram*' --out $(@D)/partial.gds > $(TOP_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/final/gds.log; rm -f $(@D)/partial.gds; exit 1; }
+	@! grep -q 'Macro not found' $(TOP_DIR)/final/gds.log || { grep 'Macro not found' $(TOP_DIR)/final/gds.log; rm -f $(@D)/partial.gds; exit 1; }
+	@mv $(@D)/partial.gds $@
 	@tail -n 1 $(TOP_DIR)/final/gds.log
 
 cts-top: $(TOP_DIR)/cts/cts.odb

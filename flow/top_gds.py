@@ -3,18 +3,20 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
 
 
 def read_def(def_file, tech, lefs):
-    # The technology's LEF paths count from the DEF's folder, so they are
-    # replaced by full paths, or the vias would be lost with only a warning.
+    # LEF paths count from the DEF's folder, so every one is given in full.
+    # A partition's LEF that is not found only warns, and its mirrored copies
+    # are then placed as if it had no height.
     technology = db.Technology()
     technology.load(tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = lefs
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(def_file, options)
