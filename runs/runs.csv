@@ -36,7 +36,7 @@ backend-2,2026-12-25,9d27894,wab_seq,eco,0.0,0.0,2.4,0,0,5486.9,28753,"after the
 backend-2,2026-12-25,9d27894,wab_seq,signoff,0.0,,1.8,,0,5486.9,28753,SIGNOFF FAIL on record alone (no runs/signoff.csv row); all 27 other checks pass; IR 0.91%; power 23.8 mW
 backend-2,2026-12-25,9d27894,wab_bank,signoff,-2.3,,-1.9,,0,5424.1,31343,"SIGNOFF FAIL: ir (VDD 1.33%), slack (setup -2.3 ps on 5 and hold -1.9 ps on 12 write queue inputs), record; 25 checks pass; power 46.4 mW"
 top-1,2026-12-25,df6f27d,wab_top,final,-188.5,,6.2,0,0,,34275,"trunk and register tree from the port; partitions' routing stage at a layer adjustment of 0.05 with the router's crosstalk cures, which put 27158 buffers on the buses; worst u_bank1/lk_data to rsp_data_q; reset input -103.5 ps; extracted by the router; partition views of 05:57"
-top-2,2026-12-25,e68f293,wab_top,final,-212.5,-29114.2,-7.9,2,0,,26025,"crosstalk cures off (1404 buffers); 537 media write outputs fail, worst -212.5 ps, on detours south of u_seq; hold -7.9 ps at two partition inputs; extracted by the router"
+top-2,2026-12-25,e68f293,wab_top,final,-212.5,-29114.2,-7.9,,0,,26025,"crosstalk cures off (1404 buffers); 537 media write outputs fail, worst -212.5 ps, on detours south of u_seq; hold -7.9 ps at two partition inputs; extracted by the router"
 top-3,2026-12-25,add33f6,wab_top,final,-106.8,-16847.5,3.8,2,0,2873.0,25858,"and repair on the extracted routes, worst ends first; 448 ends fail: media write outputs to -106.8 ps, rst_n -63.6 ps, u_config.error_q[0] -11.0 ps; partition pins at 272 to 298 ps, top registers 404 to 450 ps (slow, late); bank views of 06:51"
 backend-3,2026-12-25,3d03a44,wab_bank,cts,0.0,0.0,-28.0,,,5047.7,26678,propagated clocks on placement estimates before hold repair; insertion 230.1 ps late at slow with the port's driving cell; register arrival spread 15.3 ps; M5 straps at 5.4 um and inputs with a minimum delay of 3% of the period
 backend-3,2026-12-25,3d03a44,wab_bank,route,-4.2,-53.1,1.5,0,2,5285.2,29717,router's timing on global routes after detailed routing; hold at fast +1.5 ps; global route overflow 0
