@@ -834,17 +834,21 @@ The routed partitions give these static drops:
      - VDD
      - VSS
    * - Bank
-     - 1.33% (9.34 mV)
-     - 1.16% (8.12 mV)
+     - 0.59% (4.12 mV)
+     - 0.57%
    * - Sequencer
      - 0.91% (6.38 mV)
      - 0.86% (6.05 mV)
+   * - Top (with the partitions)
+     - 7.2% (50.5 mV)
+     - 7.3% (51.4 mV)
 
-The sequencer meets its 1%, and the bank does not. The bank's worst drop is
-at the top edge of its core (155 um, 109 um), about 9 um above its topmost M6
-VDD strap at y = 100.2 um. The partition's power pins are already whole M6
-straps, so more feed points from the top would not help. The bank's grid needs
-a strap closer to that edge, and that change has not been made yet.
+The bank first read 1.33% on VDD. Its M5 straps were 10.8 um apart, and a
+strap that falls inside a macro's halo meets no M2 rail, so the rows beside
+``u_meta`` were fed over 10 um of M2. The bank's M5 straps are now 5.4 um
+apart, with one more M6 pin pair 1.8 um below the core's top edge. The top
+still misses its 2%: it reaches the banks only where its M7 straps cross their
+M6 pins, and it needs denser M7 straps over the banks.
 
 Timing budgets
 ==============
