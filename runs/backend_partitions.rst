@@ -14,7 +14,7 @@ section tells how both were closed.
 Clock tree
 ----------
 
-The brief for the tree was to take the macros' clock pins off the net,
+The plan for the tree was to take the macros' clock pins off the net,
 build the register tree and hang the macros on it afterwards. With this
 tree builder that did worse than leaving them on the net:
 
