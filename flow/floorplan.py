@@ -161,11 +161,15 @@ class Floorplan:
             self.add_macro(component, x, y, orient)
         self.anchors["spine"] = (rows["south"] + bank_height + rows["north"]) / 2
 
-        # The change order's spare cells and longer media wires need the east
-        # strip and the area north of the sequencer, so no cell is placed there.
+        # The change order moves the media write bus to the north half of the
+        # east edge. Its spare cells and longer wires need the north half of
+        # the east strip and the area north of the sequencer, so no cell is
+        # placed there. The south half keeps the base's media port buffers
+        # beside the sequencer's pins.
         sequencer = next(box for box in self.macros if box[0].master == "wab_seq")
         east_of_banks_x = columns[1] + bank_width
-        self.blockages.append((sequencer[3], core[1], core[2], core[3]))
+        middle_y = (self.die[1] + self.die[3]) / 2
+        self.blockages.append((sequencer[3], middle_y, core[2], core[3]))
         self.blockages.append((east_of_banks_x, sequencer[4], sequencer[3], core[3]))
 
     def pin_slots(self, edge, layers):

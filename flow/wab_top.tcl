@@ -36,8 +36,8 @@ set pin_groups {
   {left spine {host_wr_valid host_wr_ready host_wr_kind host_wr_addr host_wr_id host_wr_epoch}}
   {left spine {host_rd_valid host_rd_ready host_rd_addr host_rd_id host_rsp_valid host_rsp_id}}
   {left spine {stat_durable_valid stat_durable_epoch stat_error}}
-  {right <0.5 {media_wr_data media_wr_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
   {right <0.5 {media_rd_valid media_rd_addr media_rd_id}}
+  {right <0.5 {media_wr_data media_wr_addr media_wr_id media_wr_epoch media_wr_kind media_wr_valid media_wr_ready}}
 }
 
 # Host inputs go straight into registers at their pins, so that the host
