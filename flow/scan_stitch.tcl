@@ -215,8 +215,11 @@ foreach port [$block getBTerms] {
   if {$net eq "NULL" || [partition_source $net] eq ""} {
     error "scan stitch: no partition drives [$port getName]"
   }
+  # The port keeps a net of its own name, or the netlist writer turns the
+  # port into an assignment from the renamed net.
   set stage [odb::dbInst_create $block $stage_master "scan_out_stage_$chain"]
-  set stage_net [odb::dbNet_create $block "scan_out_stage_${chain}_qn"]
+  $net rename "scan_out_stage_${chain}_d"
+  set stage_net [odb::dbNet_create $block [$port getName]]
   $port disconnect
   $port connect $stage_net
   [$stage findITerm QN] connect $stage_net
