@@ -87,6 +87,7 @@ if {![info exists output_registers]} {
 
 set moved 0
 set registers [dict create INPUT 0 OUTPUT 0]
+set port_registers {}
 set port_cells {}
 
 # Inputs go first. A register that an input reaches stays at that input's
@@ -123,6 +124,7 @@ foreach direction {INPUT OUTPUT} {
         continue
       }
       dict incr registers $direction
+      lappend port_registers [list $register $x $y]
       foreach inst [concat [list $register] [lindex $pair 1]] {
         set box [$inst getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
@@ -148,4 +150,20 @@ foreach inst $port_cells {
 global_placement -incremental -density $place_density
 foreach inst $port_cells {
   $inst setPlacementStatus PLACED
+}
+
+# Moves back beside its pin each port register that the repairs and their
+# legalization took too far from it (a register with a wide fan-out).
+proc return_port_registers {} {
+  global port_registers reach
+  set returned 0
+  foreach item $port_registers {
+    lassign $item register x y
+    lassign [$register getLocation] register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) > $reach} {
+      $register setLocation $x $y
+      incr returned
+    }
+  }
+  return $returned
 }

@@ -34,6 +34,9 @@ detailed_placement
 # A second round on the legal placement mends what legalization moved.
 estimate_parasitics -placement
 repair_timing -setup
+if {[info exists input_registers]} {
+  puts "input registers: [return_port_registers] moved back beside their pins"
+}
 detailed_placement
 check_placement
 
