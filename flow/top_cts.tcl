@@ -160,6 +160,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# The functional SDC holds scan_en constant, so the first repair leaves its
+# net alone. With it free, the scan enable gets its buffer tree here.
+repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 read_sdc $::env(SDC)
 estimate_parasitics -placement
