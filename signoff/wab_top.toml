@@ -41,6 +41,18 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
 
+# Media addresses are line addresses, so their byte offset is always 0.
+[[allow]]
+what = "constant_output"
+names = ["media_rd_addr[0]", "media_rd_addr[1]", "media_rd_addr[2]", "media_rd_addr[3]", "media_rd_addr[4]", "media_rd_addr[5]", "media_wr_addr[0]", "media_wr_addr[1]", "media_wr_addr[2]", "media_wr_addr[3]", "media_wr_addr[4]", "media_wr_addr[5]"]
+reason = "media transfers are whole 64-byte lines, so the byte offset of each media address is 0 by the interface specification"
+
+# Host addresses name a 64-byte line, so their byte offset is not read.
+[[allow]]
+what = "unread_input"
+names = ["host_rd_addr[0]", "host_rd_addr[1]", "host_rd_addr[2]", "host_rd_addr[3]", "host_rd_addr[4]", "host_rd_addr[5]", "host_wr_addr[0]", "host_wr_addr[1]", "host_wr_addr[2]", "host_wr_addr[3]", "host_wr_addr[4]", "host_wr_addr[5]"]
+reason = "host transfers are whole 64-byte lines, so the interface specification ignores the byte offset of each host address"
+
 # The external reset is asynchronous to clk and enters a two-stage synchronizer.
 [[crossing]]
 scheme = "synchroniser"
