@@ -225,8 +225,7 @@ class Checker:
             faults.append("east strip of %.2f um" % (self.die[2] - sequencer[0][2]))
         if sequencer:
             east_x = max(b[2] for c, b in boxes if c.master == "wab_bank")
-            middle_y = (self.die[1] + self.die[3]) / 2
-            spare = [(sequencer[0][2], middle_y, self.core[2], self.core[3]),
+            spare = [(sequencer[0][2], self.core[1], self.core[2], self.core[3]),
                      (east_x, sequencer[0][3], sequencer[0][2], self.core[3])]
             for component in self.design.components.values():
                 size = self.sizes.get(component.master)
@@ -234,7 +233,7 @@ class Checker:
                     continue
                 x, y = component.x / self.units + size[0] / 2, component.y / self.units + size[1] / 2
                 if any(b[0] < x < b[2] and b[1] < y < b[3] for b in spare):
-                    faults.append("%s lies in the spare area northeast or north of the sequencer" % component.name)
+                    faults.append("%s lies in the spare area east or north of the sequencer" % component.name)
                     break
         aspect = (self.die[2] - self.die[0]) / (self.die[3] - self.die[1])
         if abs(aspect - TOP_ASPECT) > 0.01:
