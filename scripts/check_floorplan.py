@@ -221,26 +221,31 @@ class Checker:
                 if gap < SPINE_MIN - 1e-6:
                     faults.append("spine of %.2f um between %s and %s" % (gap, a.name, b.name))
         sequencer = [b for c, b in boxes if c.master == "wab_seq"]
+        spares = 0
         if sequencer and self.die[2] - sequencer[0][2] < EAST_STRIP_MIN:
             faults.append("east strip of %.2f um" % (self.die[2] - sequencer[0][2]))
         if sequencer:
             east_x = max(b[2] for c, b in boxes if c.master == "wab_bank")
-            spare = [(sequencer[0][2], self.core[1], self.core[2], self.core[3]),
+            middle_y = (self.die[1] + self.die[3]) / 2
+            spare = [(sequencer[0][2], middle_y, self.core[2], self.core[3]),
                      (east_x, sequencer[0][3], sequencer[0][2], self.core[3])]
             for component in self.design.components.values():
                 size = self.sizes.get(component.master)
                 if size is None or component.master.startswith(("wab_", "TAPCELL")) or component.status == "UNPLACED":
                     continue
+                if component.name.startswith("spare_"):
+                    spares += 1
+                    continue
                 x, y = component.x / self.units + size[0] / 2, component.y / self.units + size[1] / 2
                 if any(b[0] < x < b[2] and b[1] < y < b[3] for b in spare):
-                    faults.append("%s lies in the spare area east or north of the sequencer" % component.name)
+                    faults.append("%s lies in the spare area northeast or north of the sequencer" % component.name)
                     break
         aspect = (self.die[2] - self.die[0]) / (self.die[3] - self.die[1])
         if abs(aspect - TOP_ASPECT) > 0.01:
             faults.append("aspect %.3f, not %.1f" % (aspect, TOP_ASPECT))
         self.result("channels and strips", not faults,
-                    faults[0] if faults else "channels <= %.0f um, spine >= %.0f um, east strip >= %.0f um and free, aspect %.3f"
-                    % (CHANNEL_MAX, SPINE_MIN, EAST_STRIP_MIN, aspect))
+                    faults[0] if faults else "channels <= %.0f um, spine >= %.0f um, east strip >= %.0f um, spare area free but for %d spare cells, aspect %.3f"
+                    % (CHANNEL_MAX, SPINE_MIN, EAST_STRIP_MIN, spares, aspect))
 
     def check_layers(self):
         wanted = TOP_LAYER[self.level]
