@@ -7,7 +7,7 @@ PICTURE_WIDTH_wab_bank := 900
 
 FLOW_COMMON := flow/kit.tcl flow/settings.py flow/def_file.py
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl $(FLOW_COMMON)
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/input_registers.tcl flow/reports.tcl \
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/input_registers.tcl flow/spare_cells.tcl flow/reports.tcl \
 	flow/checks.tcl $(FLOW_COMMON) $(PLACE_HOOKS)
 ABSTRACT_SCRIPTS := flow/abstract.tcl flow/kit.tcl
 

@@ -37,6 +37,9 @@ repair_timing -setup
 if {[info exists input_registers]} {
   puts "input registers: [return_port_registers] moved back beside their pins"
 }
+if {[info exists spare_cells]} {
+  source $flow_dir/spare_cells.tcl
+}
 detailed_placement
 check_placement
 

@@ -47,6 +47,18 @@ set input_registers {host_wr_* host_rd_*}
 set output_registers {host_rsp_* media_rd_* stat_* scan_out*}
 set input_register_reach 20
 
+# Spare cells for the change order: a buffer for each bit of the media
+# write bus that moves north, some stronger ones, and a few gates.
+set spare_cells {
+  BUFx6f_ASAP7_75t_L 600
+  BUFx12f_ASAP7_75t_L 64
+  INVx4_ASAP7_75t_L 32
+  AND2x4_ASAP7_75t_L 16
+  OR2x4_ASAP7_75t_L 16
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cluster 8
+
 # power
 set pdn_script pdn_top.tcl
 set pdn_strap_pitch 10.8
