@@ -110,6 +110,17 @@ foreach pin [get_pins -of_objects [get_nets clk]] {
 set register_root [drive_pins $register_loads [list $port_x $port_y] clock_registers]
 set register_net [get_full_name [get_nets -of_objects [get_pins [file dirname $register_root]/Y]]]
 
+# The register tree hangs off a trunk cell part of the way up the host
+# strip, so that the top's registers come out level with the partitions'
+# registers, which sit a partition's own latency (about 185 ps) behind
+# their clock pins.
+set tap_cell [$block findInst [get_full_name [get_cells clock_trunk_${register_tree_tap}*]]]
+set root_cell [$block findInst [file dirname $register_root]]
+[$root_cell findITerm A] disconnect
+[$root_cell findITerm A] connect [[$tap_cell findITerm Y] getNet]
+$root_cell setLocation {*}[$tap_cell getLocation]
+puts "clock tree: register tree taps [$tap_cell getName]"
+
 # The trunk keeps to the upper layers at double width and spacing, and
 # neither the tree builder nor the repairs touch it.
 set trunk_pattern {clock_trunk_* clock_hub* clock_west* clock_east* clock_sequencer*}
@@ -133,7 +144,14 @@ set clock_max_slew 45
 set gated_nets [lmap gate [get_cells -filter "ref_name =~ ICG*"] {get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -clk_nets $gated_nets \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+# Leaf clusters of at most 50 um and 32 registers. Left to itself, the tree
+# builder made the register tree 8 to 12 levels deep from one placement to
+# the next (396 to 471 ps); with these clusters it came out 10 to 11 deep
+# at 383 to 428 ps on the same placements.
+set clock_cluster_diameter 50
+set clock_cluster_size 32
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -clk_nets [list $register_net] \
+  -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 
 # Port budgets now count from the tree's mean arrival.
@@ -162,8 +180,10 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # The functional SDC holds scan_en constant, so the first repair leaves its
-# net alone. With it free, the scan enable gets its buffer tree here.
-repair_design
+# net alone. With it free, the scan enable gets its buffer tree here. The
+# partitions' scan_en pins allow 302.7 ps, and a tree repaired to the limit
+# on placement estimates came out 14 ps over it once routed.
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 read_sdc $::env(SDC)
 estimate_parasitics -placement

@@ -59,6 +59,9 @@ set spare_cells {
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_cluster 8
 
+# clock tree
+set register_tree_tap 2
+
 # power
 set pdn_script pdn_top.tcl
 set pdn_strap_pitch 10.8
