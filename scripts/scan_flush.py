@@ -274,7 +274,7 @@ class Design:
                 net = self.connection(module_name, pins, "SI")
             elif cell.startswith(("BUF", "HB")):
                 net = self.connection(module_name, pins, "A")
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINVDC")):
                 inversions += 1
                 net = self.connection(module_name, pins, "A")
             elif cell in self.modules and self.modules[cell].instances and pin.startswith("scan_out"):
