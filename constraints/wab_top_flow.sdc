@@ -7,3 +7,10 @@ set period 909
 source [file join [file dirname [info script]] clock.sdc]
 source [file join [file dirname [info script]] top_ports.sdc]
 source [file join [file dirname [info script]] top_reset.sdc]
+
+# Hold padding at the outputs. The output budgets count from the mean clock
+# arrival at the registers, and over the whole design, partitions included,
+# that mean lies up to 15 ps after the mean of the top's own registers at FF.
+# Flat timing missed hold at the scan outputs by 10 ps for it, so the layout
+# pads output hold by 15 ps more than the sign-off constraints ask.
+set_output_delay {*}$outside -min -15 [all_outputs]
