@@ -170,20 +170,24 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 detailed_placement
 
 # Setup and hold at both corners
-# Hold is repaired with scan_en free, so that the shift paths get their
-# buffers in the same pass as the data paths.
 set setup_margin 10
 set hold_margin 0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The functional mode holds scan_en constant, so its tree's slews read 0 and
+# the first repair leaves it alone, while sign-off reads them in every mode.
+# Reading another SDC adds to the constraints and keeps the case analysis,
+# so it is lifted for this repair alone. The partitions' scan_en pins allow
+# 302.7 ps, and the margin covers what routing adds.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold under the layout constraints, which pad the outputs
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-
-# The functional SDC holds scan_en constant, so the first repair leaves its
-# net alone. With it free, the scan enable gets its buffer tree here. The
-# partitions' scan_en pins allow 302.7 ps, and a tree repaired to the limit
-# on placement estimates came out 14 ps over it once routed.
-repair_design -slew_margin 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 read_sdc $::env(SDC)
 estimate_parasitics -placement

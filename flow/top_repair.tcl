@@ -23,6 +23,46 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 
 # repair on extracted routes
 remove_fillers
+
+# Under the functional mode's case analysis the scan enable's tree is
+# constant, so this repair would size its buffers down as if nothing
+# depended on them, while sign-off reads their slews in every mode.
+proc repeater_tree {net} {
+  set cells {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend cells [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[repeater_tree [$output getNet]]
+      }
+    }
+  }
+  return $cells
+}
+
+# The tree is repaired first with scan_en free, on this layout's extraction
+# (read back from SPEF, since repair_design otherwise falls back to
+# placement estimates), and its changes are routed.
+unset_case_analysis [get_ports scan_en]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/routed.spef
+read_spef -corner slow $out_dir/routed.spef
+read_spef -corner fast $out_dir/routed.spef
+global_route -start_incremental
+repair_design -slew_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_case_analysis 0 [get_ports scan_en]
+
+set scan_enable_cells [repeater_tree [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set_dont_touch [get_cells $scan_enable_cells]
+puts "repair: [llength $scan_enable_cells] cells of the scan enable's tree held"
+
 routed_timing_repair $platform/rcx_patterns.rules
 
 # fill
