@@ -72,6 +72,7 @@ $(TOP_DIR)/repair/inputs.sha: $(TOP_DIR)/route/route.odb FORCE
 
 $(TOP_DIR)/repair/repair.odb: $(TOP_DIR)/repair/inputs.sha
 	$(call run_top_stage,repair,top_repair,ROUTE_ODB=$(TOP_DIR)/route/route.odb SDC=constraints/wab_top_func.sdc \
+		FLOW_SDC=constraints/wab_top_flow.sdc \
 		BACKEND_HOOKS=$(TOP_REPAIR_HOOKS))
 
 $(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/repair/repair.odb FORCE

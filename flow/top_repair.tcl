@@ -63,6 +63,8 @@ set scan_enable_cells [repeater_tree [[[ord::get_db_block] findBTerm scan_en] ge
 set_dont_touch [get_cells $scan_enable_cells]
 puts "repair: [llength $scan_enable_cells] cells of the scan enable's tree held"
 
+# The layout constraints pad the outputs for flat timing across the levels.
+read_sdc $::env(FLOW_SDC)
 routed_timing_repair $platform/rcx_patterns.rules
 
 # fill
