@@ -8,10 +8,10 @@ source [file join [file dirname [file normalize [info script]]] top_backend_hook
 # Unlike the earlier stages, this repair works on the worst ends first: with
 # -close_reachable 1 it counted the 537 media outputs, all over 100 ps late,
 # as met where they stood and changed three cells.
-# It keeps 20 ps of setup margin, since flat timing across the levels read
-# paths from the partitions into the top up to 9 ps short where the top
-# alone met them with 10 ps to spare.
+# It keeps 35 ps of setup margin. The long paths from the banks into the
+# response register read up to 28 ps worse on sign-off's extraction than on
+# the router's, and with a 20 ps margin two of them missed by 6.2 ps.
 proc routed_timing_repair {rules} {
   set_opt_config -close_reachable 0
-  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 20 -hold_margin 0
+  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 35 -hold_margin 0
 }
