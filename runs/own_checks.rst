@@ -97,10 +97,48 @@ can be named instead of the final one, for example
 ``FINAL_DIR`` and ``SIGNOFF_OUT`` move the folders that the flat scripts
 read. Reports go to ``build/signoff_own/``.
 
-Runs on what exists today
+Runs on the routed design
 -------------------------
 
-No level has been routed yet, so there is no ``final.v`` and no sign-off
+``make own-checks`` on the routed levels (bank ``3d03a44``, sequencer
+``9d27894``, top ``1dedf32``, run ``top-9`` in
+``runs/layout_top_signoff.rst``), with each level's parasitics from its own
+full sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``vt-wab_bank``, ``vt-wab_seq``, ``vt-wab_top``
+     - PASS, SLVT 0.5%, 0.1% and 0.0% of 31,141, 28,755 and 29,292 cells
+   * - ``fourstate-rtl``, ``fourstate-netlist``
+     - PASS, 137 writes, 73 reads, 3,119 output samples, 0 unknown
+   * - ``scan-wab_bank``, ``scan-wab_seq``
+     - PASS, chains of 4,411 and 4,410 (bank), 4,900 and 4,900 (sequencer)
+   * - ``scan-wab_top``
+     - PASS, 12 chains: 795 and 795 in the top, 4,412 or 4,411 in each bank
+       chain and 4,901 in each sequencer chain with its end flop, none wrong
+   * - ``flat-timing``
+     - PASS. Func at SS: setup +19.2 ps, hold +11.7 ps; drain paths +60.5 ps,
+       response paths +21.9 ps, response outputs +170.2 ps. Func at FF: setup
+       +186.6 ps, hold +2.6 ps; drain hold +51.8 ps, response hold +66.4 ps,
+       response output hold +7.7 ps. Shift: setup +5,019.2 ps at SS, hold
+       +2.6 ps at FF.
+   * - ``clock-tree``
+     - PASS, 46,710 sinks: 466.0 to 526.2 ps at SS (skew 60.2 ps), 302.6 to
+       336.6 ps at FF (skew 34.0 ps)
+   * - ``clock-slew``
+     - PASS, does not apply at any level
+
+The scan flush of the routed top first stopped at a ``CKINVDCx16`` that the
+routed repair had put on a scan path as a data inverter; the script now
+traces that cell as an inverter.
+
+Runs before routing
+-------------------
+
+No level had been routed yet, so there was no ``final.v`` and no sign-off
 parasitics. Every check that needs them fails for that reason, which is the
 failure path we wanted to see.
 

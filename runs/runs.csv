@@ -43,3 +43,13 @@ backend-3,2026-12-25,3d03a44,wab_bank,route,-4.2,-53.1,1.5,0,2,5285.2,29717,rout
 backend-3,2026-12-25,3d03a44,wab_bank,final,-0.8,,1.2,0,2,5285.2,29717,"route layout before the ECO, extracted by the router; setup slow -0.8 ps, hold fast +1.2 ps; utilization 54.79%"
 backend-3,2026-12-25,3d03a44,wab_bank,eco,-0.8,-4.5,2.2,0,2,5388.6,31135,"after the hold ECO on the sign-off's SPEF of the route layout (1,418 buffers, setup kept; on that SPEF setup +3.0 ps, hold -0.3 ps before and +2.6 ps after); router's extraction"
 backend-3,2026-12-25,3d03a44,wab_bank,signoff,6.2,,2.3,,0,5388.6,31135,"SIGNOFF PASS, 27 checks; IR 0.59% on VDD and 0.57% on VSS; hold +2.3 ps at SS and +2.6 ps at FF; power 46.3 mW; utilization 55.6%"
+top-4,2026-12-25,e07a1a9,wab_top,final,-6.2,-52.1,2.3,0,0,3193.2,26651,"reset bound from the mean arrival, media write port buffers beside the sequencer's pins, M7 straps over the partitions' centres, structure allow entries; router's extraction"
+top-4,2026-12-25,e07a1a9,wab_top,signoff,-2.8,,2.3,,0,3193.2,26651,"SIGNOFF FAIL: setup -2.8 ps on 3 response paths, scan_en tree slew 316.7 ps at 2 pins, stale pending rows; IR 1.43%, DRC, LVS, levels pass; power 236.4 mW; own flat skew 122.2 ps, flat setup -1.2 ps, hold -31.4 ps"
+top-5,2026-12-25,108faf3,wab_top,final,5.9,0.0,4.9,0,0,3137.7,26983,"728 spare cells, register tree from the trunk's third cell with 50 um clusters; own flat skew 41.6 ps, flat setup -1.4 ps, hold -10.1 ps; not signed off"
+top-6,2026-12-25,f2ed51f,wab_top,final,11.4,0.0,4.0,1,0,3415.9,29415,"output hold pad of 15 ps, routed repair margin 10 ps; router's extraction"
+top-6,2026-12-25,f2ed51f,wab_top,signoff,13.3,,4.0,,0,3415.9,29415,"SIGNOFF FAIL on electrical alone: scan_en tree slew up to 362.5 ps at 7 pins (limit 320 ps); IR 1.57%; power 236.8 mW; own flat timing +10.5 / +2.4 ps, flat skew 50.4 ps"
+top-7,2026-12-25,ee0c51c,wab_top,final,12.2,0.0,4.2,2,0,3214.5,29409,"scan_en tree repaired with its case analysis lifted and held through the routed repair; own flat setup -22.2 ps at the west reset masks, flat skew 61.0 ps; sign-off stopped"
+top-8,2026-12-25,b4db3ef,wab_top,final,21.4,0.0,4.5,2,0,3267.5,29237,"output setup pad of 30 ps, routed repair margin 20 ps; own flat setup -4.5 ps on 2 bank-to-response paths, hold +2.6 ps, flat skew 58.6 / 34.0 ps"
+top-8,2026-12-25,b4db3ef,wab_top,signoff,-6.2,,,,,3267.5,29237,"stopped after slack: setup -6.2 ps on 2 paths from u_bank1 and u_bank3 into rsp_data_q; electrical passes (scan_en tree under its limits); LVS, grid, power pass"
+top-9,2026-12-25,1dedf32,wab_top,final,27.2,0.0,2.3,2,0,3290.0,29292,"routed repair margin 35 ps; router's extraction"
+top-9,2026-12-25,1dedf32,wab_top,signoff,16.1,,1.8,,0,3290.0,29292,"SIGNOFF PASS, 29 checks; IR 1.73% on VDD and 1.60% on VSS; power 236.2 mW; own checks all pass: flat setup +19.2 ps, hold +2.6 ps, flat skew 60.2 / 34.0 ps"

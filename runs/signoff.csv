@@ -73,3 +73,41 @@ wab_seq,setup_slack_ns,0.004343
 wab_seq,synth_cells,21270
 wab_seq,timed_endpoints,40560
 wab_seq,wire_length_um,207923
+wab_top,bench_backpressure_drain_rate_pct,57
+wab_top,bench_backpressure_write_rate_pct,61
+wab_top,bench_bank0_reads_lookup_rate_pct,72
+wab_top,bench_bank0_reads_write_rate_pct,53
+wab_top,bench_bank_full_lines,262
+wab_top,bench_capacity_first_full_set,274
+wab_top,bench_capacity_lines,316
+wab_top,bench_capacity_longest_ready_low,0
+wab_top,bench_cycles,2808
+wab_top,bench_drain_rate_pct,98
+wab_top,bench_durable_lag_max,3
+wab_top,bench_epoch_full_lines,37
+wab_top,bench_epoch_probe_drops,66
+wab_top,bench_epochs_accepted_media_stalled,37
+wab_top,bench_hash_fill_longest_ready_low,1
+wab_top,bench_hit_reads_drain_cycles,252
+wab_top,bench_lookup_latency_max,7
+wab_top,bench_lookup_rate_pct,97
+wab_top,bench_queued_line_reads_cycles,2903
+wab_top,bench_ring_limit_bank1_records_0,256
+wab_top,bench_ring_limit_bank1_records_1,256
+wab_top,bench_same_cycle_write_read,134
+wab_top,bench_seed_open_applied,6
+wab_top,bench_seed_open_packets,8
+wab_top,bench_write_rate_pct,100
+wab_top,cell_area_um2,3290.05
+wab_top,core_area_um2,182995
+wab_top,die_area_um2,184994
+wab_top,excepted_endpoints,2
+wab_top,exceptions,5
+wab_top,hold_slack_ns,0.001845
+wab_top,max_delays_ns,1.38003
+wab_top,period_ns,0.909
+wab_top,power_mw,236.208
+wab_top,setup_slack_ns,0.01608
+wab_top,synth_cells,4766
+wab_top,timed_endpoints,15049
+wab_top,wire_length_um,1.31489e+06
