@@ -151,8 +151,11 @@ each case. Their results are kept in ``runs/``.
        takes 78% of the M4 and M6 tracks, in a top of 638.0 x 290.0 um.
      - top global route with no overflow in the spine, and its congestion map.
        The global route of the placed top after timing closure ends with no
-       overflow anywhere, using 13.55% of the routing resources. The routed
-       top has no recorded run yet.
+       overflow anywhere, using 13.55% of the routing resources. The
+       routed top's first global route (run ``top-9``) uses 13.9% of the
+       resources and overflows by 2 tracks at one M4 gcell edge beside the
+       north edge of ``u_bank0``, outside the spine's cut between the bank
+       columns, and its detailed route ends with no violation.
    * - 13
      - At 190 x 100 um and 53%, the bank left 0.053 um2 for each cell after its
        3,300 scan flops, less than the smallest gate.
@@ -173,9 +176,10 @@ each case. Their results are kept in ``runs/``.
        520 ps.
      - placed timing of the top, and flat timing on the drain and response
        paths. The placed top misses by 8.1 ps on one scan input path only,
-       and the paths between partitions meet the clock. Flat timing has not
-       been run yet on routed layouts. So far it has only been tried out on
-       synthesized netlists without parasitics.
+       and the paths between partitions meet the clock. Flat timing on the
+       routed levels (run ``top-9``, sign-off's extraction of each level)
+       gives the drain paths +60.5 ps of setup at SS and +51.8 ps of hold
+       at FF, and the response paths +21.9 ps and +66.4 ps.
    * - 15
      - The sequencer abutted the east edge, so its 593 media pins had no room
        to reach the south-half ports, and none to move north in the change

@@ -44,7 +44,7 @@ revision.
    * - ``media_wr_*``
      - east, south half (north half in the change order revision)
    * - ``media_rd_*``
-     - east, south half
+     - east, south half, below the media write ports
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - southwest corner
 

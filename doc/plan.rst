@@ -476,6 +476,10 @@ spine. The host front end is a strip along the west edge. The sequencer sits
 across the middle of the die height, east of the banks, with a strip of top
 area between it and the east edge. Its media wires run in that strip to the
 south half of the east edge, and after the change order to the north half.
+The buffers of the media write ports stand in the south half of the strip,
+beside the sequencer's pins. The north half and the area north of the
+sequencer are kept free of logic for the change order and hold its spare
+cells.
 
 Sizes
 -----
@@ -642,6 +646,14 @@ With a 14.9 um strip the top's global route ended with 347 tracks of overflow
 at that corner, and with 21.0 um it has none, so the strip is 21.0 um. The
 same width carries the wires north after the change order.
 
+The media read ports come first from the south end of the pin block and the
+media write ports above them, so the write bus lies level with the
+sequencer's media pins (116 to 172 um) and its port buffers sit beside them.
+The read output registers then stand near the southeast corner, which is
+also the end of the top's register tree that lies farthest from the clock
+port. With the read registers at the middle of the edge that tree came out
+100 ps deeper.
+
 Macro placement
 ---------------
 
@@ -667,9 +679,14 @@ to a hub between the two bank columns. From there one branch goes to each bank
 column and one to the sequencer, and each ends at a partition's clock pin,
 which is placed at the middle of the partition's spine edge (the west edge for
 the sequencer). The longest branch runs to the sequencer, about 505 um east and
-145 um north of the corner. The top's own registers get a tree of their own
-from the port, after each clock gate has been moved to the registers that it
-clocks.
+145 um north of the corner. The top's own registers get a tree of their own,
+after each clock gate has been moved to the registers that it clocks. It
+starts at the trunk's third cell, about 76 ps up the host strip, because the
+partitions' registers lie a partition's own latency (about 185 ps) behind
+their clock pins and the top's registers must come out level with them. Its
+leaf clusters span at most 50 um and 32 registers. Without that limit the
+tree builder made the tree 8 to 12 levels deep from one placement to the
+next, 396 to 471 ps from the port; with it the depth stayed at 10 to 11.
 
 .. list-table::
    :header-rows: 1
@@ -722,8 +739,31 @@ the partition's clock pin at the slow corner, the trees come out as follows:
      - 33 ps
      - 33 ps
 
-Both stay under the 220 ps of a partition. The top's tree and the flat
-insertion delay and skew have not been measured yet.
+Both stay under the 220 ps of a partition. On the routed design, the
+project's flat clock check (``make own-checks``, run ``top-9`` in
+``runs/layout_top_signoff.rst``) reads every register and macro clock pin of
+all levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flat clock tree, func mode
+     - Slow corner
+     - Fast corner
+   * - Latest sink
+     - 526.2 ps
+     - 336.6 ps
+   * - Earliest sink
+     - 466.0 ps
+     - 302.6 ps
+   * - Skew
+     - 60.2 ps
+     - 34.0 ps
+
+The trunk reaches the partitions' clock pins at 270 to 310 ps at the slow
+corner, and the top's own registers, 1,600 of the 46,710 sinks, average
+490 ps on the router's extraction.
 
 Reset and scan
 ==============
@@ -787,6 +827,10 @@ Power grid and IR drop
 
 Partitions bring their power out as pins on M6, and the top joins them with M7
 straps and M6 to M7 vias. Macros have VDD and VSS on M4, crossed by M5 straps.
+The top's regular M7 straps stand 21.6 um apart. A hardened partition draws
+its current at its centre on each of its M6 pins, so three more pairs of M7
+straps straddle each partition's centre, with a VDD strap right over it, and
+one more pair runs along the east strip, where the media port buffers are.
 
 The static drop limit is 3% per rail, 18.9 mV at 0.63 V. The drops of the two
 levels add, so the limit is split as 1% (6.3 mV) inside a partition and 2%
@@ -839,16 +883,21 @@ The routed partitions give these static drops:
    * - Sequencer
      - 0.91% (6.38 mV)
      - 0.86% (6.05 mV)
-   * - Top (with the partitions)
+   * - Top (with the partitions), regular straps only
      - 7.2% (50.5 mV)
      - 7.3% (51.4 mV)
+   * - Top (with the partitions), straps over their centres
+     - 1.73% (12.1 mV)
+     - 1.60%
 
 The bank first read 1.33% on VDD. Its M5 straps were 10.8 um apart, and a
 strap that falls inside a macro's halo meets no M2 rail, so the rows beside
 ``u_meta`` were fed over 10 um of M2. The bank's M5 straps are now 5.4 um
 apart, with one more M6 pin pair 1.8 um below the core's top edge. The top
-still misses its 2%: it reaches the banks only where its M7 straps cross their
-M6 pins, and it needs denser M7 straps over the banks.
+first read 7.2%: the nearest regular M7 strap crossed a bank's M6 pins up to
+9 um from the bank's centre, and 3.8 mA went through each such stretch of
+0.288 um wide M6. The straps over the partitions' centres took the top to
+1.73% (run ``top-9``).
 
 Timing budgets
 ==============
@@ -927,7 +976,11 @@ in the middle of the die, and its net to each edge is one buffered path.
 
 The only timing exceptions are on ``rst_n``, which is asynchronous to ``clk``.
 It takes the host input budget, its path to the first synchronizer stage is
-bounded by one period with clock latency ignored, and it has no hold check.
+bounded with clock latency ignored, and it has no hold check. The budget
+counts from the registers' mean clock arrival, so the bound is one period
+plus that arrival, which leaves the wire from the pin 60% of the period as
+for the host inputs. A bound of one period alone left it 83 ps, and the
+synchronizer sits 450 um from the pin.
 
 Timing closure
 ==============
@@ -971,8 +1024,8 @@ extraction reads setup 6 to 15 ps worse than sign-off, so it left hold at the
 write queue inputs unmended. The ECO therefore times the routed layout on the
 sign-off's own extraction of it, pads hold to 4 ps, routes the touched nets and
 fills again. In the bank it keeps setup, and in the sequencer it may take
-setup slack. After the ECO the partitions give these figures, at SS for setup
-and at the worst corner for hold:
+setup slack. The signed-off partitions give these figures (``runs/signoff/``),
+at SS for setup and at the worst corner for hold:
 
 .. list-table:: Routed partitions
    :header-rows: 1
@@ -982,33 +1035,54 @@ and at the worst corner for hold:
      - Bank
      - Sequencer
    * - Setup
-     - -2.3 ps, 5 endpoints
+     - +6.2 ps
      - +4.3 ps
    * - Hold
-     - -1.9 ps at FF, 12 endpoints
-     - +1.8 ps
-   * - Hold buffers added by the ECO
-     - 1,693
-     - 1,109
+     - +2.3 ps
+     - +3.3 ps
    * - Cells, without fill and taps
-     - 31,343
+     - 31,135
      - 28,753
    * - Utilization
-     - 55.4%
-     - 56.7%
+     - 55.6%
+     - 57.1%
    * - Power
-     - 46.4 mW
+     - 46.3 mW
      - 23.8 mW
    * - Global route overflow
      - 0
      - 0
 
-Both layouts pass DRC, LVS and the gate-level runs of the bench. The sequencer
-meets every sign-off limit. The bank's misses all lie at write queue inputs
-(``wr_data`` into ``u_write_queue``), and both were measured with a minimum
-input delay of 0, before the 27 ps minimum above. The bank also misses its IR
-drop limit (see `Power grid and IR drop`_), and it has not been signed off
-again since.
+The top was then routed on the partitions' views (``runs/backend_top.rst``)
+and closed as ``runs/layout_top_signoff.rst`` describes: the reset bound
+counted from the mean clock arrival, the media write port buffers beside the
+sequencer's pins, M7 straps over the partitions' centres, the register tree
+from the trunk's third cell, and the scan enable's tree repaired with its
+case analysis lifted. The top's routed repair keeps 35 ps of setup margin,
+since its extraction reads the long paths from the banks into the response
+register up to 28 ps better than sign-off's, and its layout constraints pad
+output setup by 30 ps and hold by 15 ps for flat timing across the levels.
+
+.. list-table:: Routed top (run ``top-9``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup, SS (sign-off)
+     - +16.1 ps
+   * - Hold, worst corner (sign-off)
+     - +1.8 ps at FF
+   * - Flat setup and hold across the levels (own check)
+     - +19.2 ps setup at SS, +2.6 ps hold at FF
+   * - Flat clock skew, SS and FF (own check)
+     - 60.2 ps and 34.0 ps
+   * - Static IR drop, VDD and VSS
+     - 1.73% and 1.60%
+   * - Cells, without fill and taps
+     - 29,292
+   * - Power, with the partitions
+     - 236.2 mW
 
 Vt mix and routing layers
 =========================
@@ -1036,7 +1110,10 @@ into a register placed within 20 um of its pin, so the base design already
 meets 52%, which leaves 436 ps before uncertainty for that short wire. The
 media write outputs leave the sequencer from registers at its east edge at the
 middle of the die height, so the new pins are about as far from them as the old
-ones. The east strip and the area north of the sequencer are kept free of
-cells, and spare buffers are placed there after global placement for the longer
-wires to the new pins. Moving the 593 media write wires with up to two buffers
+ones. The north half of the east strip and the area north of the sequencer
+are kept free of logic, and 728 spare cells are placed there after placement
+for the longer wires to the new pins: 600 ``BUFx6f``, 64 ``BUFx12f``, 32
+``INVx4`` and 16 each of ``AND2x4`` and ``OR2x4``, on an even grid, eight to
+a ``TIELO`` cell that holds their inputs low. The south half of the strip
+holds the base revision's media write port buffers. Moving the 593 media write wires with up to two buffers
 each changes at most about 1,200 instances, half of what is allowed.
