@@ -18,65 +18,65 @@ rest. The tools that each step uses, and their versions, are in
 
 ## Status
 
-Figures below come from the runs recorded in `runs/runs.csv` and `runs/signoff/`, on the
-layouts of commits `3d03a44` (bank), `9d27894` (sequencer) and `e48de4b` (top). The RTL
-is frozen at commit `2638417`: every later change needs a reason from a report,
-a review or a failing test, written in its commit and in `runs/`.
+Figures below come from the runs recorded in `runs/runs.csv`, `runs/signoff/`
+and `runs/layout_top_signoff.rst`, on the layouts of commits `3d03a44` (bank),
+`9d27894` (sequencer) and `1dedf32` (top, run `top-9`). The RTL is frozen at
+commit `2638417`: every later change needs a reason from a report, a review
+or a failing test, written in its commit and in `runs/`.
 
 | Level | Layout | Sign-off (`signoff run`) |
 |---|---|---|
 | `wab_bank` | routed, filled, GDS, views | **SIGNOFF PASS** (`runs/signoff/wab_bank.txt`) |
 | `wab_seq` | routed, filled, GDS, views | **SIGNOFF PASS** (`runs/signoff/wab_seq.txt`) |
-| `wab_top` | routed on the partitions' views, filled, GDS with the partitions merged | FAIL: slack, ir, electrical, structure; DRC not judged (`runs/signoff/wab_top.txt`) |
+| `wab_top` | routed on the partitions' views, filled, GDS with the partitions merged, 728 spare cells | **SIGNOFF PASS** (`runs/signoff/wab_top.txt`) |
 
-The design is **not signed off**: the top level misses its targets as listed
-under open items, and only SIGNOFF PASS at every level counts. The change
-order (host inputs at 52%, media write bus on the north half of the east edge)
-has not been started.
+Every own check of the project (`make own-checks`, `runs/own_checks.rst`)
+passes on these layouts, flat timing and the flat clock tree across the
+levels included. Every target of the base revision is therefore met at
+every level. These passes come from separate runs on the same layouts; the
+design counts as signed off once one `make signoff` run from a clean
+checkout repeats them, which has not been done at the final commit.
 
 Open items:
 
-- Top setup: `rst_n` to the first synchronizer stage -100.5 ps, and 49 media write
-  outputs -32.0 ps, whose wires detour through the crowded strip south of `u_seq`.
-- Top IR drop 7.2% (limit 2%): the top feeds the banks only where its M7 straps
-  cross their M6 pins.
-- Top electrical: the `scan_en` tree is over the slew limit at 21 pins (409.7 ps
-  against 302.7 ps).
-- Top structure: the byte offsets that the specification ties to 0 or ignores need
-  `[[allow]]` entries, and seven `scan_out` ports are left as assignments by the
-  scan stitch.
-- Top DRC has not been judged on the fixed GDS (LVS passes on it), and the
-  `levels` check needs the partitions' runs on the same GDS that the top merges.
-- The project's flat timing and flat clock-tree checks have not yet been run on the
-  routed levels. The flat register span read from the views is about 404 to 490 ps
-  (limit 595 ps total, 100 ps skew), which is an estimate, not a flat run.
-- The change order revision has not been started. The base top meets a 52% host
-  input budget with +120.3 ps at the slow corner (`runs/backend_top.rst`).
-
-Every open sign-off item is a row of `signoff/pending` with its figure.
-
+- `make signoff` from a clean checkout was run once, on `f25fd1b`: it
+  rebuilt every level, and the bank and sequencer passed. The sequencer's
+  and the top's flows do not repeat their figures exactly from a clean
+  checkout (`runs/layout_top_signoff.rst`), and no clean run has been made
+  at the final commit.
+- The change order revision (host inputs at 52%, media write bus on the
+  north half of the east edge) has not been started. The north half of the
+  east strip and the area north of the sequencer are kept free, with 728
+  spare cells, and the base top meets a 52% host input budget with +120.3 ps
+  (`runs/backend_top.rst`, an earlier layout).
+- The partitions' clock tree and routing stages read their layout
+  constraints before hold repair to free `scan_en`, but reading an SDC adds
+  to the constraints and keeps the case analysis, so those repairs run in
+  the functional mode only. The partitions meet hold in both modes at
+  sign-off, so they were not rebuilt for it; the top's stages lift the case
+  analysis where it matters.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, functional | 909 ps | bank +6.2 ps, sequencer +4.3 ps setup at SS; top -100.5 ps (reset input), -32.0 ps (media outputs) | full sign-off runs, `runs/signoff/` |
-| Hold, SS and FF | 0 ps | bank +2.3 ps, sequencer +3.3 ps, top passes | same |
-| Scan shift | 10 ns | met at every level | same |
+| Clock `clk`, functional | 909 ps | setup at SS: bank +6.2 ps, sequencer +4.3 ps, top +16.1 ps; flat across the levels +19.2 ps | sign-off runs in `runs/signoff/`; own flat timing, `top-9` |
+| Hold, SS and FF | 0 ps | bank +2.3 ps, sequencer +3.3 ps, top +1.8 ps; flat +2.6 ps | same |
+| Scan shift | 10 ns | met at every level, flat +5,019.2 ps | same |
 | Uncertainty, OCV | 27 / 8 ps, 5% (10% on SRAMs) | in every SDC, sdc check passes | same |
-| Host inputs / outputs | 40% / 45% of the period | in the top's SDC, early and full sdc checks pass | same |
-| Insertion delay, skew | 595 ps, 100 ps flat | partitions 189 / 201 ps, skew 19 / 12 ps; top registers 404 to 450 ps, partition pins 272 to 298 ps | `runs/backend_partitions.rst`, `runs/backend_top.rst` (flat check not run) |
-| SLVT share | 28% per level | final netlists: bank 0.5%, sequencer 0.1%, top 0.0% (synthesis: 9.8%, 1.4%, 0.2%) | cell count of `build/<level>/final/final.v` |
+| Host inputs / outputs | 40% / 45% of the period | in the top's SDC, sdc check passes; the base top meets a 52% host input budget with +120.3 ps | same; `runs/backend_top.rst` |
+| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 466.0 to 526.2 ps, skew 60.2 ps; at FF skew 34.0 ps | own clock tree check, `top-9` |
+| SLVT share | 28% per level | final netlists: bank 0.5%, sequencer 0.1%, top 0.0% | own check, `top-9` |
 | Utilization | 53% per partition | placed 52.9% / 52.2%; routed 55.6% / 57.1% | `place-1`, sign-off |
 | Channels | 12 um | 11.9 um | `make check-floorplan-top` |
 | Outline | 2.2:1 | 637.96 x 289.98 um | `place-4` |
 | Pin sides | host west, media south half of east | pass | `make check-floorplan-top` |
 | Routing layers | M1-M6 partitions, M1-M7 top | pass | sign-off routing |
-| Static IR drop | 1% partition, 2% top | bank 0.59%, sequencer 0.91%, top 7.2% | sign-off ir |
+| Static IR drop | 3% per rail, 1% partition and 2% top | bank 0.59%, sequencer 0.91%, top 1.73% (VDD) and 1.60% (VSS) | sign-off ir |
 | Throughput | 95% write, drain, lookup | 100 / 98 / 97% | bench `+test=workload` |
 | Read latency | 8 cycles | 7 | bench `+test=workload` |
 | Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766); `EPOCHS` = 24 | `runs/synthesis.rst` |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs, 99.8% / 99.4%, mutants pass | CI |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 96.7% / 95.1% lines / branches at the top; mutants pass | sign-off, `top-9` |
 
 ## Building and testing
 
