@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 222.37 x 111.24 um die, core of 24,021 um2 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24750

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 113.29 x 100.44 um die, core of 10,922 um2 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11400

@@ -57,3 +57,8 @@ min = 95
 [[goal]]
 figure = "bench_lookup_latency_max"
 max = 8
+
+# Outline at RTL freeze: 637.96 x 289.98 um die (2.2:1), from the partitions at 53% utilization and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 185000
