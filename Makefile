@@ -169,3 +169,4 @@ FORCE:
 -include signoff.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
+-include flow/eco_top.mk
