@@ -24,7 +24,14 @@ OWN_CELL_MODELS = $(sort $(wildcard sim/cells/*.sv))
 OWN_CHECKS := vt-wab_bank vt-wab_seq vt-wab_top fourstate-rtl fourstate-netlist \
 	scan-wab_bank scan-wab_seq scan-wab_top flat-timing clock-tree clock-slew
 
-.PHONY: signoff own-checks own-faults rebuild-levels $(addprefix own-,$(OWN_CHECKS)) $(addprefix signoff-,$(LEVELS))
+# The top's change order revision is signed off as a level of its own, built
+# on the base's routed top, and gets the base's own checks and two more.
+SIGNOFF_LEVELS := $(LEVELS) wab_top_eco
+ECO_TARGETS ?= final-top-eco equiv-top-eco
+OWN_CHECKS += vt-wab_top_eco fourstate-netlist-eco scan-wab_top_eco flat-timing-eco clock-tree-eco \
+	eco-pins eco-changes
+
+.PHONY: signoff own-checks own-faults rebuild-levels $(addprefix own-,$(OWN_CHECKS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 # One step of a summary: name, command. The step's output goes to its log,
 # and its result to the summary, so that later steps still run.
@@ -52,7 +59,7 @@ endef
 signoff:
 	@mkdir -p $(OWN) && rm -f $(OWN)/summary.txt
 	$(call summary_step,rebuild,$(MAKE) --no-print-directory rebuild-levels)
-	$(foreach level,$(LEVELS),$(call summary_step,signoff-$(level),$(MAKE) --no-print-directory signoff-$(level))$(newline))
+	$(foreach level,$(SIGNOFF_LEVELS),$(call summary_step,signoff-$(level),$(MAKE) --no-print-directory signoff-$(level))$(newline))
 	$(foreach check,$(OWN_CHECKS),$(call summary_step,$(check),$(MAKE) --no-print-directory own-$(check))$(newline))
 	$(print_summary)
 
@@ -61,21 +68,23 @@ own-checks:
 	$(foreach check,$(OWN_CHECKS),$(call summary_step,$(check),$(MAKE) --no-print-directory own-$(check))$(newline))
 	$(print_summary)
 
-# Synthesis, placement and the routing stages, one level after another
+# Synthesis, placement and the routing stages, one level after another, then
+# the top's revision on the base's routed top
 rebuild-levels:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
-	@for target in $(FINAL_TARGETS); do \
+	@for target in $(FINAL_TARGETS) $(ECO_TARGETS); do \
 		$(MAKE) --no-print-directory -n $$target > /dev/null 2>&1 \
 			|| { echo "rebuild: the flow has no stage $$target, so no level reaches its final layout"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory $(FINAL_TARGETS)
+	$(MAKE) --no-print-directory $(ECO_TARGETS)
 
 # The sign-off command on one level. Only SIGNOFF PASS counts, since OPEN and
 # PARTIAL end with exit 0 too.
 SIGNOFF_OPTIONS ?=
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(OWN)/logs
 	@signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) \
 		> $(OWN)/logs/signoff-$*.out 2>&1; \
@@ -137,6 +146,70 @@ own-clock-slew:
 	@$(PYTHON) scripts/clock_slew.py --timer "$(TIMER_COMMAND)" --final-dir $(FINAL_DIR) --signoff-dir $(SIGNOFF_OUT) \
 		--report-dir $(OWN)/clock_slew
 
+# The change order revision's own checks
+# Each runs a check of the base on the revision's netlist, with an output
+# folder of its own. The flat scripts read each level's netlist and
+# parasitics under FINAL_DIR and SIGNOFF_DIR by level name, so the revision
+# gets folders of links in which it stands as wab_top beside the base's
+# partitions. They read constraints/wab_top_MODE.sdc, so the revision's
+# functional mode goes by the name eco_func there.
+
+ECO_OWN = $(OWN)/wab_top_eco
+FINAL_NETLIST_wab_top_eco ?= $(FINAL_DIR)/wab_top_eco/final/final.v
+eco_overrides = FINAL_NETLIST_wab_top=$(FINAL_NETLIST_wab_top_eco) OWN=$(ECO_OWN)
+eco_flat_environment = LEVEL=wab_top FINAL_DIR=$(ECO_OWN)/levels/final SIGNOFF_DIR=$(ECO_OWN)/levels/signoff \
+	REPORT_DIR=$(ECO_OWN)/$(1)
+
+.PHONY: eco-levels
+
+own-vt-wab_top_eco:
+	@$(MAKE) --no-print-directory own-vt-wab_top $(eco_overrides)
+
+own-fourstate-netlist-eco:
+	@$(MAKE) --no-print-directory own-fourstate-netlist $(eco_overrides)
+
+own-scan-wab_top_eco:
+	@$(MAKE) --no-print-directory own-scan-wab_top $(eco_overrides)
+
+eco-levels:
+	@rm -rf $(ECO_OWN)/levels
+	@mkdir -p $(ECO_OWN)/levels/final $(ECO_OWN)/levels/signoff
+	@ln -s $(abspath $(FINAL_DIR)/wab_top_eco) $(ECO_OWN)/levels/final/wab_top
+	@ln -s $(abspath $(SIGNOFF_OUT)/wab_top_eco) $(ECO_OWN)/levels/signoff/wab_top
+	@for level in wab_bank wab_seq; do \
+		ln -s $(abspath $(FINAL_DIR))/$$level $(ECO_OWN)/levels/final/$$level; \
+		ln -s $(abspath $(SIGNOFF_OUT))/$$level $(ECO_OWN)/levels/signoff/$$level; \
+	done
+
+own-flat-timing-eco: eco-levels
+	@mkdir -p $(ECO_OWN)/flat_timing
+	@status=0; for mode in eco_func shift; do for corner in slow fast; do \
+		env $(call eco_flat_environment,flat_timing) MODE=$$mode CORNER=$$corner $(TIMER_COMMAND) scripts/flat_timing.tcl \
+			> $(ECO_OWN)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -h '^flat timing\|^Error' $(ECO_OWN)/flat_timing/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+own-clock-tree-eco: eco-levels
+	@mkdir -p $(ECO_OWN)/clock_tree
+	@status=0; for corner in slow fast; do \
+		env $(call eco_flat_environment,clock_tree) MODE=eco_func CORNER=$$corner $(TIMER_COMMAND) scripts/clock_tree_report.tcl \
+			> $(ECO_OWN)/clock_tree/eco_func_$$corner.log 2>&1 || status=1; \
+		grep -h '^clock tree\|^Error' $(ECO_OWN)/clock_tree/eco_func_$$corner.log; \
+	done; exit $$status
+
+# Pin sides of the revision, and its moved bus against the base
+ECO_DEF ?= $(FINAL_DIR)/wab_top_eco/final/final.def
+own-eco-pins:
+	@$(PYTHON) scripts/eco_check.py pins --def $(ECO_DEF) --base-def $(FINAL_DIR)/wab_top/final/final.def
+
+# Instances that the revision changed, against every instance of every level
+own-eco-changes:
+	@mkdir -p $(ECO_OWN)
+	@$(PYTHON) scripts/eco_check.py changes --def $(ECO_DEF) --netlist $(FINAL_NETLIST_wab_top_eco) \
+		--base-def $(FINAL_DIR)/wab_top/final/final.def --base-netlist $(FINAL_NETLIST_wab_top) \
+		--partition wab_bank=$(FINAL_NETLIST_wab_bank) --partition wab_seq=$(FINAL_NETLIST_wab_seq) \
+		--json $(ECO_OWN)/changes.json --list $(ECO_OWN)/changes.txt
+
 # Each check on a bad input, which it must fail with the message given
 
 FAULT_BASE ?= $(BUILD)/wab_bank/place/placed.v
@@ -171,3 +244,9 @@ own-faults:
 	$(call expect_failure,clock_slew,clock tree pins over\|missing input,$(PYTHON) scripts/clock_slew.py \
 		--levels wab_top --config-dir tests/faults/clock_slew --timer "$(TIMER_COMMAND)" \
 		--final-dir $(OWN)/faults/empty --signoff-dir $(OWN)/faults/empty --report-dir $(OWN)/faults/clock_slew)
+	$(call expect_failure,eco_pins,lies in the south half,$(MAKE) --no-print-directory own-eco-pins \
+		ECO_DEF=$(FINAL_DIR)/wab_top/final/final.def)
+	@test -f $(ECO_DEF) || { echo "faults: no revision at $(ECO_DEF)"; exit 1; }
+	@sed -f tests/faults/eco_cells_moved.sed $(ECO_DEF) > $(OWN)/faults/inputs/eco_cells_moved.def
+	$(call expect_failure,eco_changes,too many changed,$(MAKE) --no-print-directory own-eco-changes \
+		ECO_DEF=$(OWN)/faults/inputs/eco_cells_moved.def OWN=$(OWN)/faults)
