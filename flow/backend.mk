@@ -33,7 +33,7 @@ define run_backend_stage
 	/usr/bin/time -f "%e s, %M kB" -o $(BUILD)/$(1)/$(2)/time.txt \
 	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
 	|| { grep -v '^read \|STA-1122\|STA-1140' $(BUILD)/$(1)/$(2)/log.txt | tail -n 40; rm -f $@; exit 1; }
-@grep -h '^eco: \|^$(2): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
+@grep -h '^eco: \|^route: \(before\|after\) hold\|^$(2): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
 	$(BUILD)/$(1)/$(2)/log.txt || true
 @echo "$(2) of $(1): $$(cat $(BUILD)/$(1)/$(2)/time.txt)"
 endef

@@ -21,3 +21,32 @@ proc read_corner_liberty {corners} {
     }
   }
 }
+
+# Worst hold at the scan inputs, which only the shift mode times, and at
+# every other end. With scan_en free both kinds are timed at once.
+proc report_hold_by_mode {label} {
+  set scan_inputs [get_pins -quiet */SI]
+  set shift_slack none
+  if {[llength $scan_inputs] > 0} {
+    set worst [find_timing_paths -path_delay min -to $scan_inputs -group_path_count 1]
+    if {[llength $worst] > 0} {
+      set shift_slack [format %.1f [get_property [lindex $worst 0] slack]]
+    }
+  }
+  set violations [llength [find_timing_paths -path_delay min -to $scan_inputs -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  puts "$label: hold at scan inputs $shift_slack ps ($violations ends below 0), worst of all ends [format %.1f [worst_slack -min]] ps"
+}
+
+# Both modes at once for hold repair. read_sdc adds to the constraints, so
+# the functional mode's case analysis on scan_en must be lifted by hand.
+# Sign-off holds scan_en constant in every mode, so paths from it are left
+# out here, or the repair would pad the scan enable's own tree.
+proc lift_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+  unset_path_exceptions -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -21,11 +21,13 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock M2-$top_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 
-# The router's own extraction reads setup 6 to 15 ps worse than sign-off,
-# which stops hold repair at the inputs. The sign-off's parasitics of this
-# same layout show the room that is really there.
+# The router's extraction spreads each wire's coupling along it, where
+# sign-off's puts it behind the wire's whole resistance, so the two read a
+# long net's delay apart by up to 12 ps (runs/extraction_correlation.rst).
+# This stage reads sign-off's own parasitics of the same layout.
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+hold_scan_enable
 puts "eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Where a level allows it, hold may take setup, since both are read here as
@@ -36,10 +38,15 @@ set hold_options {}
 if {[info exists ::env(HOLD_TAKES_SETUP)] && $::env(HOLD_TAKES_SETUP) eq "1"} {
   lappend hold_options -allow_setup_violations
 }
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
 remove_fillers
 global_route -start_incremental
+lift_scan_enable
+report_hold_by_mode "eco: before hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 {*}$hold_options
-repair_timing -setup -setup_margin 0
+report_hold_by_mode "eco: after hold repair"
+hold_scan_enable
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"

@@ -39,9 +39,15 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired with scan_en free at the functional period, so scan
 # inputs and data inputs are padded against the same setup limit. The shift
 # mode alone would let hold buffers use up the setup slack of data paths.
+# read_sdc adds to the constraints and keeps the functional mode's case
+# analysis on scan_en, so it is lifted here and set again afterwards.
 read_sdc $::env(FLOW_SDC)
+lift_scan_enable
 estimate_parasitics -global_routing
+report_hold_by_mode "route: before hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+report_hold_by_mode "route: after hold repair"
+hold_scan_enable
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin

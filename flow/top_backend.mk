@@ -15,7 +15,7 @@ TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEN
 # current layout, say), so that no partition stage starts.
 TOP_NEEDS ?= $(TOP_DIR)/place/placed.odb views-bank views-seq
 
-.PHONY: cts-top route-top repair-top final-top layout-top
+.PHONY: cts-top route-top repair-top closure-top final-top layout-top
 
 # One stage of the top: stage, script, environment. As in the partitions,
 # a stage that fails loses its database.
@@ -27,7 +27,7 @@ define run_top_stage
 	/usr/bin/time -f "%e s, %M kB" -o $(TOP_DIR)/$(1)/time.txt \
 	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(TOP_DIR)/$(1)/log.txt 2>&1 \
 	|| { grep -v '^read \|STA-1122\|STA-1140' $(TOP_DIR)/$(1)/log.txt | tail -n 40; rm -f $@; exit 1; }
-@grep -h '^$(1): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
+@grep -h '^eco: \|^route: \(before\|after\) hold\|^$(1): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
 	$(TOP_DIR)/$(1)/log.txt || true
 @echo "$(1) of wab_top: $$(cat $(TOP_DIR)/$(1)/time.txt)"
 endef
@@ -75,12 +75,35 @@ $(TOP_DIR)/repair/repair.odb: $(TOP_DIR)/repair/inputs.sha
 		FLOW_SDC=constraints/wab_top_flow.sdc \
 		BACKEND_HOOKS=$(TOP_REPAIR_HOOKS))
 
-$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/repair/repair.odb FORCE
+# Last timing repair on sign-off's own extraction of the repaired layout, as
+# in the partitions. The router's extraction of the top read the long
+# bank-to-response paths up to 37.6 ps better than sign-off's. On sign-off's
+# parasitics the router's timer still read up to 3.0 ps better than sign-off,
+# and the nets that this repair changes are routed on estimates, hence 5 ps.
+TOP_CLOSURE_SETUP_MARGIN ?= 5
+
+$(TOP_DIR)/route_signoff/parasitics/SS.spef: $(TOP_DIR)/repair/repair.odb
+	@echo "sign-off extraction of the repaired wab_top"
+	@signoff run signoff/wab_top.toml --only parasitics -D stage=repair -j $(NUM_THREADS) \
+		--out $(TOP_DIR)/route_signoff > $(TOP_DIR)/repair/signoff_parasitics.log 2>&1 \
+		|| { tail -n 20 $(TOP_DIR)/repair/signoff_parasitics.log; exit 1; }
+	@test -f $@ || { echo "no $@ after the extraction"; exit 1; }
+
+$(TOP_DIR)/closure/inputs.sha: $(TOP_DIR)/repair/repair.odb FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/repair/repair.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON)
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/repair/repair.def flow/top_closure.tcl flow/eco.tcl $(TOP_COMMON) \
+		--text "$(TOP_CLOSURE_SETUP_MARGIN)"
+
+$(TOP_DIR)/closure/eco.odb: $(TOP_DIR)/closure/inputs.sha $(TOP_DIR)/route_signoff/parasitics/SS.spef
+	$(call run_top_stage,closure,top_closure,ROUTE_ODB=$(TOP_DIR)/repair/repair.odb SDC=constraints/wab_top_flow.sdc \
+		ECO_PARASITICS=$(TOP_DIR)/route_signoff/parasitics SETUP_MARGIN=$(TOP_CLOSURE_SETUP_MARGIN))
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/closure/eco.odb FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/closure/eco.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON)
 
 $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.odb &: $(TOP_DIR)/final/inputs.sha
-	$(call run_top_stage,final,top_final,ROUTE_ODB=$(TOP_DIR)/repair/repair.odb SDC=constraints/wab_top_func.sdc)
+	$(call run_top_stage,final,top_final,ROUTE_ODB=$(TOP_DIR)/closure/eco.odb SDC=constraints/wab_top_func.sdc)
 
 # The partitions' GDS go in whole, under their own cell names.
 $(TOP_DIR)/final/gds_inputs.sha: $(TOP_DIR)/final/final.def FORCE
@@ -97,6 +120,7 @@ $(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/gds_inputs.sha
 
 cts-top: $(TOP_DIR)/cts/cts.odb
 route-top: $(TOP_DIR)/route/route.odb
+closure-top: $(TOP_DIR)/closure/eco.odb
 repair-top: $(TOP_DIR)/repair/repair.odb
 final-top: $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.gds
 layout-top: final-top

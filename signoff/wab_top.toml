@@ -5,9 +5,13 @@ design = "design.json"
 # of the die's 1,856 windows of 10 um, several times a partition's area.
 patience = 3
 
+# The last timing repair reads this extraction of the repaired layout: -D stage=repair
+[vars]
+stage = "final"
+
 [files]
 synth = "build/wab_top/synth/synth.v"
-def = "build/wab_top/final/final.def"
+def = "build/wab_top/$stage/$stage.def"
 gds = "build/wab_top/final/final.gds"
 
 [[mode]]
