@@ -160,7 +160,7 @@ eco_overrides = FINAL_NETLIST_wab_top=$(FINAL_NETLIST_wab_top_eco) OWN=$(ECO_OWN
 eco_flat_environment = LEVEL=wab_top FINAL_DIR=$(ECO_OWN)/levels/final SIGNOFF_DIR=$(ECO_OWN)/levels/signoff \
 	REPORT_DIR=$(ECO_OWN)/$(1)
 
-.PHONY: eco-levels
+.PHONY: eco-levels eco-port-slack
 
 own-vt-wab_top_eco:
 	@$(MAKE) --no-print-directory own-vt-wab_top $(eco_overrides)
@@ -209,6 +209,19 @@ own-eco-changes:
 		--base-def $(FINAL_DIR)/wab_top/final/final.def --base-netlist $(FINAL_NETLIST_wab_top) \
 		--partition wab_bank=$(FINAL_NETLIST_wab_bank) --partition wab_seq=$(FINAL_NETLIST_wab_seq) \
 		--json $(ECO_OWN)/changes.json --list $(ECO_OWN)/changes.txt
+
+# Slack of the host inputs and media ports of the base and the revision,
+# both under the revision's constraints and on their sign-off extractions
+eco-port-slack:
+	@mkdir -p $(ECO_OWN)/port_slack
+	@status=0; for level in wab_top wab_top_eco; do for corner in slow fast; do \
+		spef=$$(case $$corner in slow) echo SS;; *) echo FF;; esac).spef; \
+		env LABEL=$$level CORNER=$$corner ODB=$(FINAL_DIR)/$$level/final/final.odb \
+			SPEF=$(SIGNOFF_OUT)/$$level/parasitics/$$spef SDC=constraints/wab_top_eco_func.sdc \
+			PARTITION_VIEWS="$(PARTITION_VIEWS)" $(TIMER_COMMAND) scripts/port_slack.tcl \
+			> $(ECO_OWN)/port_slack/$${level}_$$corner.log 2>&1 || status=1; \
+		grep -h '^port slack\|^Error' $(ECO_OWN)/port_slack/$${level}_$$corner.log; \
+	done; done; exit $$status
 
 # Each check on a bad input, which it must fail with the message given
 
