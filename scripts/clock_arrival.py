@@ -315,6 +315,20 @@ def main():
     print("  wab_top:")
     for key in sorted(counts):
         print(f"    {key[0]:17s} {key[1]:60s} {counts[key]:5d}")
+
+    # Output ports with none of the top's hold buffers: their slack less the
+    # longest chain of them that ends at the port
+    chain = defaultdict(float)
+    for corner in CORNERS:
+        for name, row in census[corner].items():
+            if "/" not in name and row["to"] == "port":
+                chain[(corner, row["end"])] = max(chain[(corner, row["end"])], float(row["inside_hold"]))
+    ports = sorted({port for (_, _, port) in hold_slack})
+    for reference in ("top_mean", "flat_mean"):
+        spare = [min(hold_slack[(c, reference, port)] - chain[(c, port)] for c in CORNERS) for port in ports]
+        print(f"    outputs without the top's hold buffers against {reference}: {sum(x < 0 for x in spare)} below 0, "
+              f"{sum(0 <= x < 15 for x in spare)} from 0 to 15 ps "
+              f"({', '.join(p for p, x in zip(ports, spare) if x < 15) or 'none'}), {sum(x >= 15 for x in spare)} at 15 ps or more")
     return 0
 
 
