@@ -15,11 +15,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.80 * $period}] [all_inputs -no_clocks]
 # Every partition input is launched by a register of the top or of another
-# partition, whose clock to output alone is over 20 ps at the fast corner, so
-# the partition may count on 3% of the period (27 ps) of minimum delay. The
-# top's flat hold timing holds it to that. Scan inputs come straight from the
-# top's pins and keep no minimum.
-set_input_delay {*}$outside -min [expr {0.03 * $period}] [all_inputs -no_clocks]
+# partition, so the partition may count on 4% of the period (36 ps) of
+# minimum delay. In flat timing at the fast corner the earliest input arrives
+# 45.1 ps after the sequencer's mean clock and 58.9 ps after a bank's
+# (runs/clock_arrival.rst), and the top's flat hold timing holds it to that.
+# Scan inputs come straight from the top's pins and keep no minimum.
+set_input_delay {*}$outside -min [expr {0.04 * $period}] [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max [expr {0.80 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -68,11 +68,13 @@ if {[llength $partitions] > 0} {
   link_design $level
 }
 
-# Constraints as for a built tree, then each level's parasitics
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+# Each level's parasitics, then the constraints as for a built tree. The
+# port budgets count from a register picked by its clock arrival, so the
+# tree must carry its parasitics before the constraints are read.
 read_spef $spef($level)
 dict for {instance name} $partitions {
   read_spef -path $instance $spef($name)
 }
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
