@@ -8,10 +8,10 @@ source [file join [file dirname [file normalize [info script]]] top_backend_hook
 # Unlike the earlier stages, this repair works on the worst ends first: with
 # -close_reachable 1 it counted the 537 media outputs, all over 100 ps late,
 # as met where they stood and changed three cells.
-# It keeps 35 ps of setup margin. The long paths from the banks into the
-# response register read up to 28 ps worse on sign-off's extraction than on
-# the router's, and with a 20 ps margin two of them missed by 6.2 ps.
+# It keeps 5 ps of setup margin, as the closing repair on sign-off's own
+# extraction does. The gap between this extraction and sign-off's (up to
+# 37.6 ps on the long bank-to-response paths) is left to that stage.
 proc routed_timing_repair {rules} {
   set_opt_config -close_reachable 0
-  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 35 -hold_margin 0
+  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 5 -hold_margin 0
 }
