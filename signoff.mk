@@ -42,6 +42,16 @@ define summary_step
 	else echo "$(1) FAIL" >> $(OWN)/summary.txt; tail -n 8 $(OWN)/logs/$(1).log; fi
 endef
 
+# Steps that run side by side, each with its own log and summary line
+define summary_group
+@mkdir -p $(OWN)/logs
+@echo "$(1)"
+@for step in $(1); do \
+	( if $(MAKE) --no-print-directory $$step > $(OWN)/logs/$$step.log 2>&1; then echo "$$step PASS" >> $(OWN)/summary.txt; \
+	else echo "$$step FAIL" >> $(OWN)/summary.txt; tail -n 8 $(OWN)/logs/$$step.log; fi ) & \
+done; wait
+endef
+
 define newline
 
 
@@ -56,10 +66,15 @@ endef
 
 # Whole sign-off
 
+# The partitions are judged side by side, then the base top beside its
+# revision: the top's runs take most of the time, its drc above all.
+SIGNOFF_GROUPS ?= wab_bank,wab_seq wab_top,wab_top_eco
+comma := ,
+
 signoff:
 	@mkdir -p $(OWN) && rm -f $(OWN)/summary.txt
 	$(call summary_step,rebuild,$(MAKE) --no-print-directory rebuild-levels)
-	$(foreach level,$(SIGNOFF_LEVELS),$(call summary_step,signoff-$(level),$(MAKE) --no-print-directory signoff-$(level))$(newline))
+	$(foreach group,$(SIGNOFF_GROUPS),$(call summary_group,$(addprefix signoff-,$(subst $(comma), ,$(group))))$(newline))
 	$(foreach check,$(OWN_CHECKS),$(call summary_step,$(check),$(MAKE) --no-print-directory own-$(check))$(newline))
 	$(print_summary)
 
