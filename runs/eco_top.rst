@@ -152,18 +152,18 @@ On the revision's layout of ``eco-1``:
   low, scan outputs left out, as for the base). A second build of the
   revision from the same base gave the same netlist.
 - Own checks, each PASS: flat timing in both modes at SS and FF (worst
-  setup +13.7 ps at ``media_wr_valid``, hold +2.6 ps at FF), flat clock tree
+  setup +19.8 ps at ``media_wr_valid``, hold +1.7 ps at FF on the base's
+  ``host_rd_addr[10]`` path, with the flat scripts of ``5e23f9b``), flat clock tree
   (insertion 526.2 ps at SS, skew 60.2 ps at SS and 34.0 ps at FF, as in the
   base), SLVT share 0.0%, scan flush through the twelve chains, four-state
   reset on the netlist, revision pin sides, and the instance count.
-- ``make own-faults`` was not run as a whole. The two new checks were run
-  on their bad inputs and failed as they should: the base's layout as the
-  revision (``media_wr_addr[0] lies in the south half``) and every cell moved
-  (16.04% changed).
+- ``make own-faults``: every check fails on its bad input, the two new ones
+  on the base's layout as the revision (``media_wr_addr[0] lies in the
+  south half``) and on the revision with every cell moved (16.04% changed).
 
 Not run: the whole sign-off of the revision, and with it DRC, power, the
 function and logic groups and the record.
 
 ``media_wr_valid`` keeps its six hold buffers, because the reset mask's AND
 gate stands between them and its port buffer. It is the revision's worst
-flat path, at +13.7 ps.
+flat path, at +19.8 ps.
