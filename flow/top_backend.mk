@@ -9,11 +9,11 @@ TOP_BACKEND_HOOKS ?= tools/top_backend_hooks.tcl
 TOP_REPAIR_HOOKS ?= tools/top_repair_hooks.tcl
 TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEND_HOOKS) $(TOP_SDC_FILES) $(PARTITION_VIEW_FILES)
 
-# The top's placement and the partitions' views are stage inputs by content
-# only. Their own stages run first through TOP_NEEDS, which may be set empty
-# to take them as they stand (while a partition's hand-run ECO is the
-# current layout, say), so that no partition stage starts.
-TOP_NEEDS ?= $(TOP_DIR)/place/placed.odb views-bank views-seq
+# The top's placement and the partitions' views and GDS are stage inputs by
+# content only. Their own stages run first through TOP_NEEDS, which may be
+# set empty to take them as they stand (while a partition's hand-run ECO is
+# the current layout, say), so that no partition stage starts.
+TOP_NEEDS ?= $(TOP_DIR)/place/placed.odb views-bank views-seq final-bank final-seq
 
 .PHONY: cts-top route-top repair-top closure-top final-top layout-top
 
