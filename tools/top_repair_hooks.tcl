@@ -8,10 +8,13 @@ source [file join [file dirname [file normalize [info script]]] top_backend_hook
 # Unlike the earlier stages, this repair works on the worst ends first: with
 # -close_reachable 1 it counted the 537 media outputs, all over 100 ps late,
 # as met where they stood and changed three cells.
-# It keeps 5 ps of setup margin, as the closing repair on sign-off's own
-# extraction does. The gap between this extraction and sign-off's (up to
-# 37.6 ps on the long bank-to-response paths) is left to that stage.
+# It keeps 35 ps of setup margin. This extraction reads the long paths up
+# to 37.6 ps better than sign-off's, and the closing repair on sign-off's
+# own extraction that follows only resizes in place: with a 5 ps margin
+# here it met sign-off's parasitics at -10.9 ps on the media write outputs
+# and won back 2.6 ps of it, so this repair, which reroutes as it goes,
+# must close nearly all of the gap itself.
 proc routed_timing_repair {rules} {
   set_opt_config -close_reachable 0
-  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 5 -hold_margin 0
+  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 35 -hold_margin 0
 }
