@@ -170,3 +170,4 @@ FORCE:
 -include flow/backend.mk
 -include flow/top_backend.mk
 -include flow/eco_top.mk
+-include flow/views.mk
