@@ -945,9 +945,10 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
      - 218 ps clock to output, 50 ps setup
      - plus a 10% derate, since the Liberty is typical only
    * - Minimum delay at a partition input
-     - 3% (27 ps)
+     - 4% (36 ps)
      - every such input is launched by an edge register of the top or of
-       another partition, whose clock to output alone is over 20 ps at FF.
+       another partition. In flat timing at FF the earliest one arrives
+       45.1 ps after the sequencer's mean clock and 58.9 ps after a bank's.
        ``scan_en``, ``scan_in`` and ``media_wr_ready`` come straight from the
        top's pins and get 0.
 
@@ -963,9 +964,11 @@ The minimum input delay of a partition used to be 0, which left the bank's
 write queue inputs a window of only a few ps. At SS the 5% derates on a 200 ps
 tree take about 34 ps of the input's setup budget, and at FF the same registers
 need about 33 ps of data delay for hold, so a bit whose six write queue entries
-lie far apart could not meet both. The 27 ps minimum is the partition's side of
-that budget. The top's side must be shown by flat hold timing across the
-levels.
+lie far apart could not meet both. A 27 ps minimum (3%) was the partition's
+side of that budget at first. Flat timing of the routed design then showed
+every partition input at least 45 ps after the partition's own mean clock at
+FF (``runs/clock_arrival.rst``), so the minimum is now 4%. The top's side
+must be shown by flat hold timing across the levels.
 
 The host response, media read, status and scan outputs of the top are driven
 by registers held within 16 um of their pins, and each AND with ``rst_sync_q``
@@ -1060,8 +1063,13 @@ sequencer's pins, M7 straps over the partitions' centres, the register tree
 from the trunk's third cell, and the scan enable's tree repaired with its
 case analysis lifted. The top's routed repair keeps 35 ps of setup margin,
 since its extraction reads the long paths from the banks into the response
-register up to 28 ps better than sign-off's, and its layout constraints pad
-output setup by 30 ps and hold by 15 ps for flat timing across the levels.
+register up to 37.6 ps better than sign-off's (``runs/extraction_correlation.rst``),
+and a closing repair then reads sign-off's own extraction of the repaired
+layout with a 5 ps margin, as the partitions' hold ECO does. The layout
+constraints pad output setup by 30 ps and hold by 15 ps for flat timing
+across the levels. Every hold repair lifts the functional mode's case
+analysis on ``scan_en``, so the shift mode's scan-input ends are repaired
+with the functional ones.
 
 .. list-table:: Routed top (run ``top-9``)
    :header-rows: 1
