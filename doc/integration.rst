@@ -2,10 +2,288 @@
 Write-ahead persistence buffer: integration notes
 =================================================
 
-The buffer is delivered as one hard block, ``wab_top``, with the four banks and
-the sequencer hardened inside it. These notes list what the chip around it must
-provide and what it gets. The ports and their behaviour are specified in the
-interface specification (``interface.rst``).
+The buffer is delivered as one hard block, ``wab_top``, of 637.956 x 289.98 um,
+with the four banks and the sequencer hardened inside it. It runs on one clock,
+``clk``, at 909 ps. Two revisions are delivered: the base revision and the
+change order revision, in which the host inputs get 52% of the period instead
+of 40% and the media write bus sits on the north half of the east edge. The
+ports and their behaviour are specified in the interface specification
+(``interface.rst``). These notes tell chip integration how to use the views,
+what the chip must provide and what it gets.
+
+Figures below name the run that made them. ``top-9`` is the signed-off base
+(``runs/layout_top_signoff.rst``, ``runs/signoff.csv``), ``eco-1`` the change
+order revision built on it (``runs/eco_top.rst``). Figures of the views come
+from ``make views`` on those two layouts.
+
+Hand-off views
+==============
+
+``make views`` writes the views of both revisions, ``make views-base`` and
+``make views-eco`` one each. They go to ``build/views/base/`` and
+``build/views/eco/``, with the same file names in both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``wab_top.gds``
+     - layout with the partitions merged in; the SRAM macros are empty cells
+       of the platform's ``fakeram`` names
+   * - ``wab_top.lef``
+     - abstract: outline, signal and supply pins, every layer up to M7 blocked
+   * - ``wab_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the ports at each corner, library ``wab_top_CORNER``
+       (base) or ``wab_top_eco_CORNER``
+   * - ``wab_top.v``
+     - final netlist of the top, followed by those of ``wab_bank`` and
+       ``wab_seq``; taps and fill are left out
+   * - ``wab_top_CORNER.spef``, ``wab_bank_CORNER.spef``,
+       ``wab_seq_CORNER.spef``
+     - sign-off's extraction of each level
+   * - ``wab_top_func.sdc``, ``wab_top_shift.sdc``
+     - the constraints of each mode as sign-off reads them, resolved on the
+       routed clock tree at the slow corner
+   * - ``manifest.txt``
+     - each file with its size, SHA-256 and source, and the checks below
+
+For placement and routing the chip reads the LEF and the GDS. For timing it
+reads one Liberty view per corner. A flat timing run of the block reads the
+netlist with the three levels' SPEF, a partition's with ``read_spef -path``
+for each instance (``u_bank0`` to ``u_bank3``, ``u_seq``).
+
+Every Liberty view is written in a session of its own at its corner, from
+the top's layout constraints without their driving cells. These leave
+``scan_en`` free, so the views also hold the arcs of the scan ports. The SDC
+files hold the block's port budgets with the reference register that they
+count from (see `Port budgets`_), and serve to time the block alone.
+
+``make views`` checks every view before it writes the manifest: the LEF has
+the die of the DEF and a pin on an edge for every port of the netlist, each
+Liberty view has every port and exactly one clock pin, ``clk``, fast
+clock-to-output is below slow at every output, and every SPEF and SDC file is
+there. ``make views-faults`` runs these checks on broken copies of the base's
+views (a pin taken out of the LEF, slow and fast swapped, a SPEF missing, a
+sign-off configuration that reads another layout) and fails unless each is
+caught.
+
+Clock
+=====
+
+``clk`` enters on the west edge at the southwest corner, 5.8 um above the
+die's south edge, on M4. The block has one tree from that pin to every
+register, partitions included. Its insertion delay must be at most 595 ps
+and its skew at most 100 ps, and the chip balances to the insertion below.
+
+.. list-table:: Insertion delay from ``clk`` (rising edge)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Source
+     - Slow
+     - Typical
+     - Fast
+   * - Liberty views, clock tree path at zero input slew, base (``top-9``)
+     - 411.1 to 481.3 ps
+     - 321.5 to 367.0 ps
+     - 269.6 to 310.4 ps
+   * - Liberty views, change order (``eco-1``)
+     - 411.1 to 481.3 ps
+     - 321.5 to 367.0 ps
+     - 269.6 to 310.4 ps
+   * - Flat tree, every register and macro, 5% late derate (``top-9``)
+     - 466.0 to 526.2 ps, skew 60.2 ps
+     - not run
+     - 302.6 to 336.6 ps, skew 34.0 ps
+   * - Flat tree, change order (``eco-1``)
+     - 526.2 ps at most, skew 60.2 ps
+     - not run
+     - skew 34.0 ps
+
+The flat figures are the project's own clock tree check on sign-off's
+extraction of the three levels (``runs/own_checks.rst``, ``runs/eco_top.rst``).
+The Liberty views carry no derate on their clock tree arcs and are read with
+an ideal slew at ``clk``, while the flat figures carry the 5% derate and the
+slew of a ``BUFx2`` driving the port, so the views read 45 to 55 ps lower at
+the slow corner. The change order keeps the clock tree of the base unchanged.
+
+Port budgets
+============
+
+Budgets are the share of the period that the chip takes outside the block,
+and they count from the mean clock arrival at the top's own registers. At
+the slow corner that arrival is 471.2 ps after the edge at ``clk``, and at
+the fast corner 298.0 ps (``top-9``, ``runs/clock_arrival.rst``). For example,
+a host input in the base revision, launched by a chip register on the same
+edge, must reach its pin within 471.2 + 363.6 = 834.8 ps of the edge at
+``clk`` at the slow corner. Every input is timed with a ``BUFx2_ASAP7_75t_L``
+driving it and every output with a load of 10 fF. Minimum delays outside are
+0.
+
+.. list-table:: Functional mode, period 909 ps
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Base
+     - Change order
+   * - host inputs (``host_wr_*`` and ``host_rd_*`` inputs)
+     - 40%, 363.6 ps
+     - 52%, 472.7 ps
+   * - ``media_wr_ready``
+     - 40%, 363.6 ps
+     - 40%, 363.6 ps
+   * - every output
+     - 45%, 409.1 ps
+     - 45%, 409.1 ps
+   * - ``rst_n``
+     - 40%, and a bound of one period plus the mean arrival on its path
+       to the synchronizer
+     - as the base
+
+The budgets are set in ``constraints/top_ports.sdc`` and
+``constraints/top_reset.sdc``, the change order's in
+``constraints/wab_top_eco_func.sdc``, and sign-off holds each revision to
+them through its configuration (``signoff/wab_top.toml``,
+``signoff/wab_top_eco.toml``). In shift mode (period 10 ns) every input gets
+40% (4,000 ps) and every output 45% (4,500 ps) in both revisions.
+
+.. list-table:: Slack at the budgets (sign-off's extraction, ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Paths
+     - Corner
+     - Base (``top-9``)
+     - Change order (``eco-1``)
+   * - host inputs at 52%, setup
+     - SS
+     - +43.3
+     - +43.4
+   * - media write outputs, setup
+     - SS
+     - +40.0
+     - +26.4
+   * - media write outputs, hold
+     - FF
+     - +113.0
+     - +132.4
+   * - ``media_wr_ready``, setup
+     - SS
+     - +73.2
+     - +79.8
+   * - all ends, setup and hold
+     - SS, FF
+     - +16.1, +1.8
+     - +16.2, +1.8
+
+The all-ends row is sign-off's timing check (``runs/signoff.csv`` and
+``runs/eco_top.rst``), the others come from ``make eco-port-slack``
+(``runs/eco_top.rst``).
+
+Pins
+====
+
+The pins lie on the die's edges on M4 and M6, and their positions are in the
+LEF of each revision. Positions are measured from the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - Base
+     - Change order
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west, 4.5 to 7.0 um
+     - as the base
+   * - ``host_wr_*``, ``host_rd_*``, ``host_rsp_*``, ``stat_*``
+     - west, 87.0 to 202.9 um
+     - as the base
+   * - ``media_rd_*``
+     - east, south half, 82.0 to 87.9 um
+     - as the base
+   * - ``media_wr_*`` with ``media_wr_ready``
+     - east, south half, 88.0 to 144.9 um
+     - east, north half, 146.0 to 202.9 um
+
+The block routes on M1 to M7, and the chip may route over it on M8 and above.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are 40 straps each on M7, running the full height of the
+block, and the chip's grid connects to them from above. The static drop limit of
+3% per rail (18.9 mV at 0.63 V) is shared out between the levels, since their
+drops add: 1% inside a partition and 2% in the top's grid
+(``signoff/wab_top.limits.toml`` and the partitions' limits, derived in
+``plan.rst``). Sign-off measures the top with ideal supplies on its M7 straps,
+so the drop in the chip's grid up to the straps is the chip's own.
+
+.. list-table:: Static IR drop (sign-off)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Level
+     - Base
+     - Change order
+   * - top grid, with the partitions' currents (``top-9``)
+     - 1.73% VDD, 1.60% VSS
+     - see ``runs/eco_top.rst``
+   * - inside a bank
+     - 0.59% VDD, 0.57% VSS
+     - as the base
+   * - inside the sequencer
+     - 0.91% VDD, 0.86% VSS
+     - as the base
+
+The worst path from a strap to a cell therefore drops at most 2.64% on VDD.
+The block draws 236.2 mW with its partitions in the sustained workload
+(``top-9``, sign-off's power check).
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low, and is synchronized inside the
+block. It must stay low for at least 8 rising edges of ``clk``, and the clock
+must run during that time, because the block clears its state synchronously.
+The readys and output valids fall at the second edge at which ``rst_n`` is
+sampled low, and ``stat_error`` clears at the fifth. After ``rst_n`` rises
+the readys rise between the fourth and the eighth edge at which it is sampled
+high, and no port accepts a transfer before. A transfer offered in the two
+cycles before the readys fall may still be accepted, and is lost with the
+rest of the buffer. In scan shift ``rst_n`` must be held at 1.
+
+Scan
+====
+
+The block has full scan in twelve chains, two for the top's own flops and two
+for each partition, all starting and ending at the top's ports. In shift,
+``scan_en`` is 1, which also enables every clock gate. In functional use it
+must be 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chain
+     - Flops (``top-9``)
+   * - [1:0]
+     - top
+     - 795 each
+   * - [3:2], [5:4], [7:6], [9:8]
+     - ``u_bank0`` to ``u_bank3``
+     - 4,412 and 4,411
+   * - [11:10]
+     - ``u_seq``
+     - 4,901 each
+
+Each partition chain ends on a scan flop of the top beside its ``scan_out``
+port, which drives the port from an inverting output, so a test program takes
+the polarity of each chain from the netlist.
 
 Neighbours
 ==========
@@ -16,144 +294,26 @@ The host and media sides must meet these rules:
   every cycle. Neither channel has a ready, because the lookup pipeline has a
   fixed latency.
 - Media must order a forwarded read (``media_rd``) after every write that it
-  accepted on ``media_wr`` in an earlier cycle. A line leaves the buffer's read
-  path once media has accepted it, so a read that misses relies on media to
-  return that line.
-- ``media_wr_ready`` is used without a register inside the buffer. It must
-  arrive within the input budget below, and is best driven from a register in
-  the media controller.
+  accepted on ``media_wr`` in an earlier cycle. A line leaves the buffer's
+  read path once media has accepted it.
+- ``media_wr_ready`` drives logic inside the block without a register. It is
+  best driven from a register in the media controller.
 - The host must keep its epoch numbers from decreasing (modulo 2^16, within
-  half the range) and must not count on a transfer accepted while ``rst_n`` is
-  low.
+  half the range).
 
-Placement and pins
-==================
+Estimates and limits of the views
+=================================
 
-The block is a rectangle of 637.96 x 289.98 um, 2.2 times as wide as it is
-high, as its floorplan sets it now. The final size is in the LEF of each
-revision.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Ports
-     - Edge
-   * - ``host_wr_*``, ``host_rd_*``, ``host_rsp_*``, ``stat_*``
-     - west
-   * - ``media_wr_*``
-     - east, south half (north half in the change order revision)
-   * - ``media_rd_*``
-     - east, south half, below the media write ports
-   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - southwest corner
-
-The block routes on M1 to M7, and the chip may route over it on M8 and above.
-Power enters on the block's M7 straps. The block's static drop budget of 3% per
-rail is counted from those straps, so the drop in the chip's grid up to them
-comes on top.
-
-Clock
-=====
-
-``clk`` enters at the southwest corner and is the only clock. Its period is 909
-ps in functional use and 10 ns in scan shift. The insertion delay from the
-``clk`` pin to every sink inside the block, macros included, is at most 595 ps,
-to match the neighbouring blocks, and the skew inside the block is at most 100
-ps. The chip's clock tree balances to this insertion delay.
-
-Port timing
-===========
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Ports
-     - Base revision
-     - Change order
-   * - host inputs (``host_wr_*``, ``host_rd_*``)
-     - 40% (364 ps)
-     - 52% (473 ps)
-   * - ``media_wr_ready``
-     - 40%
-     - 40%
-   * - every output
-     - 45% (409 ps)
-     - 45%
-
-The percentages are the share of the 909 ps period that the chip takes outside
-the block. Scan ports have the same shares of the 10 ns shift period.
-
-Reset and scan
-==============
-
-``rst_n`` is asynchronous and active low, and is synchronized inside the block.
-It must stay low for at least 8 cycles of ``clk``, and the clock must run
-during that time. The block clears its state synchronously, so a reset without
-a running clock has no effect.
-
-The block has full scan in twelve chains, two for each partition and two for
-the remaining flops of the top. All chains start and end at the top ports.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - ``scan_in`` and ``scan_out`` bits
-     - Chain
-   * - [1:0]
-     - top
-   * - [3:2]
-     - ``u_bank0``
-   * - [5:4]
-     - ``u_bank1``
-   * - [7:6]
-     - ``u_bank2``
-   * - [9:8]
-     - ``u_bank3``
-   * - [11:10]
-     - ``u_seq``
-
-In shift, ``scan_en`` is 1 and ``rst_n`` must be held at 1. ``scan_en`` also
-enables all clock gates, so the whole block shifts on each edge. In functional
-use ``scan_en`` must be 0.
-
-Each partition chain ends on one scan flop of the top, placed beside its
-``scan_out`` port, which drives the port from an inverting output. A test
-program must therefore take the polarity of each chain from the netlist rather
-than from the partition alone. In the placed design the top's chains hold 795
-flops each, the banks' 4,412 and 4,411, and the sequencer's 4,901 each,
-counting that last flop. The netlist of each revision gives the exact chain
-order, lengths and inversions.
-
-Hand-off views
-==============
-
-The Makefile builds these views for both revisions, the base design and the
-change order:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Content
-   * - GDS
-     - full layout, with the macros and standard cells merged in
-   * - LEF
-     - abstract with outline, pins and routing blockages up to M7
-   * - Liberty
-     - timing model of the ports
-   * - netlist
-     - Verilog netlist after scan insertion and routing
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes at the ports
-
-The change order revision differs only in the host input budget, the position
-of the media write pins and the cells that these needed. Its clock tree and
-partition pins are those of the base revision, and it is equivalent to the same
-RTL. The macros' Liberty is typical only, so all timing figures that involve a
-macro, and the Liberty view of the block, are estimates.
+- The SRAM macros have a typical Liberty view only. Every corner reads it,
+  and sign-off derates the macros' delays by 10% instead of 5%. Timing of
+  paths through a macro, inside the partitions, is therefore an estimate at
+  the slow and fast corners, and so are the partitions' Liberty views that
+  the block's views are built on.
+- The Liberty views carry the 5% derate of the constraints in their setup and
+  hold arcs, but not in their clock tree and clock-to-output arcs. The chip's
+  own derates apply on top.
+- Sign-off extracts with one set of RC rules for every corner, so the three
+  SPEF files of a level are the same.
+- The views have not been read into a chip-level run. The Liberty views were
+  not compared against flat timing of the block, and the change order
+  revision has not had a whole sign-off run (``runs/eco_top.rst``).
