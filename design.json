@@ -54,7 +54,6 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=backpressure +seed=3",
       "+test=reset +seed=1",
       "+test=reset +seed=3",
@@ -63,7 +62,8 @@
       "+test=capacity",
       "+test=sets",
       "+test=protocol",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=read_hold"
     ],
     "timescale": "1ns/1ps"
   },

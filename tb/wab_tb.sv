@@ -851,6 +851,33 @@ module wab_tb;
     end
   end
 
+  // read hold runs
+  // While every read goes to one bank, a low run of host_rd_ready is one request of that
+  // bank, which lasts one to three cycles.
+  bit hold_watch = 1'b0;
+  int hold_run = 0;
+  int hold_count = 0;
+  int hold_longest = 0;
+
+  always @(posedge clk) begin
+    if (hold_watch && rst_n === 1'b1 && !in_reset_window) begin
+      if (host_rd_ready === 1'b0) begin
+        hold_run++;
+      end else if (hold_run > 0) begin
+        hold_count++;
+        if (hold_run > hold_longest) begin
+          hold_longest = hold_run;
+        end
+        if (hold_run > 3) begin
+          fail($sformatf("host_rd_ready low for %0d cycles with every read to one bank", hold_run));
+        end
+        hold_run = 0;
+      end
+    end else begin
+      hold_run = 0;
+    end
+  end
+
   // stimulus
   function automatic logic [39:0] pick_line();
     if (line_pool.size() > 0) begin
@@ -2344,6 +2371,73 @@ module wab_tb;
     end
   endtask
 
+  // Every read hits one bank while its drain catches up after media was held back, so the
+  // drain reads get the line port only through read holds. In the second pass writes to the
+  // bank stream in as well, so log writes and queued hits count toward the holds too.
+  task automatic test_read_hold();
+    logic [15:0] epoch;
+    int longest;
+    epoch = 16'h0c00;
+    longest = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        logic [39:0] lines [$];
+        logic [39:0] waiting [$];
+        int waited;
+        longint writes0;
+        longint media0;
+        traffic_defaults();
+        media_mode = MEDIA_OFF;
+        for (int i = 0; i < 48; i++) begin
+          lines.push_back(line_in(bank, (7 * i) % 64, 400 + 4 * bank + i / 32));
+          push_write(REDO, lines[i], epoch);
+        end
+        wait_writes(400);
+        cycles(20);
+        if (pass == 1) begin
+          for (int i = 0; i < 96; i++) begin
+            push_write(i % 4 == 3 ? UNDO : REDO, lines[(5 * i) % lines.size()], epoch);
+          end
+        end
+        hold_count = 0;
+        hold_longest = 0;
+        hold_watch = 1'b1;
+        media_mode = MEDIA_ON;
+        writes0 = count_writes;
+        media0 = count_media;
+        waited = 0;
+        while ((pending_records > 0 || write_queue.size() > 0 || write_offered) && waited < 3000) begin
+          if (read_queue.size() == 0) begin
+            waiting = lines.find(line) with (records[serial_t'(last_redo[line])].media_cycle < 0);
+            if (waiting.size() > 0) begin
+              read_queue.push_back(waiting[random_below(waiting.size())]);
+            end
+          end
+          @(negedge clk);
+          waited++;
+        end
+        wait_reads(100);
+        cycles(READ_LIMIT + 2);
+        hold_watch = 1'b0;
+        $display("read hold bank %0d pass %0d: %0d writes, %0d records drained in %0d cycles, %0d holds, longest %0d",
+                 bank, pass, count_writes - writes0, count_media - media0, waited, hold_count, hold_longest);
+        if (hold_longest > longest) begin
+          longest = hold_longest;
+        end
+        if (pending_records > 0 || write_queue.size() > 0 || write_offered) begin
+          fail($sformatf("bank %0d pass %0d: %0d records not on media and %0d writes waiting after %0d cycles of reads",
+                         bank, pass, pending_records, write_queue.size(), waited));
+        end
+        if (hold_count == 0) begin
+          fail($sformatf("bank %0d pass %0d: reads that hit in every cycle never met a read hold", bank, pass));
+        end
+        drain(2000);
+        epoch = epoch + 16'h1;
+      end
+    end
+    $display("FIGURE read_hold_longest %0d", longest);
+  endtask
+
   // run
   initial begin
     int unsigned seed_arg;
@@ -2372,6 +2466,7 @@ module wab_tb;
       "sets": test_sets();
       "protocol": test_protocol();
       "boundaries": test_boundaries();
+      "read_hold": test_read_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
