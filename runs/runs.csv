@@ -53,3 +53,9 @@ top-8,2026-12-25,b4db3ef,wab_top,final,21.4,0.0,4.5,2,0,3267.5,29237,"output set
 top-8,2026-12-25,b4db3ef,wab_top,signoff,-6.2,,,,,3267.5,29237,"stopped after slack: setup -6.2 ps on 2 paths from u_bank1 and u_bank3 into rsp_data_q; electrical passes (scan_en tree under its limits); LVS, grid, power pass"
 top-9,2026-12-25,1dedf32,wab_top,final,27.2,0.0,2.3,2,0,3290.0,29292,"routed repair margin 35 ps; router's extraction"
 top-9,2026-12-25,1dedf32,wab_top,signoff,16.1,,1.8,,0,3290.0,29292,"SIGNOFF PASS, 29 checks; IR 1.73% on VDD and 1.60% on VSS; power 236.2 mW; own checks all pass: flat setup +19.2 ps, hold +2.6 ps, flat skew 60.2 / 34.0 ps"
+repeat-1,2026-12-25,c34bbe1,all,final,,,,,,,,"two clean builds side by side at 4 threads: every level's final DEF identical (runs/repeatability.rst)"
+close-1,2026-12-25,35dae94,wab_top,signoff,22.3,,8.5,,,,,"closing repair on sign-off's extraction; partitions at a 3% input minimum; signoff --only timing"
+close-2,2026-12-25,5e23f9b,wab_bank,final,0.8,0.0,3.9,,0,5370.6,30922,"hold repair in both modes, input minimum 4%; sign-off extraction +13.7 ps setup, +3.9 ps hold; 4,305 hold buffers"
+close-2,2026-12-25,5e23f9b,wab_seq,final,4.3,0.0,4.2,,0,5432.3,28266,"hold repair in both modes (663 scan ends at -18.5 ps repaired), input minimum 4%; sign-off extraction +20.2 ps, +4.4 ps hold; 3,843 hold buffers"
+close-3,2026-12-25,f4bd00c,wab_top,final,18.3,0.0,6.3,,0,,29344,"routed repair margin 5 ps: closing repair met sign-off's extraction at -10.9 ps (padded media outputs), ended at -8.3 ps; abandoned"
+close-4,2026-12-25,9919ead,wab_top,final,25.2,0.0,6.3,,0,3484.3,29344,"routed repair margin 35 ps, closing repair +2.5 ps on sign-off's extraction with padded outputs; DEF equal to close-2's; 8,691 hold buffers"
