@@ -15,7 +15,7 @@ TOP_COMMON := flow/top_views.tcl flow/wab_top.tcl $(BACKEND_COMMON) $(TOP_BACKEN
 # the current layout, say), so that no partition stage starts.
 TOP_NEEDS ?= $(TOP_DIR)/place/placed.odb views-bank views-seq final-bank final-seq
 
-.PHONY: cts-top route-top repair-top closure-top final-top layout-top
+.PHONY: cts-top route-top repair-top closure-top final-top layout-top picture-routed
 
 # One stage of the top: stage, script, environment. As in the partitions,
 # a stage that fails loses its database.
@@ -124,3 +124,16 @@ closure-top: $(TOP_DIR)/closure/eco.odb
 repair-top: $(TOP_DIR)/repair/repair.odb
 final-top: $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.gds
 layout-top: final-top
+
+# Pictures of both routed revisions for the README
+ROUTED_PICTURES := wab_top wab_top_eco
+
+picture-routed: $(foreach revision,$(ROUTED_PICTURES),$(BUILD)/$(revision)/final/final.def)
+	@mkdir -p doc/images
+	@for revision in $(ROUTED_PICTURES); do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$$revision/final/final.def PICTURE_WIDTH=700 \
+		PICTURE_PNG=$(CURDIR)/doc/images/$${revision}_routed.png BLOCK_VIEWS="$(PARTITION_VIEWS)" \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$$revision/final/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$$revision/final/picture.log; exit 1; }; \
+		echo "picture of $$revision: doc/images/$${revision}_routed.png"; \
+	done
