@@ -17,7 +17,8 @@ Testbench runs
 
 Each run is chosen with ``+test=NAME`` and, where given, ``+seed=N``. The
 twelve runs below are the bench's list, and all of them pass on the RTL as it
-stands.
+stands. Sign-off takes at most twelve runs, so the ``read_hold`` run took the
+place of ``backpressure`` seed 2 (``runs/mutants.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ stands.
    * - ``workload``
      - a write and a read offered in every cycle with addresses spread over the
        banks and media ready, and prints the workload figures
-   * - ``backpressure`` (seeds 1 to 3)
+   * - ``backpressure`` (seeds 1 and 3)
      - random traffic with ``media_wr_ready`` random in every cycle, and bursts
        of back-pressure
    * - ``reset`` (seeds 1 and 3)
@@ -60,15 +61,22 @@ stands.
      - epochs one bit apart at every position in both directions and around
        half the range, a descriptor ring filled to 256 behind an older epoch,
        and 256 lines packed four to a set under a seed that uses every hash bit
+   * - ``read_hold``
+     - each bank in turn drains 48 records after media was held back, while
+       every read hits one of its waiting records, first alone and then with
+       96 more writes to the bank streaming in. Every low run of
+       ``host_rd_ready`` must last one to three cycles, since only that bank
+       asks for holds, at least one hold must occur, and every record must
+       reach media within 3,000 cycles
 
 Every run also prints ``FIGURE durable_lag_max``, the largest number of cycles
 by which the durable status lagged the later of the two edges that make an
 epoch durable. The bench fails any lag over 4 cycles (``DURABLE_LAG``), the
 bound of the interface specification. Since the status is registered once more
 in the top, the figure is 4 in the ``errors``, ``epochs``, ``capacity``,
-``sets`` and ``boundaries`` runs, 3 in the others and 0 in the ``protocol``
-run. Before that register it was at most 3, so the bench now sits exactly at
-the bound.
+``sets``, ``boundaries`` and ``read_hold`` runs, 3 in the others and 0 in the
+``protocol`` run. Before that register it was at most 3, so the bench now sits
+exactly at the bound.
 
 The RTL assertions are not judged until two reset edges in a row have passed
 (``checks_armed`` in every module that has assertions). A gate-level run of one
@@ -76,9 +84,11 @@ partition starts the other levels' RTL from a random or all-ones state, and
 before the guard the top's credit assertions fired at the first edge, before
 the reset pipeline had cleared anything. The guard's counter has a power-up
 value for simulation only, and synthesis drops it with the assertions. The
-twelve bench runs pass from zero, random and all-ones starts, and so do the
+bench runs pass from zero, random and all-ones starts, and so do the
 gate-level runs of sign-off for the bank and the sequencer (three random starts
-and all ones, on the synthesized and the routed netlists).
+and all ones, on the synthesized and the routed netlists). The ``read_hold``
+run has passed from these starts on the RTL only, since no gate-level run has
+been made with it yet.
 
 Reset from an unknown state is checked by a short four-state simulation
 (``tests/fourstate/wab_fourstate_tb.sv``) on the RTL and on netlists. It starts
@@ -92,39 +102,41 @@ interface specification (edge 2 for the readys and valids, edge 5 for
 Mutants
 =======
 
-The sign-off mutation check of the top, run with the twelve runs above, leaves
-two survivors. An earlier run, before the ``boundaries`` run existed, left
-three more: one in a descriptor credit compare of the top's credit counters and
-two in the epoch age compare of the write front end. Each of those was put in
-by hand and the ``boundaries`` run fails on it (a descriptor sent without a
-credit, and a lost record). The two survivors cannot be killed at the ports,
-and we keep them for these reasons.
+The sign-off mutation check of the top draws its mutants from the RTL and runs
+the bench's list on each. With the list before ``read_hold`` it left two
+survivors of its draw. An earlier run, before the ``boundaries`` run existed,
+left three more: one in a descriptor credit compare of the top's credit
+counters and two in the epoch age compare of the write front end. Each of those
+was put in by hand and the ``boundaries`` run fails on it (a descriptor sent
+without a credit, and a lost record). The two later survivors were settled as
+below, and ``runs/mutants.rst`` records the runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 68
 
    * - Mutant
-     - Why no port shows it
-   * - ``u_bank3.seed_q[6]`` inverted (``wab_bank.sv``)
-     - Bit 6 of the bank's copy of the seed feeds only its set hash, where it
-       is XORed into the set number. Inverting it maps every set of that bank
-       to another set, the same way for writes, lookups and releases, so the
-       same lines share a set and every outcome at the ports is unchanged. It
-       only renames the sets.
-   * - ``drain_room`` inverted in ``drain_waiting`` of one bank's log
+     - Outcome
+   * - ``drain_room`` inverted in ``drain_waiting`` of ``u_bank1``'s log
        (``wab_bank_log.sv``)
-     - ``drain_waiting`` only sizes a read hold, by one cycle for a drain read.
-       The mutant counts that cycle when the bank has no room to read ahead
-       instead of when it has, which shortens or lengthens some holds by a
-       cycle.
-       That changes when reads are accepted, but no result, no order and none
-       of the rates that the specification states, and the bench checks
-       nothing finer.
+     - Killed by ``read_hold``. ``drain_waiting`` only sizes a read hold. When
+       a drain read is the only waiting work and the drain buffer has room,
+       the mutant sizes the hold at zero cycles, and the hold counter then
+       wraps to a hold of four cycles. The interface specification allows one
+       to three, so the run fails with ``host_rd_ready`` low for 4 cycles.
+   * - ``u_bank3.seed_q[6]`` inverted (``wab_bank.sv``)
+     - Proved equivalent. Bit 6 of the bank's copy of the seed feeds only its
+       set hash, where it is XORed into the set number. The mutant maps every
+       set of that bank to another set, the same way for writes, lookups and
+       releases, so the same lines share a set and no port can show it. A
+       sequential equivalence run of the bank against the mutant proves this
+       (``tests/cases/seed_proof/prove.sh``). The ``boundaries`` run, which
+       packs lines four to a set of bank 3 under a seed with bit 6 set, passes
+       on the mutant as it must.
 
-A hold that is cut altogether does show. With one bank's ``rd_hold`` tied low,
-the ``protocol`` run leaves 47 of that bank's 64 records off media after 1,500
-cycles, where the bank as built drains them in about 250.
+The ``protocol`` run catches a hold that is cut altogether. With one bank's
+``rd_hold`` tied low it leaves 47 of that bank's 64 records off media after
+1,500 cycles, where the bank as built drains them in about 250.
 
 RTL freeze
 ==========
@@ -143,5 +155,10 @@ Not covered
   studied.
 - The routed top has not been simulated. The four-state check and the scan
   flush have run on placed netlists only.
-- The read hold's exact length is not checked at the ports, only its effect on
-  write progress and the rates.
+- The read hold's exact length is not checked at the ports. The ``read_hold``
+  run checks the bound of one to three cycles, and other runs check its effect
+  on write progress and the rates, so a fault that moves a hold by one cycle
+  within the bound still passes.
+- The seed mutant is proved equivalent at the bank's ports, from the all-zero
+  start of the RTL and with the clock gates read as enables. The top only
+  connects those ports and was not part of the run.
