@@ -243,15 +243,35 @@ proc nets_of {inst} {
 # Port buffers of the moved outputs
 # The last buffer of each output now drives some 60 um of wire to its north
 # pin, where the base chose it for a few microns (often a BUFx2). Each output
-# short of the target gets a BUFx12f there, which is legalized beside the
-# old one.
-set port_buffer_master BUFx12f_ASAP7_75t_L
+# short of the target whose port buffer is smaller gets a BUFx6f there. A
+# BUFx12f gained 4 ps more, but these buffers draw most of the strip's
+# current, and with them the supply dropped 2.03%, over the 2% limit.
+set port_buffer_master BUFx6f_ASAP7_75t_L
+set port_buffer_width [[[ord::get_db] findMaster $port_buffer_master] getWidth]
+
+# East of the last M5 straps the rails are fed only along their own thin
+# metal, so the strip's cells at the core's edge drop the most. With the
+# resized buffers moved west, those that were already large enough still
+# dropped 2.02% there, so every port buffer of a moved output goes west to
+# the straps, at the same height.
+set strap_x 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box xMax] > $strap_x} {
+      set strap_x [$box xMax]
+    }
+  }
+}
+if {$strap_x == 0} {
+  error "eco: no M5 strap of VDD"
+}
 set resized_cells {}
+set moved_cells {}
 set touched {}
 global_route -start_incremental
 foreach port [get_ports -filter "direction == output" $moved_buses] {
   set path [lindex [find_timing_paths -path_delay max -scene slow -to $port] 0]
-  if {$path eq "" || [get_property $path slack] >= $output_setup_target} {
+  if {$path eq ""} {
     continue
   }
   set driver NULL
@@ -260,19 +280,27 @@ foreach port [get_ports -filter "direction == output" $moved_buses] {
       set driver [$term getInst]
     }
   }
-  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [$driver isDoNotTouch]
-      || [[$driver getMaster] getName] eq $port_buffer_master} {
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
     continue
   }
-  replace_cell [$driver getName] $port_buffer_master
-  lappend resized_cells [$driver getName]
+  if {[get_property $path slack] < $output_setup_target && [[$driver getMaster] getWidth] < $port_buffer_width} {
+    replace_cell [$driver getName] $port_buffer_master
+    lappend resized_cells [$driver getName]
+  }
+  lassign [$driver getLocation] x y
+  set west [expr {$strap_x - [[$driver getMaster] getWidth]}]
+  if {$x > $west} {
+    $driver setLocation $west $y
+    lappend moved_cells [$driver getName]
+  }
   lappend touched {*}[nets_of $driver]
 }
-legalize_only $resized_cells
+legalize_only [lsort -unique [concat $resized_cells $moved_cells]]
 route_touched $touched sizing "port buffer sizing"
 read_extraction sizing
-puts "eco: [llength $resized_cells] port buffers of moved outputs resized to $port_buffer_master"
-report_ports "eco: port buffers resized (layout constraints)"
+puts "eco: [llength $resized_cells] port buffers of moved outputs resized to $port_buffer_master,\
+  [llength $moved_cells] moved west of x [format %.3f [expr {$strap_x / double($dbu)}]] um"
+report_ports "eco: port buffers resized and moved (layout constraints)"
 
 # Delay from input to output of each buffer along a path, by instance, in path order
 proc buffer_delays {path} {
@@ -370,6 +398,7 @@ set handle [open $out_dir/changes.txt w]
 puts $handle "spares_connected [join $used_spares]"
 puts $handle "cells_removed [join $removed_cells]"
 puts $handle "port_buffers_resized [join $resized_cells]"
+puts $handle "port_buffers_moved [join $moved_cells]"
 close $handle
 write_db $out_dir/eco.odb
 write_def $out_dir/eco.def
