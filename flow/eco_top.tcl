@@ -30,8 +30,8 @@ set media_outputs [get_ports -filter "direction == output" $moved_buses]
 
 # Setup slack that the moved outputs must reach on the router's extraction
 # under the layout constraints, which already pad them by 30 ps for flat
-# timing. On the base, sign-off read the media outputs 6 ps worse than the
-# router did.
+# timing. Sign-off's extraction reads the media outputs 4 to 8 ps worse
+# than the router's.
 set output_setup_target 15
 # Hold slack that a moved output keeps at FF when its hold buffers come out,
 # on top of the layout constraints' 15 ps of padding.

@@ -1,13 +1,14 @@
 Top change order revision
 =========================
 
-The change order revision (``eco-1``) moves the 593 media write pins
-(``media_wr_*``, ``media_wr_ready`` among them) from the south half of the
-east edge to the north half and gives the host inputs 52% of the period
-instead of 40%. It was built by ``flow/eco_top.tcl`` on the signed-off base
-top (``top-9`` in ``runs.csv``, with the partitions' signed-off layouts), with
-``make BUILD=... TOP_NEEDS= ECO_NEEDS= final-top-eco equiv-top-eco``. The
-stage took 64 s and its final stage 13 s at 4 threads.
+The change order revision moves the 593 media write pins (``media_wr_*``,
+``media_wr_ready`` among them) from the south half of the east edge to the
+north half and gives the host inputs 52% of the period instead of 40%. It is
+built by ``flow/eco_top.tcl`` on the signed-off base top (``top-9`` in
+``runs.csv``, with the partitions' signed-off layouts), with ``make
+BUILD=... TOP_NEEDS= ECO_NEEDS= final-top-eco equiv-top-eco``. This record
+covers the runs ``eco-1`` to ``eco-4``, of which ``eco-4`` is the current
+revision. Its stage took 57 s and its final stage 10 s at 4 threads.
 
 What the move cost
 ------------------
@@ -34,18 +35,81 @@ router's extraction before the next:
   wire. The base's input buffer beside the old pin is taken out.
 - The port buffer of each output that misses 15 ps under the layout
   constraints (which pad outputs by 30 ps for flat timing) becomes a
-  ``BUFx12f``, legalized with every other cell locked. 523 were resized and
-  moved by 5.1 um on average, 11.7 um at most.
+  ``BUFx6f`` if it is smaller. Every port buffer of a moved output then
+  goes west to the east strip's last M5 straps (x 629.2 um), at its own
+  height, and is legalized with every other cell locked.
 - Where an output still misses, the buffers right before its port buffer
   come out while it keeps 30 ps of hold at FF beyond the layout constraints'
-  padding. 628 buffers came out, on the 551 outputs that still missed.
+  padding.
 
 The router's own repair (``repair_routed_timing``, 10 ps margin) then found
 nothing worth changing. The spares in the north half of the east strip are
 too few for a buffer on each output: the strip holds 132 of them, 54 beside
 the new pins, and the other 596 lie north of the sequencer, off the path.
 
-.. list-table:: Stage reports on the router's extraction (media write outputs, SS)
+Supply drop in the east strip
+-----------------------------
+
+The port buffers now switch 60 um of wire each and draw most of the south
+half of the strip's current (2.2 mW of 3.8 mW in ``eco-1``). East of the last
+M5 straps (x 629 um) the rails reach the straps only along their own 18 nm
+of M1 and M2, so the cells at the core's edge dropped the most. Sign-off's
+``ir`` check, which allows 2%, failed three times:
+
+::
+
+   eco-1  fail drop/VDD: 2.0281 % (at most 2), 14.2 mV at output24589 (636.606, 115.29)
+   eco-2  fail drop/VSS: 2.0644 % (at most 2), 14.5 mV at output24616 (636.606, 117.72)
+   eco-3  fail drop/VSS: 2.0214 % (at most 2), 14.1 mV at output24616 (636.606, 117.72)
+
+``eco-1`` resized 523 port buffers to ``BUFx12f`` and left them where the
+legalizer put them, beside the old ones. ``eco-2`` used ``BUFx6f``, which cost
+4 ps at the worst output and saved 0.5 mW, but the cells near the hot node
+changed and the drop moved to VSS. ``eco-3`` moved the 316 resized buffers
+west to the straps. The port buffers that had been large enough already
+stayed at the edge, and now drew twice their base current (4.4 uW each
+beside the worst node). ``eco-4`` moves every port buffer of a moved output
+west, which also shortens the wires from the chains and gained 7 ps.
+
+.. list-table:: Runs of the revision (router's extraction, ``ir`` from sign-off)
+   :header-rows: 1
+
+   * - Run
+     - Port buffers
+     - Buffers out
+     - Instances changed
+     - Media write outputs, SS
+     - Drop VDD / VSS
+   * - ``eco-1``
+     - 523 to ``BUFx12f``, in place
+     - 628
+     - 1,208 (0.66%)
+     - +31.9 ps
+     - 2.03% / 1.90%
+   * - ``eco-2``
+     - 316 to ``BUFx6f``, in place
+     - 733
+     - 1,312 (0.72%)
+     - +31.5 ps
+     - 1.98% / 2.06%
+   * - ``eco-3``
+     - 316 to ``BUFx6f``, moved west
+     - 732
+     - 1,309 (0.72%)
+     - +31.4 ps
+     - 1.99% / 2.02%
+   * - ``eco-4``
+     - 316 to ``BUFx6f``, all 586 moved west
+     - 686
+     - 1,274 (0.70%)
+     - +38.3 ps
+     - 1.65% / 1.50%
+
+``eco-4``'s drop is below the base's (1.73% and 1.60%): its port buffers
+stand by the straps, and the hold buffers that it takes out were the
+strip's other large load.
+
+.. list-table:: ``eco-4`` stage reports, media write outputs at SS on the router's extraction
    :header-rows: 1
 
    * - Step
@@ -57,19 +121,22 @@ the new pins, and the other 596 lie north of the sequencer, off the path.
    * - pins moved, spare at ``media_wr_ready``
      - revision's
      - -29.7 ps
-   * - port buffers resized
+   * - port buffers resized and moved
      - layout (30 ps padding)
-     - -24.2 ps
-   * - hold buffers taken out, routed repair, fill
+     - -20.9 ps
+   * - hold buffers taken out
+     - layout (30 ps padding)
+     - +8.3 ps
+   * - routed repair and fill
      - revision's
-     - +31.9 ps
+     - +38.3 ps
 
-Global routing after each step left 41 to 46 gcell edges over their
+Global routing after each step left 10 to 41 gcell edges over their
 adjusted capacity, all with free tracks, and the detailed route ended with
 no violation (``final: router violations 0``).
 
-Results
--------
+Results of ``eco-4``
+--------------------
 
 Port slack comes from ``make eco-port-slack``, which times each layout under
 the revision's constraints on sign-off's own extraction of it, one corner a
@@ -85,19 +152,19 @@ session.
    * - host inputs at 52%, setup
      - SS
      - 43.3
-     - 43.4
+     - 43.3
    * - media write outputs, setup
      - SS
      - 40.0
-     - 26.4
+     - 31.0
    * - media write outputs, hold
      - FF
      - 113.0
-     - 132.4
+     - 126.1
    * - ``media_wr_ready``, setup
      - SS
      - 73.2
-     - 79.8
+     - 80.2
    * - all ends, setup
      - SS
      - 15.8
@@ -109,61 +176,66 @@ session.
 
 The worst setup and hold ends of the design are the base's and were not
 touched. ``signoff run signoff/wab_top_eco.toml --only timing`` passed all
-eight checks, with setup +16.2 ps and hold +1.8 ps (the base: +16.1 and
+eight checks, with setup +16.1 ps and hold +1.8 ps (the base: +16.1 and
 +1.8 ps). Its ``sdc`` check holds the host inputs to the 52% entry of the
 configuration.
 
-.. list-table:: Instances changed (``make own-eco-changes``)
+.. list-table:: Instances changed in ``eco-4`` (``make own-eco-changes``)
    :header-rows: 1
 
    * - Change
      - Instances
    * - added
      - 0
-   * - removed: 621 hold buffers and 7 output buffers of the media write chains, ``media_wr_ready``'s input buffer
-     - 629
-   * - resized: port buffers of moved outputs to ``BUFx12f`` (207 from ``BUFx6f``, 207 from ``BUFx2``, 90 from ``BUFx3``, 19 others), all moved a little
-     - 523
-   * - rewired only: 55 port buffers that take a new input after the removal, and ``spare_3``
-     - 56
-   * - moved only
-     - 0
+   * - removed: 680 hold buffers and 6 output buffers of the media write chains, ``media_wr_ready``'s input buffer
+     - 687
+   * - resized: port buffers of moved outputs to ``BUFx6f`` (207 from ``BUFx2``, 90 from ``BUFx3``, 19 from ``BUFx4f`` and ``BUFx5``), all moved
+     - 316
+   * - moved: the other port buffers of moved outputs (210 ``BUFx6f``, 55 ``BUFx12f``, 5 ``BUFx3``)
+     - 270
+   * - rewired only: ``spare_3``
+     - 1
    * - Total, of 182,616
-     - 1,208 (0.66%)
+     - 1,274 (0.70%)
 
 The count takes every instance of every level's final netlist: standard cells,
 tie and spare cells and the five partition instances of the top (29,297),
 each bank's 31,141 four times and the sequencer's 28,755. Taps and fill are
 not in the netlists and are not counted. A cell counts once, whether it was
-resized, moved, rewired or several of these. Sign-off's ``frozen`` check
-counted the same: 0 added, 629 removed, 523 resized and 523 moved.
+resized, moved, rewired or several of these.
 
 Checks run
 ----------
 
-On the revision's layout of ``eco-1``:
+On ``eco-4``:
 
-- ``signoff ... --only timing`` PASS, ``--only frozen`` PASS (clock tree,
-  ports, pin order, outline and logic kept), ``--only lvs`` PASS (metal and
-  vias of the merged GDS traced to the pins, the partitions not checked
-  inside, as for the base), ``--only placement,routing`` PASS (antenna: the
-  kit has no rules).
+- ``signoff run signoff/wab_top_eco.toml`` with ``--only timing`` PASS,
+  ``--only ir`` PASS (1.65% on VDD, 1.50% on VSS), ``--only frozen`` PASS
+  (clock tree, ports, pin order, outline and logic kept; sign-off counted 0
+  added, 687 removed, 316 resized and 586 moved, as the own check did),
+  ``--only lvs`` PASS (metal and vias of the merged GDS traced to the pins,
+  the partitions not checked inside, as for the base), and ``--only
+  placement,routing`` PASS.
 - ``make equiv-top-eco``: equivalent to the unchanged RTL (scan enable held
-  low, scan outputs left out, as for the base). A second build of the
-  revision from the same base gave the same netlist.
+  low, scan outputs left out, as for the base). A second build of ``eco-1``
+  from the same base gave the same netlist.
 - Own checks, each PASS: flat timing in both modes at SS and FF (worst
-  setup +19.8 ps at ``media_wr_valid``, hold +1.7 ps at FF on the base's
-  ``host_rd_addr[10]`` path, with the flat scripts of ``5e23f9b``), flat clock tree
-  (insertion 526.2 ps at SS, skew 60.2 ps at SS and 34.0 ps at FF, as in the
-  base), SLVT share 0.0%, scan flush through the twelve chains, four-state
-  reset on the netlist, revision pin sides, and the instance count.
-- ``make own-faults``: every check fails on its bad input, the two new ones
-  on the base's layout as the revision (``media_wr_addr[0] lies in the
-  south half``) and on the revision with every cell moved (16.04% changed).
+  setup +21.6 ps on a base path, +25.9 ps at ``media_wr_valid``, hold
+  +1.7 ps at FF on the base's ``host_rd_addr[10]`` path), flat clock tree
+  (insertion 526.2 ps at SS, skew 60.2 ps at SS and 34.0 ps at FF, as in
+  the base), SLVT share 0.0%, scan flush through the twelve chains,
+  four-state reset on the netlist, revision pin sides, and the instance
+  count.
+- ``make own-faults`` (on ``eco-1``): every check fails on its bad input, the
+  two new ones on the base's layout as the revision (``media_wr_addr[0] lies
+  in the south half``) and on the revision with every cell moved (16.04%
+  changed).
+
+On ``eco-1`` also ``--only grid`` PASS, and antenna is not applicable (the
+kit has no antenna rules).
 
 Not run: the whole sign-off of the revision, and with it DRC, power, the
 function and logic groups and the record.
 
 ``media_wr_valid`` keeps its six hold buffers, because the reset mask's AND
-gate stands between them and its port buffer. It is the revision's worst
-flat path, at +19.8 ps.
+gate stands between them and its port buffer.
