@@ -1125,3 +1125,14 @@ for the longer wires to the new pins: 600 ``BUFx6f``, 64 ``BUFx12f``, 32
 a ``TIELO`` cell that holds their inputs low. The south half of the strip
 holds the base revision's media write port buffers. Moving the 593 media write wires with up to two buffers
 each changes at most about 1,200 instances, half of what is allowed.
+
+As built (``runs/eco_top.rst``), the revision needed fewer new cells than
+planned. The pins move 58 um north in their order and pitch, which adds
+about 58 um of wire after each output's last buffer. Only
+``media_wr_ready`` takes a spare (the ``BUFx6f`` nearest its new pin), since
+the spares north of the sequencer lie off the path of the bus. Each moved
+output instead keeps its own port buffer, resized to ``BUFx6f`` where it was
+smaller and moved west to the east strip's last M5 straps, where the supply
+rails are strongest, and the base's hold buffers come out of the chains that
+now run short of setup. The count of changed instances is about 1,270 of
+182,616 in the final netlists, partitions included, or 0.7%.
