@@ -59,3 +59,7 @@ close-2,2026-12-25,5e23f9b,wab_bank,final,0.8,0.0,3.9,,0,5370.6,30922,"hold repa
 close-2,2026-12-25,5e23f9b,wab_seq,final,4.3,0.0,4.2,,0,5432.3,28266,"hold repair in both modes (663 scan ends at -18.5 ps repaired), input minimum 4%; sign-off extraction +20.2 ps, +4.4 ps hold; 3,843 hold buffers"
 close-3,2026-12-25,f4bd00c,wab_top,final,18.3,0.0,6.3,,0,,29344,"routed repair margin 5 ps: closing repair met sign-off's extraction at -10.9 ps (padded media outputs), ended at -8.3 ps; abandoned"
 close-4,2026-12-25,9919ead,wab_top,final,25.2,0.0,6.3,,0,3484.3,29344,"routed repair margin 35 ps, closing repair +2.5 ps on sign-off's extraction with padded outputs; DEF equal to close-2's; 8,691 hold buffers"
+eco-1,2026-12-25,8046380,wab_top_eco,signoff,16.2,,1.8,,0,,,"change order on the top-9 base: 1,208 instances changed (0.66%); --only timing, frozen, lvs pass; IR 2.03% on VDD over the 2% top share (port buffers BUFx12f)"
+eco-2,2026-12-25,3e810f6,wab_top_eco,signoff,,,,,,,,"port buffers BUFx6f: IR 2.06% on VSS"
+eco-3,2026-12-25,3e810f6,wab_top_eco,signoff,,,,,,,,"resized buffers moved west: IR 2.02% on VSS"
+eco-4,2026-12-25,8cf17e9,wab_top_eco,signoff,16.1,,1.8,,,,,"every moved output's port buffer by the last M5 straps: IR 1.65% / 1.50%; 1,274 instances changed (0.70%); --only timing, ir, frozen, lvs, placement, routing pass; on the top-9 base"
