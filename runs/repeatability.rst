@@ -49,6 +49,12 @@ The sequencer's clean builds also equal the clean build of ``f25fd1b``
 stage by stage, since no input of its stages changed between the two
 commits. Sign-off's SPEF files differ only in their date line.
 
+The clean build of ``make signoff`` at ``8cf17e9`` (build folder empty,
+``make -j2``, 4 threads a stage) repeated the working build folder, which
+``make`` had brought up to date stage by stage after the changes of that
+day: every level's final DEF is identical, the change order revision's
+too.
+
 The rule that follows: a sign-off run and its figures count only for a
 build folder that ``make`` has brought up to date at the reported commit.
 ``make signoff`` does that itself, since it rebuilds every level first.

@@ -63,3 +63,4 @@ eco-1,2026-12-25,8046380,wab_top_eco,signoff,16.2,,1.8,,0,,,"change order on the
 eco-2,2026-12-25,3e810f6,wab_top_eco,signoff,,,,,,,,"port buffers BUFx6f: IR 2.06% on VSS"
 eco-3,2026-12-25,3e810f6,wab_top_eco,signoff,,,,,,,,"resized buffers moved west: IR 2.02% on VSS"
 eco-4,2026-12-25,8cf17e9,wab_top_eco,signoff,16.1,,1.8,,,,,"every moved output's port buffer by the last M5 straps: IR 1.65% / 1.50%; 1,274 instances changed (0.70%); --only timing, ir, frozen, lvs, placement, routing pass; on the top-9 base"
+repeat-2,2026-12-25,8cf17e9,all,final,,,,,,,,"clean build of make signoff against the working build folder: every level's final DEF and the change order revision's identical"
