@@ -39,9 +39,12 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 
 # Partition ports are registered at the edge; the partition side keeps 20% of
 # the period and the top's wire and the far register take the other 80%.
+# Each input may count on 4% of the period as its minimum delay: in flat
+# timing at FF every one arrives at least 45.1 ps after the partition's own
+# mean clock (runs/clock_arrival.rst), and the top's flat hold check holds it.
 [[timing.port]]
 name = "*"
-input_pct = [3, 80]
+input_pct = [4, 80]
 output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
