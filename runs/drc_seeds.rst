@@ -45,8 +45,8 @@ partitions of ``5e23f9b``, the top of ``9919ead``), which the clean build of
    * - ``wab_top``
      - 3
      - 372 of 1,856
-     - TOP_SEED3
-     - TOP_SEED3_MARKERS
+     - pass
+     - 91,504
 
 No marker was found in a judged rule, so nothing needed a fix. The first
 bank runs failed instead on ``gds/wires`` and ``gds/cells``: the bank's GDS
