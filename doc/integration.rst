@@ -11,10 +11,9 @@ ports and their behaviour are specified in the interface specification
 (``interface.rst``). These notes tell chip integration how to use the views,
 what the chip must provide and what it gets.
 
-Figures below name the run that made them. ``top-9`` is the signed-off base
-(``runs/layout_top_signoff.rst``, ``runs/signoff.csv``), ``eco-1`` the change
-order revision built on it (``runs/eco_top.rst``). Figures of the views come
-from ``make views`` on those two layouts.
+Figures below come from the clean build of commit ``8cf17e9`` and its
+sign-off runs (``runs/signoff.csv``, ``runs/signoff/``) unless a run is named.
+Figures of the views come from ``make views`` on the same two layouts.
 
 Hand-off views
 ==============
@@ -85,25 +84,25 @@ and its skew at most 100 ps, and the chip balances to the insertion below.
      - Slow
      - Typical
      - Fast
-   * - Liberty views, clock tree path at zero input slew, base (``top-9``)
-     - 411.1 to 481.3 ps
-     - 321.5 to 367.0 ps
-     - 269.6 to 310.4 ps
-   * - Liberty views, change order (``eco-1``)
-     - 411.1 to 481.3 ps
-     - 321.5 to 367.0 ps
-     - 269.6 to 310.4 ps
-   * - Flat tree, every register and macro, 5% late derate (``top-9``)
-     - 466.0 to 526.2 ps, skew 60.2 ps
+   * - Liberty views, clock tree path at zero input slew, base
+     - 402.6 to 468.3 ps
+     - 313.7 to 369.0 ps
+     - 262.1 to 312.8 ps
+   * - Liberty views, change order
+     - 402.6 to 468.3 ps
+     - 313.7 to 369.0 ps
+     - 262.1 to 312.8 ps
+   * - Flat tree, every register and macro, 5% late derate
+     - 458.6 to 512.7 ps, skew 54.2 ps
      - not run
-     - 302.6 to 336.6 ps, skew 34.0 ps
-   * - Flat tree, change order (``eco-1``)
-     - 526.2 ps at most, skew 60.2 ps
+     - 295.5 to 339.1 ps, skew 43.6 ps
+   * - Flat tree, change order
+     - 458.6 to 512.7 ps, skew 54.2 ps
      - not run
-     - skew 34.0 ps
+     - 295.5 to 339.1 ps, skew 43.6 ps
 
 The flat figures are the project's own clock tree check on sign-off's
-extraction of the three levels (``runs/own_checks.rst``, ``runs/eco_top.rst``).
+extraction of the three levels (``make own-checks``).
 The Liberty views carry no derate on their clock tree arcs and are read with
 an ideal slew at ``clk``, while the flat figures carry the 5% derate and the
 slew of a ``BUFx2`` driving the port, so the views read 45 to 55 ps lower at
@@ -114,10 +113,10 @@ Port budgets
 
 Budgets are the share of the period that the chip takes outside the block,
 and they count from the mean clock arrival at the top's own registers. At
-the slow corner that arrival is 471.2 ps after the edge at ``clk``, and at
-the fast corner 298.0 ps (``top-9``, ``runs/clock_arrival.rst``). For example,
+the slow corner that arrival is 459.4 ps after the edge at ``clk``, and at
+the fast corner 291.1 ps (sign-off's clocks check). For example,
 a host input in the base revision, launched by a chip register on the same
-edge, must reach its pin within 471.2 + 363.6 = 834.8 ps of the edge at
+edge, must reach its pin within 459.4 + 363.6 = 823.0 ps of the edge at
 ``clk`` at the slow corner. Every input is timed with a ``BUFx2_ASAP7_75t_L``
 driving it and every output with a load of 10 fF. Minimum delays outside are
 0.
@@ -156,32 +155,32 @@ them through its configuration (``signoff/wab_top.toml``,
 
    * - Paths
      - Corner
-     - Base (``top-9``)
-     - Change order (``eco-1``)
+     - Base
+     - Change order
    * - host inputs at 52%, setup
      - SS
-     - +43.3
-     - +43.4
+     - +50.1
+     - +50.1
    * - media write outputs, setup
      - SS
-     - +40.0
-     - +26.4
+     - +37.0
+     - +29.7
    * - media write outputs, hold
      - FF
-     - +113.0
-     - +132.4
+     - +116.5
+     - +135.0
    * - ``media_wr_ready``, setup
      - SS
-     - +73.2
-     - +79.8
+     - +43.4
+     - +41.3
    * - all ends, setup and hold
      - SS, FF
-     - +16.1, +1.8
-     - +16.2, +1.8
+     - +16.9, +7.1
+     - +16.9, +7.1
 
-The all-ends row is sign-off's timing check (``runs/signoff.csv`` and
-``runs/eco_top.rst``), the others come from ``make eco-port-slack``
-(``runs/eco_top.rst``).
+Every row comes from ``make eco-port-slack``, which times both layouts under
+the change order's constraints on sign-off's extraction of each, so the base
+column shows how the base would meet the 52% budget.
 
 Pins
 ====
@@ -229,19 +228,19 @@ so the drop in the chip's grid up to the straps is the chip's own.
    * - Level
      - Base
      - Change order
-   * - top grid, with the partitions' currents (``top-9``)
-     - 1.73% VDD, 1.60% VSS
-     - see ``runs/eco_top.rst``
+   * - top grid, with the partitions' currents
+     - 1.67% VDD, 1.60% VSS
+     - 1.68% VDD, 1.58% VSS
    * - inside a bank
      - 0.59% VDD, 0.57% VSS
      - as the base
    * - inside the sequencer
-     - 0.91% VDD, 0.86% VSS
+     - 0.87% VDD, 0.83% VSS
      - as the base
 
-The worst path from a strap to a cell therefore drops at most 2.64% on VDD.
-The block draws 236.2 mW with its partitions in the sustained workload
-(``top-9``, sign-off's power check).
+The worst path from a strap to a cell therefore drops at most 2.55% on VDD.
+The block draws 236.3 mW (base) and 237.0 mW (change order) with its
+partitions in the sustained workload (sign-off's power check).
 
 Reset
 =====
@@ -270,7 +269,7 @@ must be 0.
 
    * - ``scan_in``, ``scan_out`` bits
      - Chain
-     - Flops (``top-9``)
+     - Flops
    * - [1:0]
      - top
      - 795 each

@@ -64,3 +64,7 @@ eco-2,2026-12-25,3e810f6,wab_top_eco,signoff,,,,,,,,"port buffers BUFx6f: IR 2.0
 eco-3,2026-12-25,3e810f6,wab_top_eco,signoff,,,,,,,,"resized buffers moved west: IR 2.02% on VSS"
 eco-4,2026-12-25,8cf17e9,wab_top_eco,signoff,16.1,,1.8,,,,,"every moved output's port buffer by the last M5 straps: IR 1.65% / 1.50%; 1,274 instances changed (0.70%); --only timing, ir, frozen, lvs, placement, routing pass; on the top-9 base"
 repeat-2,2026-12-25,8cf17e9,all,final,,,,,,,,"clean build of make signoff against the working build folder: every level's final DEF and the change order revision's identical"
+clean-1,2026-12-25,8cf17e9,wab_bank,signoff,13.7,,3.9,,0,5370.6,30922,"clean build of make signoff; SIGNOFF PASS with the port entry of 5f00ff3 (the first run failed sdc on the 3% entry); IR 0.59%; 46.2 mW"
+clean-1,2026-12-25,8cf17e9,wab_seq,signoff,20.2,,4.4,,0,5432.3,28266,"clean build of make signoff; SIGNOFF PASS with the port entry of 5f00ff3; IR 0.87%; 23.4 mW"
+clean-1,2026-12-25,8cf17e9,wab_top,signoff,17.1,,7.0,,0,3484.3,29344,"clean build of make signoff; SIGNOFF PASS, 28 checks; IR 1.67% / 1.60%; 236.3 mW; own checks pass: flat +19.2 / +3.9 ps, flat skew 54.2 / 43.6 ps"
+clean-1,2026-12-25,8cf17e9,wab_top_eco,signoff,17.1,,7.0,,0,3447.0,28719,"change order on the clean base: SIGNOFF PASS, 29 checks; 1,234 of 181,329 instances changed (0.68%); IR 1.68% / 1.58%; host inputs at 52% +50.1 ps"

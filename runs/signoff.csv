@@ -24,18 +24,18 @@ wab_bank,bench_same_cycle_write_read,134
 wab_bank,bench_seed_open_applied,6
 wab_bank,bench_seed_open_packets,8
 wab_bank,bench_write_rate_pct,100
-wab_bank,cell_area_um2,5388.59
+wab_bank,cell_area_um2,5370.63
 wab_bank,core_area_um2,24020.7
 wab_bank,die_area_um2,24736.7
 wab_bank,excepted_endpoints,0
 wab_bank,exceptions,2
-wab_bank,hold_slack_ns,0.002286
+wab_bank,hold_slack_ns,0.00393
 wab_bank,period_ns,0.909
-wab_bank,power_mw,46.2842
-wab_bank,setup_slack_ns,0.006222
+wab_bank,power_mw,46.1624
+wab_bank,setup_slack_ns,0.013741
 wab_bank,synth_cells,22053
 wab_bank,timed_endpoints,39134
-wab_bank,wire_length_um,247493
+wab_bank,wire_length_um,245791
 wab_seq,bench_backpressure_drain_rate_pct,57
 wab_seq,bench_backpressure_write_rate_pct,61
 wab_seq,bench_bank0_reads_lookup_rate_pct,72
@@ -61,18 +61,18 @@ wab_seq,bench_same_cycle_write_read,134
 wab_seq,bench_seed_open_applied,6
 wab_seq,bench_seed_open_packets,8
 wab_seq,bench_write_rate_pct,100
-wab_seq,cell_area_um2,5486.86
+wab_seq,cell_area_um2,5432.27
 wab_seq,core_area_um2,10922.1
 wab_seq,die_area_um2,11379
 wab_seq,excepted_endpoints,0
 wab_seq,exceptions,2
-wab_seq,hold_slack_ns,0.003324
+wab_seq,hold_slack_ns,0.004366
 wab_seq,period_ns,0.909
-wab_seq,power_mw,23.8212
-wab_seq,setup_slack_ns,0.004343
+wab_seq,power_mw,23.4303
+wab_seq,setup_slack_ns,0.020207
 wab_seq,synth_cells,21270
 wab_seq,timed_endpoints,40560
-wab_seq,wire_length_um,207923
+wab_seq,wire_length_um,205136
 wab_top,bench_backpressure_drain_rate_pct,57
 wab_top,bench_backpressure_write_rate_pct,61
 wab_top,bench_bank0_reads_lookup_rate_pct,72
@@ -92,22 +92,62 @@ wab_top,bench_hit_reads_drain_cycles,252
 wab_top,bench_lookup_latency_max,7
 wab_top,bench_lookup_rate_pct,97
 wab_top,bench_queued_line_reads_cycles,2903
+wab_top,bench_read_hold_longest,3
 wab_top,bench_ring_limit_bank1_records_0,256
 wab_top,bench_ring_limit_bank1_records_1,256
 wab_top,bench_same_cycle_write_read,134
 wab_top,bench_seed_open_applied,6
 wab_top,bench_seed_open_packets,8
 wab_top,bench_write_rate_pct,100
-wab_top,cell_area_um2,3290.05
+wab_top,cell_area_um2,3484.28
 wab_top,core_area_um2,182995
 wab_top,die_area_um2,184994
 wab_top,excepted_endpoints,2
 wab_top,exceptions,5
-wab_top,hold_slack_ns,0.001845
-wab_top,max_delays_ns,1.38003
+wab_top,hold_slack_ns,0.007044
+wab_top,max_delays_ns,1.36835
 wab_top,period_ns,0.909
-wab_top,power_mw,236.208
-wab_top,setup_slack_ns,0.01608
+wab_top,power_mw,236.31
+wab_top,setup_slack_ns,0.017074
 wab_top,synth_cells,4766
 wab_top,timed_endpoints,15049
-wab_top,wire_length_um,1.31489e+06
+wab_top,wire_length_um,1.30167e+06
+wab_top_eco,bench_backpressure_drain_rate_pct,57
+wab_top_eco,bench_backpressure_write_rate_pct,61
+wab_top_eco,bench_bank0_reads_lookup_rate_pct,72
+wab_top_eco,bench_bank0_reads_write_rate_pct,53
+wab_top_eco,bench_bank_full_lines,262
+wab_top_eco,bench_capacity_first_full_set,274
+wab_top_eco,bench_capacity_lines,316
+wab_top_eco,bench_capacity_longest_ready_low,0
+wab_top_eco,bench_cycles,2808
+wab_top_eco,bench_drain_rate_pct,98
+wab_top_eco,bench_durable_lag_max,3
+wab_top_eco,bench_epoch_full_lines,37
+wab_top_eco,bench_epoch_probe_drops,66
+wab_top_eco,bench_epochs_accepted_media_stalled,37
+wab_top_eco,bench_hash_fill_longest_ready_low,1
+wab_top_eco,bench_hit_reads_drain_cycles,252
+wab_top_eco,bench_lookup_latency_max,7
+wab_top_eco,bench_lookup_rate_pct,97
+wab_top_eco,bench_queued_line_reads_cycles,2903
+wab_top_eco,bench_read_hold_longest,3
+wab_top_eco,bench_ring_limit_bank1_records_0,256
+wab_top_eco,bench_ring_limit_bank1_records_1,256
+wab_top_eco,bench_same_cycle_write_read,134
+wab_top_eco,bench_seed_open_applied,6
+wab_top_eco,bench_seed_open_packets,8
+wab_top_eco,bench_write_rate_pct,100
+wab_top_eco,cell_area_um2,3446.99
+wab_top_eco,core_area_um2,182995
+wab_top_eco,die_area_um2,184994
+wab_top_eco,excepted_endpoints,2
+wab_top_eco,exceptions,5
+wab_top_eco,hold_slack_ns,0.007044
+wab_top_eco,max_delays_ns,1.36834
+wab_top_eco,period_ns,0.909
+wab_top_eco,power_mw,237.021
+wab_top_eco,setup_slack_ns,0.017074
+wab_top_eco,synth_cells,4766
+wab_top_eco,timed_endpoints,15049
+wab_top_eco,wire_length_um,1.3418e+06

@@ -7,76 +7,116 @@ and the epoch sequencer drains the records to the media controller strictly in
 epoch order, one line per cycle. Reads return the newest redo record of a line or
 are forwarded to media, in at most 8 cycles. The block is built in ASAP7 at
 1.1 GHz (909 ps) as three hardened levels: `wab_bank` (placed four times),
-`wab_seq` and `wab_top`, about 114,000 cells and 26 SRAM macros.
+`wab_seq` and `wab_top`, about 114,000 cells and 26 SRAM macros. It ships in two
+revisions: the base, and a change order built as an ECO on the base's routed
+top, which gives the host inputs 52% of the period instead of 40% and moves the
+media write bus to the north half of the east edge.
 
-![Placed top: four banks around the spine, the sequencer east of them](doc/images/wab_top_placed.png)
+| Base | Change order |
+|---|---|
+| <img src="doc/images/wab_top_routed.png" alt="Routed base top: four banks around the spine, the sequencer east of them, media write pins on the south half of the east edge" width="100%"> | <img src="doc/images/wab_top_eco_routed.png" alt="Routed change order top: the same layout with the media write pins on the north half of the east edge" width="100%"> |
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); [doc/index.rst](doc/index.rst) lists the
-rest. The tools that each step uses, and their versions, are in
-[tools/README.rst](tools/README.rst).
+rest, and [doc/integration.rst](doc/integration.rst) tells chip integration how
+to use the hand-off views. The tools that each step uses, and their versions,
+are in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Figures below come from the runs recorded in `runs/runs.csv`, `runs/signoff/`
-and `runs/layout_top_signoff.rst`, on the layouts of commits `3d03a44` (bank),
-`9d27894` (sequencer) and `1dedf32` (top, run `top-9`). The RTL is frozen at
-commit `2638417`: every later change needs a reason from a report, a review
-or a failing test, written in its commit and in `runs/`.
+The figures below come from one clean build of commit `8cf17e9` (`make -j2
+signoff` in an empty build folder: every level and the change order rebuilt
+to GDS in 25 minutes) and the sign-off runs on it with `--record`, except
+where a row names another run. The build repeats the working layouts to the
+last byte of every final DEF (`runs/repeatability.rst`). The runs on that
+build were made in three parts, so the design is not yet signed off by one
+`make signoff` at one commit:
 
-| Level | Layout | Sign-off (`signoff run`) |
-|---|---|---|
-| `wab_bank` | routed, filled, GDS, views | **SIGNOFF PASS** (`runs/signoff/wab_bank.txt`) |
-| `wab_seq` | routed, filled, GDS, views | **SIGNOFF PASS** (`runs/signoff/wab_seq.txt`) |
-| `wab_top` | routed on the partitions' views, filled, GDS with the partitions merged, 728 spare cells | **SIGNOFF PASS** (`runs/signoff/wab_top.txt`) |
+- The partitions first failed sign-off's sdc check at `8cf17e9`, whose port
+  entry still allowed only the earlier 3% input minimum. Their runs were
+  made again with the entry of `5f00ff3` (4%, the only change to them) and
+  pass.
+- The top's and the revision's first runs began before the partitions'
+  second ones, so their `levels` check found no passing run of the
+  partitions' GDS (the revision failed on that alone, 28 checks passing).
+  Both were run again, and every own check (`make own-checks`) ran beside
+  them on the same build and their extraction.
 
-Every own check of the project (`make own-checks`, `runs/own_checks.rst`)
-passes on these layouts, flat timing and the flat clock tree across the
-levels included. Every target of the base revision is therefore met at
-every level. These passes come from separate runs on the same layouts; the
-design counts as signed off once one `make signoff` run from a clean
-checkout repeats them, which has not been done at the final commit.
+| Level | Sign-off | Setup at SS | Hold | Static IR drop |
+|---|---|---|---|---|
+| `wab_bank` | **SIGNOFF PASS** (`runs/signoff/wab_bank.txt`) | +13.7 ps | +3.9 ps | 0.59% |
+| `wab_seq` | **SIGNOFF PASS** (`runs/signoff/wab_seq.txt`) | +20.2 ps | +4.4 ps | 0.87% |
+| `wab_top` | **SIGNOFF PASS** (`runs/signoff/wab_top.txt`) | +17.1 ps | +7.0 ps | 1.67% (VDD), 1.60% (VSS) |
+| `wab_top_eco` (change order) | **SIGNOFF PASS** (`runs/signoff/wab_top_eco.txt`) | +17.1 ps | +7.0 ps | 1.68% (VDD), 1.58% (VSS) |
 
-Open items:
+Every own check passes on the same build, for both revisions: flat timing
+across the levels, the flat clock tree, SLVT share, four-state reset, scan
+flush of all twelve chains, the revision's pin sides and its changed
+instances (`runs/clean_run.rst`). Every target of both revisions is met at
+every level. The RTL is frozen at commit `2638417`; the change order needs
+no RTL change.
 
-- `make signoff` from a clean checkout was run once, on `f25fd1b`: it
-  rebuilt every level, and the bank and sequencer passed. The sequencer's
-  and the top's flows do not repeat their figures exactly from a clean
-  checkout (`runs/layout_top_signoff.rst`), and no clean run has been made
-  at the final commit.
-- The change order revision (host inputs at 52%, media write bus on the
-  north half of the east edge) has not been started. The north half of the
-  east strip and the area north of the sequencer are kept free, with 728
-  spare cells, and the base top meets a 52% host input budget with +120.3 ps
-  (`runs/backend_top.rst`, an earlier layout).
-- The partitions' clock tree and routing stages read their layout
-  constraints before hold repair to free `scan_en`, but reading an SDC adds
-  to the constraints and keeps the case analysis, so those repairs run in
-  the functional mode only. The partitions meet hold in both modes at
-  sign-off, so they were not rebuilt for it; the top's stages lift the case
-  analysis where it matters.
+Closed since the last figures: hold repair in both modes at every level,
+a closing repair of the top on sign-off's own extraction, a 4% input
+minimum at the partitions, the flat checks reading parasitics first, a
+bench run that kills the `drain_room` mutant and an equivalence proof of
+the `seed_q[6]` mutant (`runs/mutants.rst`), drc on two more draws of
+windows at every level (`runs/drc_seeds.rst`), the change order revision
+(`runs/eco_top.rst`) and the hand-off views of both revisions (`make
+views`, `doc/integration.rst`).
+
+Open:
+
+- **Release 1.0 is not signed off.** `signoff run --release` compares the
+  figures with the committed record and refuses to write one, so the
+  release run needs this run's record committed first (`signoff/pending`).
+  It has not been made.
+- The output pads of the top's layout constraints stay at 30 ps (setup)
+  and 15 ps (hold). The clock arrival that they stand for is 12.0 ps at SS
+  and 0.45 ps at FF (`runs/clock_arrival.rst`); the rest covers the flat
+  check's reference register, which is not the one that the top's sign-off
+  counts from (`runs/base_closure.rst`).
+- The top's routed repair keeps its 35 ps setup margin: with 5 ps the
+  closing repair, which only resizes, could not make up the gap between
+  the two extractions (`runs/base_closure.rst`, run `close-3`).
+- Sign-off still lists the `seed_q[6]` mutant as a survivor; the project's
+  own proof of its equivalence covers the bank alone, from its all-zero
+  start (`runs/mutants.rst`).
+- The partitions keep about 4,300 (bank) and 3,800 (sequencer) hold
+  buffers, most on scan hops between clock gates.
+- `lock` is not applicable in a clone outside this machine's project
+  folder; CI runs it.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock `clk`, functional | 909 ps | setup at SS: bank +6.2 ps, sequencer +4.3 ps, top +16.1 ps; flat across the levels +19.2 ps | sign-off runs in `runs/signoff/`; own flat timing, `top-9` |
-| Hold, SS and FF | 0 ps | bank +2.3 ps, sequencer +3.3 ps, top +1.8 ps; flat +2.6 ps | same |
-| Scan shift | 10 ns | met at every level, flat +5,019.2 ps | same |
-| Uncertainty, OCV | 27 / 8 ps, 5% (10% on SRAMs) | in every SDC, sdc check passes | same |
-| Host inputs / outputs | 40% / 45% of the period | in the top's SDC, sdc check passes; the base top meets a 52% host input budget with +120.3 ps | same; `runs/backend_top.rst` |
-| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 466.0 to 526.2 ps, skew 60.2 ps; at FF skew 34.0 ps | own clock tree check, `top-9` |
-| SLVT share | 28% per level | final netlists: bank 0.5%, sequencer 0.1%, top 0.0% | own check, `top-9` |
-| Utilization | 53% per partition | placed 52.9% / 52.2%; routed 55.6% / 57.1% | `place-1`, sign-off |
-| Channels | 12 um | 11.9 um | `make check-floorplan-top` |
-| Outline | 2.2:1 | 637.96 x 289.98 um | `place-4` |
-| Pin sides | host west, media south half of east | pass | `make check-floorplan-top` |
-| Routing layers | M1-M6 partitions, M1-M7 top | pass | sign-off routing |
-| Static IR drop | 3% per rail, 1% partition and 2% top | bank 0.59%, sequencer 0.91%, top 1.73% (VDD) and 1.60% (VSS) | sign-off ir |
-| Throughput | 95% write, drain, lookup | 100 / 98 / 97% | bench `+test=workload` |
-| Read latency | 8 cycles | 7 | bench `+test=workload` |
-| Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766); `EPOCHS` = 24 | `runs/synthesis.rst` |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 96.7% / 95.1% lines / branches at the top; mutants pass | sign-off, `top-9` |
+Sign-off runs are those of the clean build of `8cf17e9` (`runs/signoff/`,
+`runs/signoff.csv`); own checks ran on the same build. "Base" covers the
+three levels, "change order" the revision of the top on the same partitions.
+
+| Target | Limit | Base | Change order | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | `runs/signoff/*.txt` |
+| Clock `clk`, setup at SS | 909 ps, 27 ps uncertainty | bank +13.7 ps, sequencer +20.2 ps, top +17.1 ps; flat +19.2 ps | top +17.1 ps; flat +19.2 ps | sign-off slack; own flat timing |
+| Hold, SS and FF | 0 ps, 8 ps uncertainty | bank +3.9 ps, sequencer +4.4 ps, top +7.0 ps; flat +3.9 ps | top +7.0 ps; flat +3.9 ps | same |
+| Scan shift | 10 ns | met at every level | met | same |
+| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +50.1 ps at SS (base layout at 52%: +50.1 ps) | sign-off sdc; `runs/eco_top.rst` |
+| Read response and media outputs | 45% | sdc check passes | sdc check passes | sign-off sdc |
+| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 458.6 to 512.7 ps, skew 54.2 ps; at FF skew 43.6 ps | unchanged tree: 458.6 to 512.7 ps, skew 54.2 ps; at FF 43.6 ps | own clock tree check |
+| SLVT share | 28% per level | final netlists: bank 0.7%, sequencer 0.1%, top 0.0% | top 0.0% | own check |
+| Utilization | 53% per partition | placed 52.9% / 52.2%; routed 55.2% / 56.2% | unchanged partitions | `place-1`, `close-2` |
+| Outline | 2.2:1, die area goals | 637.96 x 289.98 um; bank 24,737, sequencer 11,379, top 184,994 um2 | same | sign-off goals |
+| Pin sides | host west; media south half of east (base), media write north half (change order) | pass | pass | `make check-floorplan-top`; own `eco-pins` |
+| Changed instances | 2% of the chip | | 1,234 of 181,329 instances (0.68%): 625 removed, 366 resized, 238 moved, 5 rewired | own `eco-changes` |
+| Clock tree frozen, logic equivalent | unchanged tree, RTL equivalence | | frozen check passes; equivalent to the unchanged RTL | sign-off frozen; `make equiv-top-eco` |
+| Routing layers | M1-M6 partitions, M1-M7 top | pass | pass | sign-off routing |
+| Static IR drop | 3% per rail: 1% partition, 2% top | bank 0.59%, sequencer 0.87%, top 1.67% (VDD), 1.60% (VSS) | top 1.68% (VDD), 1.58% (VSS) | sign-off ir |
+| Power (TT, workload) | none | bank 46.2 mW, sequencer 23.4 mW, top 236.3 mW | 237.0 mW | sign-off power |
+| Throughput | 95% write, drain, lookup | 100 / 98 / 97% | same RTL | bench `+test=workload` |
+| Read latency | 8 cycles | 7 | same RTL | bench `+test=workload` |
+| Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766) | same | `runs/synthesis.rst` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 caught (the 30th proved equivalent, `runs/mutants.rst`) | same | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at every level; drc on two more draws of windows pass | pass | sign-off; `runs/drc_seeds.rst` |
+| Scan flush, four-state reset | every chain, no unknown control output | twelve chains pass; RTL and netlist pass | pass | own checks |
 
 ## Building and testing
 
@@ -90,15 +130,20 @@ constraint checks of every level (about 12 minutes on 15 cores).
 | `make synth` | synthesis of the three levels |
 | `make place-bank`, `place-seq`, `place-top` | floorplan, power grid, scan and global placement |
 | `make final-bank`, `final-seq`, `layout-top` | clock tree, routing, fill, GDS and the partitions' views |
-| `make bench` | the twelve bench runs in the simulator |
+| `make final-top-eco`, `equiv-top-eco` | the change order revision on the base's routed top, and its equivalence with the RTL |
+| `make bench` | the bench runs in the simulator |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
-| `make signoff` | rebuilds every level from a clean checkout and runs the sign-off command on each, then the project's own checks |
-| `make own-checks` | the project's own checks alone |
+| `make signoff` | rebuilds every level and the change order from a clean checkout, runs the sign-off command on the four configurations, then the project's own checks |
+| `make own-checks`, `make own-faults` | the project's own checks alone, and each of them on a bad input |
+| `make views` | the hand-off views of both revisions in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) |
+| `make picture-routed` | the pictures above |
 
-The project needs the machine's `signoff` command (the sign-off), the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. Results go to `build/`, which is never committed.
+The release run is `make -j2 signoff SIGNOFF_CORES=7 SIGNOFF_OPTIONS="--release --record"`
+from a clean checkout. The project needs the machine's `signoff` command (the
+sign-off), the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD, Verilator, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. Results go to `build/`, which is
+never committed.
 
 ## Repository
 
@@ -109,10 +154,12 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the write-credit model |
 | `protocol/` | the Murphi models of the protocol and the bank pipeline |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
+| `constraints/` | SDC by level and mode, and the change order's |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, change order and view stages |
+| `eco/` | RTL and test patches of the change order (none: its function is the base's) |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
-| `runs/` | the run table (`runs.csv`) and run records |
-| `doc/` | the specification and its review |
+| `runs/` | the run table (`runs.csv`), sign-off figures (`signoff.csv`, `signoff/`) and run records |
+| `doc/` | the specification, its review, verification and integration notes |
+| `tests/` | inputs of the own checks' fault runs and of the mutant proofs |
 | `tools/` | everything that names a particular tool |
