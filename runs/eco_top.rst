@@ -239,3 +239,47 @@ function and logic groups and the record.
 
 ``media_wr_valid`` keeps its six hold buffers, because the reset mask's AND
 gate stands between them and its port buffer.
+
+On the rebuilt base
+-------------------
+
+The same stage ran on the base of ``close-4`` (hold repair in both modes,
+the closing repair on sign-off's extraction, a 4% partition input minimum)
+in the clean build of ``8cf17e9`` (``runs/clean_run.rst``). Its whole
+sign-off passed with 29 checks, ``frozen`` and ``levels`` among them: setup
++17.1 ps, hold +7.0 ps, IR drop 1.68% on VDD and 1.58% on VSS, 237.0 mW.
+``make own-eco-changes`` counted::
+
+   eco changes: 0 added, 625 removed, 366 resized (360 of them moved, 283 rewired), 238 moved, 5 rewired
+   eco changes: 1234 of 181329 instances changed, 0.68% against a limit of 2.0%: PASS
+
+.. list-table:: Port slack under the revision's constraints, on sign-off's extraction (``make eco-port-slack``, ps)
+   :header-rows: 1
+
+   * - Paths
+     - Corner
+     - Base
+     - Revision
+   * - host inputs at 52%, setup
+     - SS
+     - +50.1
+     - +50.1
+   * - media write outputs, setup
+     - SS
+     - +37.0
+     - +29.7
+   * - media write outputs, hold
+     - FF
+     - +116.5
+     - +135.0
+   * - ``media_wr_ready``, setup
+     - SS
+     - +43.4
+     - +41.3
+   * - all ends, setup / hold
+     - SS / FF
+     - +16.9 / +7.1
+     - +16.9 / +7.1
+
+The port slack was timed in the working build folder, whose layouts equal
+the clean build's, on the extraction that ``make views`` ran for each.
