@@ -20,6 +20,8 @@ module wab_tb;
   localparam int READY_FIRST_EDGE = 5;
   localparam int READY_LAST_EDGE = 9;
   localparam int MAX_REPORTS = 40;
+  localparam int EPOCH_ENTRIES = 24;
+  localparam int BIG_EPOCH_RECORDS = 280;
 
   localparam int MEDIA_ON = 0;
   localparam int MEDIA_OFF = 1;
@@ -1593,6 +1595,88 @@ module wab_tb;
     expect_durable(16'h0001, 40, "after the wrap");
     push_config(REG_ERROR_CLEAR, 64'h1);
     wait_writes(100);
+
+    // One-record epochs, each in the bank after the one before. Media is held back until the
+    // table is full. From then on every selection retires an epoch, and the drain must still
+    // reach the workload's rate of 95%.
+    begin
+      longint start;
+      longint media0;
+      longint drain_pct;
+      logic [15:0] first;
+      traffic_defaults();
+      first = 16'h0100;
+      media_mode = MEDIA_OFF;
+      for (int i = 0; i < 400; i++) begin
+        push_write(i % 4 == 3 ? UNDO : REDO, line_in(i % 4, (i / 4) % 16, 10), first + 16'(i));
+      end
+      cycles(60);
+      media_mode = MEDIA_ON;
+      start = cycle;
+      media0 = count_media;
+      cycles(300);
+      drain_pct = percent(count_media - media0, cycle - start);
+      $display("FIGURE one_record_epochs_drain_pct %0d", drain_pct);
+      if (drain_pct < 95) begin
+        fail($sformatf("one-record epochs drained in %0d%% of cycles", drain_pct));
+      end
+      wait_writes(1000);
+      push_write(CLOSE, 40'h0, first + 16'd399);
+      wait_writes(100);
+      drain(1000);
+      expect_durable(first + 16'd399, 40, "after the one-record epochs");
+    end
+
+    // Epochs of 280 records stream in while media drains a backlog of about 350, so each
+    // of them holds more than 256 unselected records before its drain begins. Twenty-four
+    // in a row put such an epoch in every table entry.
+    begin
+      int first_seq;
+      int peak [EPOCH_ENTRIES];
+      int low_peaks;
+      logic [15:0] first;
+      traffic_defaults();
+      first = 16'h0800;
+      first_seq = epoch_number.size();
+      foreach (peak[k]) begin
+        peak[k] = 0;
+      end
+      media_mode = MEDIA_OFF;
+      for (int k = 0; k < EPOCH_ENTRIES; k++) begin
+        for (int i = 0; i < BIG_EPOCH_RECORDS; i++) begin
+          push_write(i % 3 == 2 ? UNDO : REDO, line_in(i % 4, (i / 4) % 64, 20 + (i / 256)), first + 16'(k));
+        end
+      end
+      for (int waited = 0; waited < 12000 && (write_queue.size() > 0 || write_offered); waited++) begin
+        if (waited == 350) begin
+          media_mode = MEDIA_ON;
+        end
+        @(negedge clk);
+        for (int k = 0; k < EPOCH_ENTRIES && first_seq + k < epoch_pending.size(); k++) begin
+          if (epoch_pending[first_seq + k] > peak[k]) begin
+            peak[k] = epoch_pending[first_seq + k];
+          end
+        end
+      end
+      media_mode = MEDIA_ON;
+      wait_writes(100);
+      push_write(CLOSE, 40'h0, first + 16'(EPOCH_ENTRIES - 1));
+      wait_writes(100);
+      drain(3000);
+      expect_durable(first + 16'(EPOCH_ENTRIES - 1), 40, "after the epochs of 280 records");
+      // Up to 13 records of an epoch can be selected and not yet on media, 12 in the reorder
+      // buffer and one in the media register.
+      low_peaks = 0;
+      foreach (peak[k]) begin
+        if (peak[k] < 256 + 13) begin
+          low_peaks++;
+        end
+      end
+      $display("FIGURE big_epochs_lowest_peak %0d", peak.min()[0]);
+      if (low_peaks > 0) begin
+        fail($sformatf("%0d of %0d epochs never held 269 records short of media", low_peaks, EPOCH_ENTRIES));
+      end
+    end
 
     // first write after reset at 9000 and at ffff
     for (int round = 0; round < 2; round++) begin
