@@ -11,9 +11,10 @@ ports and their behaviour are specified in the interface specification
 (``interface.rst``). These notes tell chip integration how to use the views,
 what the chip must provide and what it gets.
 
-Figures below come from the clean build of commit ``8cf17e9`` and its
-sign-off runs (``runs/signoff.csv``, ``runs/signoff/``) unless a run is named.
-Figures of the views come from ``make views`` on the same two layouts.
+Figures below come from release 1.0, the ``make signoff`` run of commit
+``6c353b5`` from a clean checkout (``runs/release.rst``, ``runs/signoff/``),
+unless a run is named. Figures of the views come from ``make views`` on that
+run's build folder.
 
 Hand-off views
 ==============

@@ -68,3 +68,7 @@ clean-1,2026-12-25,8cf17e9,wab_bank,signoff,13.7,,3.9,,0,5370.6,30922,"clean bui
 clean-1,2026-12-25,8cf17e9,wab_seq,signoff,20.2,,4.4,,0,5432.3,28266,"clean build of make signoff; SIGNOFF PASS with the port entry of 5f00ff3; IR 0.87%; 23.4 mW"
 clean-1,2026-12-25,8cf17e9,wab_top,signoff,17.1,,7.0,,0,3484.3,29344,"clean build of make signoff; SIGNOFF PASS, 28 checks; IR 1.67% / 1.60%; 236.3 mW; own checks pass: flat +19.2 / +3.9 ps, flat skew 54.2 / 43.6 ps"
 clean-1,2026-12-25,8cf17e9,wab_top_eco,signoff,17.1,,7.0,,0,3447.0,28719,"change order on the clean base: SIGNOFF PASS, 29 checks; 1,234 of 181,329 instances changed (0.68%); IR 1.68% / 1.58%; host inputs at 52% +50.1 ps"
+release-1,2026-12-25,6c353b5,wab_bank,signoff,13.7,,3.9,,0,5370.6,30922,"release 1.0: make signoff --release from a clean checkout; SIGNOFF PASS, 29 checks; IR 0.59%; 46.2 mW; every figure equals the record"
+release-1,2026-12-25,6c353b5,wab_seq,signoff,20.2,,4.4,,0,5432.3,28266,"release 1.0; SIGNOFF PASS, 29 checks; IR 0.87%; 23.4 mW"
+release-1,2026-12-25,6c353b5,wab_top,signoff,17.1,,7.0,,0,3484.3,29344,"release 1.0; SIGNOFF PASS, 30 checks; IR 1.67% / 1.60%; 236.3 mW; own checks pass in the same run: flat +19.2 / +3.9 ps, flat skew 54.2 / 43.6 ps"
+release-1,2026-12-25,6c353b5,wab_top_eco,signoff,17.1,,7.0,,0,3447.0,28719,"release 1.0; SIGNOFF PASS, 31 checks; 1,234 of 181,329 instances changed (0.68%); IR 1.68% / 1.58%; final DEFs of all four equal the clean build of 8cf17e9"

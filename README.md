@@ -24,23 +24,15 @@ are in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The figures below come from one clean build of commit `8cf17e9` (`make -j2
-signoff` in an empty build folder: every level and the change order rebuilt
-to GDS in 25 minutes) and the sign-off runs on it with `--record`, except
-where a row names another run. The build repeats the working layouts to the
-last byte of every final DEF (`runs/repeatability.rst`). The runs on that
-build were made in three parts, so the design is not yet signed off by one
-`make signoff` at one commit:
-
-- The partitions first failed sign-off's sdc check at `8cf17e9`, whose port
-  entry still allowed only the earlier 3% input minimum. Their runs were
-  made again with the entry of `5f00ff3` (4%, the only change to them) and
-  pass.
-- The top's and the revision's first runs began before the partitions'
-  second ones, so their `levels` check found no passing run of the
-  partitions' GDS (the revision failed on that alone, 28 checks passing).
-  Both were run again, and every own check (`make own-checks`) ran beside
-  them on the same build and their extraction.
+**Release 1.0 is signed off** at commit `6c353b5` (tag `v1.0`). One `make -j2
+signoff NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` in a clean
+checkout of that commit, with an empty build folder, rebuilt every level and
+the change order to GDS in 27 minutes, ran the sign-off command with
+`--release` on all four configurations and then every own check, and
+passed in 1 hour 38 minutes (`runs/release.rst`). Every figure below comes
+from that run unless a row names another. The run repeats the clean build
+of `8cf17e9` and the working build folder to the last byte of every final
+DEF (`runs/repeatability.rst`).
 
 | Level | Sign-off | Setup at SS | Hold | Static IR drop |
 |---|---|---|---|---|
@@ -49,28 +41,20 @@ build were made in three parts, so the design is not yet signed off by one
 | `wab_top` | **SIGNOFF PASS** (`runs/signoff/wab_top.txt`) | +17.1 ps | +7.0 ps | 1.67% (VDD), 1.60% (VSS) |
 | `wab_top_eco` (change order) | **SIGNOFF PASS** (`runs/signoff/wab_top_eco.txt`) | +17.1 ps | +7.0 ps | 1.68% (VDD), 1.58% (VSS) |
 
-Every own check passes on the same build, for both revisions: flat timing
+Every own check passed in the same run, for both revisions: flat timing
 across the levels, the flat clock tree, SLVT share, four-state reset, scan
 flush of all twelve chains, the revision's pin sides and its changed
-instances (`runs/clean_run.rst`). Every target of both revisions is met at
-every level. The RTL is frozen at commit `2638417`; the change order needs
-no RTL change.
+instances. Every target of both revisions is met at every level. The RTL is
+frozen at commit `2638417`; the change order needs no RTL change. The
+hand-off views of both revisions (`make views`, `doc/integration.rst`) and
+the change order's port slack (`make eco-port-slack`) were built on the
+release run's build folder.
 
-Closed since the last figures: hold repair in both modes at every level,
-a closing repair of the top on sign-off's own extraction, a 4% input
-minimum at the partitions, the flat checks reading parasitics first, a
-bench run that kills the `drain_room` mutant and an equivalence proof of
-the `seed_q[6]` mutant (`runs/mutants.rst`), drc on two more draws of
-windows at every level (`runs/drc_seeds.rst`), the change order revision
-(`runs/eco_top.rst`) and the hand-off views of both revisions (`make
-views`, `doc/integration.rst`).
+Commits after `6c353b5` add bench runs and records only; the design, its
+constraints and its flow are those of the release.
 
 Open:
 
-- **Release 1.0 is not signed off.** `signoff run --release` compares the
-  figures with the committed record and refuses to write one, so the
-  release run needs this run's record committed first (`signoff/pending`).
-  It has not been made.
 - The output pads of the top's layout constraints stay at 30 ps (setup)
   and 15 ps (hold). The clock arrival that they stand for is 12.0 ps at SS
   and 0.45 ps at FF (`runs/clock_arrival.rst`); the rest covers the flat
@@ -89,17 +73,13 @@ Open:
   `runs/signoff/wab_bank.txt` and `runs/signoff/wab_seq.txt`.
 - The partitions keep about 4,300 (bank) and 3,800 (sequencer) hold
   buffers, most on scan hops between clock gates.
-- `lock` was not applicable in the clone of the clean build, which had no
-  specification lock beside it; `signoff run --only lock` passes in the
-  project's own folder.
-- The hand-off views (`make views`) were built in the working build folder,
-  whose layouts equal the clean build's, not in the clean build itself.
 
 ## Targets and results
 
-Sign-off runs are those of the clean build of `8cf17e9` (`runs/signoff/`,
-`runs/signoff.csv`); own checks ran on the same build. "Base" covers the
-three levels, "change order" the revision of the top on the same partitions.
+Sign-off runs are those of release 1.0, `make signoff` at `6c353b5` from a
+clean checkout (`runs/signoff/`, `runs/release.rst`); own checks ran in the
+same run. "Base" covers the three levels, "change order" the revision of the
+top on the same partitions.
 
 | Target | Limit | Base | Change order | Run |
 |---|---|---|---|---|
@@ -146,9 +126,11 @@ constraint checks of every level (about 12 minutes on 15 cores).
 | `make views` | the hand-off views of both revisions in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) |
 | `make picture-routed` | the pictures above |
 
-The release run is `make -j2 signoff SIGNOFF_CORES=7 SIGNOFF_OPTIONS="--release --record"`
-from a clean checkout. The project needs the machine's `signoff` command (the
-sign-off), the synthesis, layout, simulation and equivalence tools named in
+The release run is `make -j2 signoff NUM_THREADS=4 SIGNOFF_CORES=7
+SIGNOFF_OPTIONS=--release` from a clean checkout; it compares every figure
+with the committed record, which a run of its own writes with `--record`.
+The project needs the machine's `signoff` command (the sign-off), the
+synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, Verilator, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. Results go to `build/`, which is
 never committed.
