@@ -492,6 +492,58 @@ Not checked
 - The ``set_clock_latency`` trial ran in a session of its own, outside
   ``scripts/clock_arrival.tcl``.
 
+Output ports against the top alone (release build)
+--------------------------------------------------
+
+After release 1.0 we compared, port by port, the flat timing of the
+outputs with the top timed alone on the partitions' views, both under the
+sign-off constraints and sign-off's extraction of the release build
+(``runs/release.rst``). The flat session was run twice: with the reference
+register that the port budgets pick (the register nearest the mean over
+all 46,710 registers, ``u_bank3/lk_valid_q`` at SS), and with the top's own
+register nearest that same mean (``u_read_return.id_q[2]`` at SS, 0.0 ps
+off it). The top alone counts from the mean of its own 1,600 registers.
+Figures are flat slack less the top's slack, over all 1,207 output bits, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference in the flat session
+     - Setup at SS, worst / median
+     - Hold at FF, worst / median
+     - Worst flat output slack, setup SS / hold FF
+   * - Nearest the mean, any register
+     - -53.2 / -15.2
+     - -35.7 / -13.3
+     - +29.6 / +15.8
+   * - Nearest the mean, top's own registers
+     - -23.6 / -2.0
+     - -20.6 / -8.5
+     - +35.4 / +30.9
+   * - (top alone)
+     -
+     -
+     - +37.0 / +39.5
+
+The worst differences are at ``host_rsp_data``. A reference register in a
+bank shares only the trunk with the top's launching registers, so each
+output loses the pessimism removal of the rest of its clock path, and that
+loss, not the 12.0 ps between the means, is most of what the pads cover. With
+a top register as the reference the spread shrinks by half and the median
+setup difference is 2 ps, but single outputs still read up to 24 ps worse
+than the top alone. The pads therefore do not stand for one clock arrival
+that a tree or a view could model. Cutting them needs the flat check and the
+top's sign-off to count from one register (a constraint change that the
+release does not carry), after which the pads follow from the second row's
+worst figures.
+
+The probe's sessions ran ``scripts/flat_design.tcl`` on a scratch copy of
+the constraints whose budgets count from the other reference register, and
+a scratch copy of ``scripts/port_slack.tcl`` that dumps every output's
+slack. These copies are not part of the project, and the layout was not
+rebuilt with other pads.
+
 Commands
 --------
 

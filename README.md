@@ -57,9 +57,13 @@ Open:
 
 - The output pads of the top's layout constraints stay at 30 ps (setup)
   and 15 ps (hold). The clock arrival that they stand for is 12.0 ps at SS
-  and 0.45 ps at FF (`runs/clock_arrival.rst`); the rest covers the flat
-  check's reference register, which is not the one that the top's sign-off
-  counts from (`runs/base_closure.rst`).
+  and 0.45 ps at FF; the rest covers the flat check's reference register,
+  which is not the one that the top's sign-off counts from. On the release
+  build the flat check reads the outputs at +29.6 ps (setup, SS) and
+  +15.8 ps (hold, FF), the top alone at +37.0 and +39.5 ps, and single
+  outputs up to 53 and 36 ps worse in the flat check, most of it pessimism
+  removal lost to a reference register in a bank (`runs/clock_arrival.rst`,
+  `runs/base_closure.rst`).
 - The top's routed repair keeps its 35 ps setup margin: with 5 ps the
   closing repair, which only resizes, could not make up the gap between
   the two extractions (`runs/base_closure.rst`, run `close-3`).
