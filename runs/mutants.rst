@@ -482,10 +482,16 @@ design.
 Not checked
 -----------
 
-- The new phases have run on the RTL only, from zero, all-ones and random
-  starts in the mutation check's build and four-state in the project's
-  simulator, not yet in sign-off's gate-level check.
+- The new phases have run on the RTL from zero, all-ones and random starts and
+  four-state in the project's simulator. Sign-off's gate-level check then
+  passed with them on the working build's netlists of both partitions
+  (``signoff run signoff/wab_seq.toml --only gatesim -j 2 --out
+  /var/cache/wab/mutwork/signoff_seq_gatesim``, 24 of 24 items, and the same
+  for ``wab_bank``, 24 of 24), but not on the top's.
 - seq 22 has no two-state proof, and seq 95 is left with no test and no proof.
+- All proofs of ``prove.sh`` were repeated with the committed scripts into
+  ``/var/cache/wab/mutwork/proofs/final_*`` with the same verdicts (seq101
+  273 s, seq103 200 s).
 - The miters compare groups of modules, not the whole sequencer, and start from
   all zeros. Their input rules for seq 103 and 104 are the specification's
   minimum reset and the top's ``ep_open`` rule, which no sequencer-level bench
