@@ -44,8 +44,10 @@ place of ``backpressure`` seed 2 (``runs/mutants.rst``).
    * - ``epochs``
      - a lone closed write in each bank, the last line of a closed epoch held
        in the media output register, an epoch drained while open, a late write
-       to a closed epoch, a full epoch table, the epoch wrap and the first
-       write after reset at 0x9000 and 0xFFFF
+       to a closed epoch, a full epoch table, the epoch wrap, the first
+       write after reset at 0x9000 and 0xFFFF, 400 one-record epochs over
+       rotating banks drained at 95% of cycles or more, and 24 epochs of 280
+       records each, so that every epoch table entry counts past 256
    * - ``capacity``
      - distinct lines into the first full index set, one bank full with media
        stalled, a line streamed into one bank while it is read in every cycle,
@@ -134,6 +136,18 @@ below, and ``runs/mutants.rst`` records the runs.
        packs lines four to a set of bank 3 under a seed with bit 6 set, passes
        on the mutant as it must.
 
+The partitions' own mutation checks draw from each partition's RTL. The
+bank's left one survivor and the sequencer's eight. The two new phases of
+``epochs`` kill two of the sequencer's (a bank left out of the next epoch's
+eligibility, and a lost bit of an epoch count). Five are proved equivalent by
+miters under ``tests/cases/mutant_proofs/``, among them the bank's (an epoch
+index bit that is written to the metadata macro and never read back). A
+reorder buffer valid bit stuck high after reset fails the bench in the
+four-state simulator but not in sign-off's two-state one. The last, a
+descriptor ring's read arbitration flop inverted, only reorders records
+within an epoch, which the specification leaves free, and stays a survivor.
+``runs/mutants.rst`` gives each with its runs.
+
 The ``protocol`` run catches a hold that is cut altogether. With one bank's
 ``rd_hold`` tied low it leaves 47 of that bank's 64 records off media after
 1,500 cycles, where the bank as built drains them in about 250.
@@ -150,11 +164,10 @@ synthesized sequencer netlist is byte for byte the same with and without it.
 Not covered
 ===========
 
-- The mutation figures above are those of the top. The bank and the sequencer
-  pass their own sign-off mutation checks, whose survivors have not been
-  studied.
-- The routed top has not been simulated. The four-state check and the scan
-  flush have run on placed netlists only.
+- Sign-off's mutation checks still count seven survivors in the partitions'
+  draws: five that the project proves equivalent, one that only four-state
+  simulation kills, and the descriptor ring's arbitration flop, for which no
+  test at the ports was found.
 - The read hold's exact length is not checked at the ports. The ``read_hold``
   run checks the bound of one to three cycles, and other runs check its effect
   on write progress and the rates, so a fault that moves a hold by one cycle

@@ -70,11 +70,14 @@ Open:
 - Sign-off still lists the `seed_q[6]` mutant as a survivor; the project's
   own proof of its equivalence covers the bank alone, from its all-zero
   start (`runs/mutants.rst`).
-- The partitions' own mutant draws pass their bars but leave survivors that
-  need better tests: one in the bank (`eidx_q[3]` of a write queue entry)
-  and eight in the sequencer (four of them in control logic, among them the
-  reorder buffer's reset and the epoch table's count), listed in
-  `runs/signoff/wab_bank.txt` and `runs/signoff/wab_seq.txt`.
+- The partitions' own mutant draws pass their bars. Of their nine
+  survivors in the release run, two are now killed by new phases of the
+  `epochs` bench run (sequencer 28 of 30 caught, was 26), five are proved
+  equivalent by the project, one (a reorder buffer valid bit stuck high)
+  fails the bench only in four-state simulation, and one (descriptor ring
+  1's read arbitration flop) has no test that the specification's
+  behaviour can show (`runs/mutants.rst`). Sign-off still counts the last
+  seven as survivors.
 - The partitions keep about 4,300 (bank) and 3,800 (sequencer) hold
   buffers, most on scan hops between clock gates.
 
@@ -106,7 +109,7 @@ top on the same partitions.
 | Throughput | 95% write, drain, lookup | 100 / 98 / 97% | same RTL | bench `+test=workload` |
 | Read latency | 8 cycles | 7 | same RTL | bench `+test=workload` |
 | Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766) | same | `runs/synthesis.rst` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 caught at the top, the survivor `seed_q[6]` proved equivalent by the project (`runs/mutants.rst`); bank 29 of 30, sequencer 26 of 30 | same | sign-off |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 caught at the top, the survivor `seed_q[6]` proved equivalent by the project (`runs/mutants.rst`); bank 29 of 30, sequencer 26 of 30 (28 of 30 with the `epochs` phases added after the release, `runs/mutants.rst`) | same | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass at every level; drc on two more draws of windows pass | pass | sign-off; `runs/drc_seeds.rst` |
 | Scan flush, four-state reset | every chain, no unknown control output | twelve chains pass; RTL and netlist pass | pass | own checks |
 
