@@ -4,6 +4,7 @@ wab_bank,bench_backpressure_write_rate_pct,61
 wab_bank,bench_bank0_reads_lookup_rate_pct,72
 wab_bank,bench_bank0_reads_write_rate_pct,53
 wab_bank,bench_bank_full_lines,262
+wab_bank,bench_big_epochs_lowest_peak,280
 wab_bank,bench_capacity_first_full_set,274
 wab_bank,bench_capacity_lines,316
 wab_bank,bench_capacity_longest_ready_low,0
@@ -17,6 +18,7 @@ wab_bank,bench_hash_fill_longest_ready_low,1
 wab_bank,bench_hit_reads_drain_cycles,252
 wab_bank,bench_lookup_latency_max,7
 wab_bank,bench_lookup_rate_pct,97
+wab_bank,bench_one_record_epochs_drain_pct,100
 wab_bank,bench_queued_line_reads_cycles,2903
 wab_bank,bench_ring_limit_bank1_records_0,256
 wab_bank,bench_ring_limit_bank1_records_1,256
@@ -41,6 +43,7 @@ wab_seq,bench_backpressure_write_rate_pct,61
 wab_seq,bench_bank0_reads_lookup_rate_pct,72
 wab_seq,bench_bank0_reads_write_rate_pct,53
 wab_seq,bench_bank_full_lines,262
+wab_seq,bench_big_epochs_lowest_peak,280
 wab_seq,bench_capacity_first_full_set,274
 wab_seq,bench_capacity_lines,316
 wab_seq,bench_capacity_longest_ready_low,0
@@ -54,6 +57,7 @@ wab_seq,bench_hash_fill_longest_ready_low,1
 wab_seq,bench_hit_reads_drain_cycles,252
 wab_seq,bench_lookup_latency_max,7
 wab_seq,bench_lookup_rate_pct,97
+wab_seq,bench_one_record_epochs_drain_pct,100
 wab_seq,bench_queued_line_reads_cycles,2903
 wab_seq,bench_ring_limit_bank1_records_0,256
 wab_seq,bench_ring_limit_bank1_records_1,256
@@ -78,6 +82,7 @@ wab_top,bench_backpressure_write_rate_pct,61
 wab_top,bench_bank0_reads_lookup_rate_pct,72
 wab_top,bench_bank0_reads_write_rate_pct,53
 wab_top,bench_bank_full_lines,262
+wab_top,bench_big_epochs_lowest_peak,280
 wab_top,bench_capacity_first_full_set,274
 wab_top,bench_capacity_lines,316
 wab_top,bench_capacity_longest_ready_low,0
@@ -91,6 +96,7 @@ wab_top,bench_hash_fill_longest_ready_low,1
 wab_top,bench_hit_reads_drain_cycles,252
 wab_top,bench_lookup_latency_max,7
 wab_top,bench_lookup_rate_pct,97
+wab_top,bench_one_record_epochs_drain_pct,100
 wab_top,bench_queued_line_reads_cycles,2903
 wab_top,bench_read_hold_longest,3
 wab_top,bench_ring_limit_bank1_records_0,256
@@ -117,6 +123,7 @@ wab_top_eco,bench_backpressure_write_rate_pct,61
 wab_top_eco,bench_bank0_reads_lookup_rate_pct,72
 wab_top_eco,bench_bank0_reads_write_rate_pct,53
 wab_top_eco,bench_bank_full_lines,262
+wab_top_eco,bench_big_epochs_lowest_peak,280
 wab_top_eco,bench_capacity_first_full_set,274
 wab_top_eco,bench_capacity_lines,316
 wab_top_eco,bench_capacity_longest_ready_low,0
@@ -130,6 +137,7 @@ wab_top_eco,bench_hash_fill_longest_ready_low,1
 wab_top_eco,bench_hit_reads_drain_cycles,252
 wab_top_eco,bench_lookup_latency_max,7
 wab_top_eco,bench_lookup_rate_pct,97
+wab_top_eco,bench_one_record_epochs_drain_pct,100
 wab_top_eco,bench_queued_line_reads_cycles,2903
 wab_top_eco,bench_read_hold_longest,3
 wab_top_eco,bench_ring_limit_bank1_records_0,256
