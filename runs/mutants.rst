@@ -487,7 +487,10 @@ Not checked
   passed with them on the working build's netlists of both partitions
   (``signoff run signoff/wab_seq.toml --only gatesim -j 2 --out
   /var/cache/wab/mutwork/signoff_seq_gatesim``, 24 of 24 items, and the same
-  for ``wab_bank``, 24 of 24), but not on the top's.
+  for ``wab_bank``, 24 of 24). On the top's final netlists, base and change
+  order (the working build, whose layouts equal release 1.0's), it passed
+  too (``signoff run signoff/wab_top.toml --only gatesim -j 6``, 24 of 24,
+  and the same for ``wab_top_eco``).
 - seq 22 has no two-state proof, and seq 95 is left with no test and no proof.
 - All proofs of ``prove.sh`` were repeated with the committed scripts into
   ``/var/cache/wab/mutwork/proofs/final_*`` with the same verdicts (seq101

@@ -50,8 +50,11 @@ hand-off views of both revisions (`make views`, `doc/integration.rst`) and
 the change order's port slack (`make eco-port-slack`) were built on the
 release run's build folder.
 
-Commits after `6c353b5` add bench runs and records only; the design, its
-constraints and its flow are those of the release.
+Commits after `6c353b5` add bench phases, mutant proofs, documents and
+records only; the design, its constraints and its flow are those of the
+release. The bench phases were run by sign-off's bench, mutation and
+gate-level checks on their own (`runs/mutants.rst`), not in a whole
+sign-off run.
 
 Open:
 
