@@ -5,6 +5,9 @@ EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
 
+# The flow's own make files call the layout shell by this neutral name.
+PNR_SHELL = $(LAYPNR)
+
 # Versions count as stage inputs, so a new tool release rebuilds.
 SYNTH_TOOL_ID := $(shell $(GATESYN) --version 2>/dev/null)
 EQUIV_TOOL_ID := $(shell $(EQCHECK) --version 2>/dev/null)

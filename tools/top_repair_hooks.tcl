@@ -14,7 +14,10 @@ source [file join [file dirname [file normalize [info script]]] top_backend_hook
 # here it met sign-off's parasitics at -10.9 ps on the media write outputs
 # and won back 2.6 ps of it, so this repair, which reroutes as it goes,
 # must close nearly all of the gap itself.
+# Its hold repair pads only the ends that miss, as in the earlier stages
+# (repair_hold in backend_hooks.tcl).
 proc routed_timing_repair {rules} {
   set_opt_config -close_reachable 0
-  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 35 -hold_margin 0
+  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 35 -hold_margin 0 \
+    -hold_args {-hold_missed_only}
 }
