@@ -31,7 +31,7 @@ define run_backend_stage
 @mkdir -p $(BUILD)/$(1)/$(2)
 @env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/$(2) NUM_THREADS=$(NUM_THREADS) BACKEND_HOOKS=$(BACKEND_HOOKS) $(3) \
 	/usr/bin/time -f "%e s, %M kB" -o $(BUILD)/$(1)/$(2)/time.txt \
-	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
+	$(PNR_SHELL) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
 	|| { grep -v '^read \|STA-1122\|STA-1140' $(BUILD)/$(1)/$(2)/log.txt | tail -n 40; rm -f $@; exit 1; }
 @grep -h '^eco: \|^route: \(before\|after\) hold\|^$(2): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
 	$(BUILD)/$(1)/$(2)/log.txt || true
@@ -97,7 +97,7 @@ $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/view
 	@for corner in $(VIEW_CORNERS); do \
 		env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/views CORNER=$$$$corner NUM_THREADS=$(NUM_THREADS) \
 		FINAL_ODB=$(BUILD)/$(1)/final/final.odb SPEF=$(BUILD)/$(1)/final/final.spef SDC=constraints/$(1)_flow.sdc \
-		$(LAYPNR) -no_init -exit flow/views.tcl > $(BUILD)/$(1)/views/log_$$$$corner.txt 2>&1 \
+		$(PNR_SHELL) -no_init -exit flow/views.tcl > $(BUILD)/$(1)/views/log_$$$$corner.txt 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/views/log_$$$$corner.txt; rm -f $(BUILD)/$(1)/views/$(1).lef; exit 1; }; \
 		grep -h '^views:' $(BUILD)/$(1)/views/log_$$$$corner.txt; \
 	done

@@ -50,3 +50,11 @@ proc hold_scan_enable {} {
   unset_path_exceptions -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Hold repair to a margin, with any further options of repair_timing. The
+# backend hooks may give it settings of the router's own.
+if {[info commands repair_hold] eq ""} {
+  proc repair_hold {margin args} {
+    repair_timing -hold -hold_margin $margin {*}$args
+  }
+}

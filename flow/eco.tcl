@@ -43,7 +43,7 @@ remove_fillers
 global_route -start_incremental
 lift_scan_enable
 report_hold_by_mode "eco: before hold repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 {*}$hold_options
+repair_hold $hold_margin -max_buffer_percent 20 {*}$hold_options
 report_hold_by_mode "eco: after hold repair"
 hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin

@@ -35,7 +35,7 @@ define run_layout_stage
 @mkdir -p $(BUILD)/$(1)/$(2)
 @env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/$(2) NUM_THREADS=$(NUM_THREADS) PLACE_HOOKS=$(PLACE_HOOKS) $(3) \
 	/usr/bin/time -f "%e s, %M kB" -o $(BUILD)/$(1)/$(2)/time.txt \
-	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
+	$(PNR_SHELL) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
 	|| { grep -v '^read \|PPL-0070' $(BUILD)/$(1)/$(2)/log.txt | tail -n 40; rm -f $@; exit 1; }
 @grep -h '^placement:\|^checks:\|^scan \|^input registers:\|^floorplan:' $(BUILD)/$(1)/$(2)/log.txt || true
 @echo "$(2) of $(1): $$(cat $(BUILD)/$(1)/$(2)/time.txt)"
@@ -74,7 +74,7 @@ timing-$(2): $(BUILD)/$(1)/place/placed.odb
 	@for mode in shift flow; do \
 		env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/place MODE=$$$$mode NUM_THREADS=$(NUM_THREADS) \
 		PLACED_ODB=$(BUILD)/$(1)/place/placed.odb SDC=constraints/$(1)_$$$${mode}.sdc BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))" \
-		$(LAYPNR) -no_init -exit flow/timing.tcl > $(BUILD)/$(1)/place/timing_$$$$mode.log 2>&1 \
+		$(PNR_SHELL) -no_init -exit flow/timing.tcl > $(BUILD)/$(1)/place/timing_$$$$mode.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/place/timing_$$$$mode.log; exit 1; }; \
 		grep -h '^timing' $(BUILD)/$(1)/place/timing_$$$$mode.log; \
 	done
@@ -83,7 +83,7 @@ timing-$(2): $(BUILD)/$(1)/place/placed.odb
 route-check-$(2): $(BUILD)/$(1)/place/placed.odb
 	@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)/place NUM_THREADS=$(NUM_THREADS) PLACED_ODB=$(BUILD)/$(1)/place/placed.odb \
 		SDC=constraints/$(1)_func.sdc BLOCK_VIEWS="$(ABSTRACT_VIEWS_$(1))" \
-		$(LAYPNR) -no_init -exit flow/route_check.tcl > $(BUILD)/$(1)/place/route_check.log 2>&1 \
+		$(PNR_SHELL) -no_init -exit flow/route_check.tcl > $(BUILD)/$(1)/place/route_check.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/place/route_check.log; exit 1; }
 	@grep -h -A10 'Final congestion report' $(BUILD)/$(1)/place/route_check.log | grep '^Layer\|^Total'
 

@@ -45,7 +45,7 @@ read_sdc $::env(FLOW_SDC)
 lift_scan_enable
 estimate_parasitics -global_routing
 report_hold_by_mode "route: before hold repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+repair_hold $hold_margin -max_buffer_percent 50
 report_hold_by_mode "route: after hold repair"
 hold_scan_enable
 read_sdc $::env(SDC)

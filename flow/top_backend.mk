@@ -25,7 +25,7 @@ define run_top_stage
 @env DESIGN=wab_top OUT_DIR=$(TOP_DIR)/$(1) NUM_THREADS=$(NUM_THREADS) BACKEND_HOOKS=$(TOP_BACKEND_HOOKS) \
 	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(3) \
 	/usr/bin/time -f "%e s, %M kB" -o $(TOP_DIR)/$(1)/time.txt \
-	$(LAYPNR) -no_init -exit flow/$(2).tcl > $(TOP_DIR)/$(1)/log.txt 2>&1 \
+	$(PNR_SHELL) -no_init -exit flow/$(2).tcl > $(TOP_DIR)/$(1)/log.txt 2>&1 \
 	|| { grep -v '^read \|STA-1122\|STA-1140' $(TOP_DIR)/$(1)/log.txt | tail -n 40; rm -f $@; exit 1; }
 @grep -h '^eco: \|^route: \(before\|after\) hold\|^$(1): \(setup\|hold\|insertion\|arrival\|cells\|utilization\|clock_pin\)\|^clock tree:\|^global route:\|^final: router' \
 	$(TOP_DIR)/$(1)/log.txt || true

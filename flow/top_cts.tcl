@@ -188,7 +188,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold under the layout constraints, which pad the outputs
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+repair_hold $hold_margin -max_buffer_percent 50
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -69,7 +69,7 @@ $(VIEWS_DIR)/$(1)/wab_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$
 		env DESIGN=wab_top LIBRARY=$(basename $(notdir $(5))) OUT_DIR=$(VIEWS_DIR)/$(1) CORNER=$$$$corner \
 		NUM_THREADS=$(VIEWS_THREADS) FINAL_ODB=$(BUILD)/$(2)/final/final.odb \
 		SPEF=$(VIEWS_WORK)/$(1)/parasitics/$$$$tag.spef SDC=$(6) PARTITION_VIEWS="$(PARTITION_VIEWS)" \
-		$(LAYPNR) -no_init -exit flow/handoff_views.tcl > $(VIEWS_WORK)/$(1)/views_$$$$corner.log 2>&1 \
+		$(PNR_SHELL) -no_init -exit flow/handoff_views.tcl > $(VIEWS_WORK)/$(1)/views_$$$$corner.log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/$(1)/views_$$$$corner.log; rm -f $(VIEWS_DIR)/$(1)/wab_top.lef; exit 1; }; \
 	done
 
@@ -82,7 +82,7 @@ $(VIEWS_DIR)/$(1)/wab_top_%.sdc: $(BUILD)/$(2)/final/final.odb $(VIEWS_WORK)/$(1
 	@env NUM_THREADS=$(VIEWS_THREADS) FINAL_ODB=$(BUILD)/$(2)/final/final.odb \
 		SPEF=$(VIEWS_WORK)/$(1)/parasitics/SS.spef SDC=$$(filter %_$$*.sdc,$$^) OUT=$$@.partial \
 		PARTITION_VIEWS="$(PARTITION_VIEWS)" \
-		$(LAYPNR) -no_init -exit flow/views_sdc.tcl > $(VIEWS_WORK)/$(1)/sdc_$$*.log 2>&1 \
+		$(PNR_SHELL) -no_init -exit flow/views_sdc.tcl > $(VIEWS_WORK)/$(1)/sdc_$$*.log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/$(1)/sdc_$$*.log; rm -f $$@.partial; exit 1; }
 	@mv $$@.partial $$@
 

@@ -553,12 +553,12 @@ partitions' came from their sign-off runs of the same layouts
 (``build/signoff/wab_bank`` and ``wab_seq``, whose ``layout/final.def``
 equals the snapshot's), copied beside it into ``P/wab_bank`` and
 ``P/wab_seq``, with ``P/wab_top`` linked to ``$S/signoff/wab_top``.
-``$LAYPNR`` is the router's shell, as set in ``tools/tools.mk``. Each
+``$PNR_SHELL`` is the router's shell, as set in ``tools/tools.mk``. Each
 session ran on one thread, two sessions at a time::
 
    for level in wab_top wab_bank wab_seq; do for corner in slow fast; do
      LEVEL=$level MODE=func CORNER=$corner FINAL_DIR=$S SIGNOFF_DIR=P REPORT_DIR=R \
-       $LAYPNR -threads 1 -no_init -exit scripts/clock_arrival.tcl
+       $PNR_SHELL -threads 1 -no_init -exit scripts/clock_arrival.tcl
    done; done
    python3 scripts/clock_arrival.py --runs R --build $S
 

@@ -240,7 +240,7 @@ Commands
 --------
 
 Inputs were the ``top-9`` snapshot (``S=/var/cache/wab/snap9/build``), read
-only. ``$LAYPNR`` is the router's shell, as set in ``tools/tools.mk``::
+only. ``$PNR_SHELL`` is the router's shell, as set in ``tools/tools.mk``::
 
    python3 scripts/spef_compare.py $S/wab_top/final/final.spef \
      $S/signoff/wab_top/parasitics/SS.spef --def $S/wab_top/final/final.def \
@@ -251,7 +251,7 @@ only. ``$LAYPNR`` is the router's shell, as set in ``tools/tools.mk``::
    NETLIST=$S/wab_top/final/final.v SPEF=$S/wab_top/final/final.spef \
      CORNER=slow REPORT=router_slow \
      PARTITION_VIEWS="$S/wab_bank/views/wab_bank $S/wab_seq/views/wab_seq" \
-     $LAYPNR -threads 2 -no_splash -exit scripts/spef_timing.tcl
+     $PNR_SHELL -threads 2 -no_splash -exit scripts/spef_timing.tcl
    # again with SPEF=$S/signoff/wab_top/parasitics/SS.spef REPORT=signoff_slow,
    # and with SPEF_OPTIONS="-coupling_reduction_factor 1.03" (1.06, 1.1)
 
