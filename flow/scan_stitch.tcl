@@ -1,4 +1,4 @@
-# Scan stitch by location: chains of equal length that snake through columns
+# Scan stitch by clock branch and location: chains of equal length that snake through each clock gate's registers in turn
 
 set block [ord::get_db_block]
 set flops {}
@@ -131,18 +131,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set flops [lmap item $flops {expr {[lsearch -exact $taken [lindex $item 0]] < 0 ? $item : [continue]}}]
 
-set flops [lsort -real -index 1 $flops]
-set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+# Registers behind one clock gate follow each other, so that a chain changes
+# branch of the clock tree as seldom as the balance allows: a hop between two
+# gated branches sees their skew, which the hold repair would otherwise pay
+# for with buffers at nearly every scan input. Each group snakes through
+# columns of its own flops in placement order, and the groups follow each
+# other along the partition, each starting at the end where the one before
+# it stopped. The one sequence is then cut into chains of equal length.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+array set groups {}
+foreach item $flops {
+  lappend groups([clock_group [lindex $item 0]]) $item
+}
+proc median_x {items} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  lindex $xs [expr {[llength $xs] / 2}]
+}
+set group_order [lsort -command {apply {{a b} {
+  set difference [expr {[median_x $::groups($a)] - [median_x $::groups($b)]}]
+  expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : [string compare $a $b])}
+}}} [array names groups]]
+
 set column_width 10.0
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set group [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set span [expr {([lindex $group end 1] - [lindex $group 0 1]) / double($dbu)}]
-
-  # An even number of columns brings the chain back to the edge where it began.
+set sequence {}
+set westward 0
+foreach name $group_order {
+  set group [lsort -real -index 1 $groups($name)]
+  if {$westward} {
+    set group [lreverse $group]
+  }
+  set span [expr {abs([lindex $group end 1] - [lindex $group 0 1]) / double($dbu)}]
+  # An even number of columns brings the group back to the edge where it began.
   set columns [expr {max(2, 2 * int(round($span / (2 * $column_width))))}]
-  set order [list [lindex $ends $chain 0]]
   set size [llength $group]
   for {set column 0} {$column < $columns} {incr column} {
     set part [lrange $group [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
@@ -152,10 +176,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set part [lsort -real -decreasing -index 2 $part]
     }
     foreach item $part {
-      lappend order [lindex $item 0]
+      lappend sequence [lindex $item 0]
     }
   }
+  set westward [expr {!$westward}]
+}
+set per_chain [expr {int(ceil([llength $sequence] / double($scan_chains)))}]
+puts "scan stitch: [llength $group_order] clock groups"
+
+set gate_hops 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [list [lindex $ends $chain 0]]
+  lappend order {*}[lrange $sequence [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   lappend order [lindex $ends $chain 1]
+  set hops 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[clock_group [lindex $order $index]] ne [clock_group [lindex $order [expr {$index - 1}]]]} {
+      incr hops
+    }
+  }
+  incr gate_hops $hops
 
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach flop $order {
@@ -174,8 +214,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $scan_out disconnect
   $scan_out connect $previous
   remove_dead_drivers $old_net
-  puts "scan stitch: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  puts "scan stitch: chain $chain has [llength $order] flops, $hops hops between clock branches, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+puts "scan stitch: $gate_hops hops between clock branches in all"
 
 # Each partition chain gets one more scan flop beside its scan_out port. Its D
 # and SI both take the partition's scan output, so that the wire across the
