@@ -9,7 +9,14 @@ set_load 10 [all_outputs]
 
 # Budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flat check across the levels names the top's own reference register
+# in port_reference_pin (scripts/flat_design.tcl), since over the flat
+# design the mean arrival also counts the partitions' registers.
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 set input_max [expr {0.40 * $period}]
 set output_max [expr {0.45 * $period}]
 

@@ -8,14 +8,12 @@ source [file join [file dirname [info script]] clock.sdc]
 source [file join [file dirname [info script]] top_ports.sdc]
 source [file join [file dirname [info script]] top_reset.sdc]
 
-# Hold padding at the outputs. The output budgets count from the mean clock
-# arrival at the registers, and over the whole design, partitions included,
-# that mean lies up to 15 ps after the mean of the top's own registers at FF.
-# Flat timing missed hold at the scan outputs by 10 ps for it, so the layout
-# pads output hold by 15 ps more than the sign-off constraints ask.
-set_output_delay {*}$outside -min -15 [all_outputs]
-
-# Setup padding at the outputs, for the same reason: at SS the mean over the
-# whole design lies up to 30 ps before that of the top's own registers, and
-# flat timing missed the reset masks at the west edge by 22 ps for it.
-set_output_delay {*}$outside -max [expr {$output_max + 30}] [all_outputs]
+# Output padding. The output budgets count from the register nearest the
+# mean clock arrival of the top's own registers, and the flat check across
+# the levels counts from that same register (scripts/flat_design.tcl). Over
+# the whole design, partitions included, the mean lies 12.0 ps before the
+# top's own at SS and 0.45 ps after it at FF (runs/clock_arrival.rst), so
+# the layout meets the output budgets against the whole design's mean too
+# by padding setup by 12.0 ps and hold by 0.45 ps.
+set_output_delay {*}$outside -min -0.45 [all_outputs]
+set_output_delay {*}$outside -max [expr {$output_max + 12.0}] [all_outputs]

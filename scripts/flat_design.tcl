@@ -78,3 +78,45 @@ dict for {instance name} $partitions {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The top's sign-off times the partitions as views, so its port budgets
+# count from the top register whose clock arrival lies nearest the mean of
+# its own registers. Over the flat design the mean also counts the
+# partitions' registers and picks another register, whose clock path shares
+# less of the tree with the output paths (runs/clock_arrival.rst). The
+# budgets are therefore read again from the register that the top's
+# sign-off named in its constraints as it read them, at this mode and
+# corner (the revision's functional mode is sign-off's func).
+proc top_reference_pin {level mode corner} {
+  set signoff_mode [expr {$mode eq "eco_func" ? "func" : $mode}]
+  set path $::env(SIGNOFF_DIR)/$level/timing/$signoff_mode/$corner/effective.sdc
+  if {![file isfile $path]} {
+    error "no constraints of the top's sign-off at $path"
+  }
+  set file [open $path]
+  set pins {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+        close $file
+        error "a port delay without a reference register in $path: $line"
+      }
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  if {[dict size $pins] != 1} {
+    error "the top's sign-off counts its port budgets from [dict size $pins] registers in $path, not one"
+  }
+  set pin [lindex [dict keys $pins] 0]
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    error "the top's reference register $pin is not in the flat design"
+  }
+  puts "flat design: port budgets count from $pin, as in the top's sign-off"
+  return $pin
+}
+if {[llength $partitions] > 0} {
+  set ::port_reference_pin [top_reference_pin $level $mode $kit_corner]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
