@@ -47,6 +47,8 @@ include tools/tools.mk
 .SECONDARY:
 .DELETE_ON_ERROR:
 
+
+.PHONY: hold-buffers
 .PHONY: all synth synth-bank synth-seq synth-top equiv equiv-bank equiv-seq equiv-top \
 	equiv-bank-placed sdc-check model bench synth-record clean FORCE
 
@@ -160,6 +162,19 @@ bench:
 	@mkdir -p $(BUILD)/bench
 	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench/files.f
 	$(call run_bench,$(BUILD)/bench/files.f,$(BENCH_TOP),$(SEED))
+
+# Hold buffers of each final layout by cause, and the scan hops between clock
+# branches (runs/recovery.rst)
+HOLD_BUFFER_LEVELS := $(LEVELS) wab_top_eco
+
+hold-buffers:
+	@mkdir -p $(BUILD)/hold_buffers
+	@for level in $(HOLD_BUFFER_LEVELS); do \
+		test -f $(BUILD)/$$level/final/final.odb || { echo "hold buffers: no final layout of $$level"; exit 1; }; \
+		ODB=$(BUILD)/$$level/final/final.odb $(PNR_SHELL) -threads 1 -no_init -exit scripts/hold_buffers.tcl \
+			> $(BUILD)/hold_buffers/$$level.log 2>&1 || { tail -n 5 $(BUILD)/hold_buffers/$$level.log; exit 1; }; \
+		sed -n 's/^\(hold buffers\|scan hops\): /'"$$level"' &/p' $(BUILD)/hold_buffers/$$level.log; \
+	done
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv) $(BUILD)/bench
