@@ -8,16 +8,19 @@ source [file join [file dirname [file normalize [info script]]] top_backend_hook
 # Unlike the earlier stages, this repair works on the worst ends first: with
 # -close_reachable 1 it counted the 537 media outputs, all over 100 ps late,
 # as met where they stood and changed three cells.
-# It keeps 35 ps of setup margin. This extraction reads the long paths up
-# to 37.6 ps better than sign-off's, and the closing repair on sign-off's
-# own extraction that follows only resizes in place: with a 5 ps margin
-# here it met sign-off's parasitics at -10.9 ps on the media write outputs
-# and won back 2.6 ps of it, so this repair, which reroutes as it goes,
-# must close nearly all of the gap itself.
+# Its setup margin is the measured difference between this extraction and
+# sign-off's. On the release 1.1 layout after this repair, the ends within
+# 80 ps at sign-off read up to 34.0 ps better here (the reset input's
+# 0.3 mm wire to its synchronizer; partition pins up to 23.7 ps), by
+# scripts/extraction_gap.tcl. The closing repair on sign-off's own
+# extraction that follows only resizes in place: with a 5 ps margin here
+# the release 1.0 layout met sign-off's parasitics at -10.9 ps on the media
+# write outputs and won back 2.6 ps of it, so this repair, which reroutes
+# as it goes, keeps the whole difference in hand.
 # Its hold repair pads only the ends that miss, as in the earlier stages
 # (repair_hold in backend_hooks.tcl).
 proc routed_timing_repair {rules} {
   set_opt_config -close_reachable 0
-  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 35 -hold_margin 0 \
+  repair_routed_timing -all_gains -extract_args [list -ext_model_file $rules] -setup_margin 34 -hold_margin 0 \
     -hold_args {-hold_missed_only}
 }
