@@ -790,8 +790,11 @@ behaviour of transfers around a reset are given in the interface specification.
 
 Full scan uses muxed scan flops. Each partition has two chains and the top has
 two more, twelve in all, brought out as ``scan_in[11:0]`` and
-``scan_out[11:0]``. Chains are stitched by location after the first global
-placement. No chain ends on the synchronizer's first stage, so that stage
+``scan_out[11:0]``. Chains are stitched after the first global placement,
+by clock branch and then by location: the registers behind one clock gate
+follow each other in placement order, and the groups follow each other
+along the partition, so that a chain changes branch of the clock tree only
+a dozen times or so (``runs/recovery.rst``). No chain ends on the synchronizer's first stage, so that stage
 drives only the second stage and has a whole cycle to settle. In the ``shift``
 mode ``scan_en`` is 1 and ``rst_n`` is 1 by case analysis, and ``scan_en`` is
 also the test enable of all clock gates.
@@ -1061,15 +1064,19 @@ and closed as ``runs/layout_top_signoff.rst`` describes: the reset bound
 counted from the mean clock arrival, the media write port buffers beside the
 sequencer's pins, M7 straps over the partitions' centres, the register tree
 from the trunk's third cell, and the scan enable's tree repaired with its
-case analysis lifted. The top's routed repair keeps 35 ps of setup margin,
-since its extraction reads the long paths from the banks into the response
-register up to 37.6 ps better than sign-off's (``runs/extraction_correlation.rst``),
-and a closing repair then reads sign-off's own extraction of the repaired
-layout with a 5 ps margin, as the partitions' hold ECO does. The layout
-constraints pad output setup by 30 ps and hold by 15 ps for flat timing
-across the levels. Every hold repair lifts the functional mode's case
-analysis on ``scan_en``, so the shift mode's scan-input ends are repaired
-with the functional ones.
+case analysis lifted. The top's routed repair keeps a setup margin for
+the difference between its extraction and sign-off's
+(``runs/extraction_correlation.rst``, ``runs/recovery.rst``), and a closing
+repair then reads sign-off's own extraction of the repaired layout with a
+5 ps margin, as the partitions' hold ECO does. The output budgets count
+from the register nearest the mean clock arrival of the top's own
+registers, and the flat check across the levels counts from the same
+register, which it reads from the top's sign-off. The layout constraints pad
+output setup by 12.0 ps and hold by 0.45 ps, the measured difference between
+that mean and the mean over the whole design (``runs/clock_arrival.rst``).
+Every hold repair lifts the functional mode's case analysis on ``scan_en``,
+so the shift mode's scan-input ends are repaired with the functional ones,
+and pads only the ends that miss its margin.
 
 .. list-table:: Routed top (run ``top-9``)
    :header-rows: 1

@@ -24,96 +24,101 @@ are in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.0 is signed off** at commit `6c353b5` (tag `v1.0`). One `make -j2
-signoff NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` in a clean
-checkout of that commit, with an empty build folder, rebuilt every level and
-the change order to GDS in 27 minutes, ran the sign-off command with
-`--release` on all four configurations and then every own check, and
-passed in 1 hour 38 minutes (`runs/release.rst`). Every figure below comes
-from that run unless a row names another. The run repeats the clean build
-of `8cf17e9` and the working build folder to the last byte of every final
-DEF (`runs/repeatability.rst`).
+**Release 1.0 is signed off** at commit `6c353b5` (tag `v1.0`,
+`runs/release.rst`). **Release 1.1**, the same function with the hold
+fixing recovered, is recorded but not yet released: `make -j2 signoff
+NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--record` on the working
+build of commit `811acde` passed on all four configurations and every own
+check, and its figures are the committed record (`runs/signoff.csv`,
+commit `d80e64d`). Every figure below comes from that run unless a row
+names another; the release run from a clean checkout is still to come.
+The flow and layout constraints changed since release 1.0, the RTL and the
+bench did not (`runs/recovery.rst`):
 
-| Level | Sign-off | Setup at SS | Hold | Static IR drop |
-|---|---|---|---|---|
-| `wab_bank` | **SIGNOFF PASS** (`runs/signoff/wab_bank.txt`) | +13.7 ps | +3.9 ps | 0.59% |
-| `wab_seq` | **SIGNOFF PASS** (`runs/signoff/wab_seq.txt`) | +20.2 ps | +4.4 ps | 0.87% |
-| `wab_top` | **SIGNOFF PASS** (`runs/signoff/wab_top.txt`) | +17.1 ps | +7.0 ps | 1.67% (VDD), 1.60% (VSS) |
-| `wab_top_eco` (change order) | **SIGNOFF PASS** (`runs/signoff/wab_top_eco.txt`) | +17.1 ps | +7.0 ps | 1.68% (VDD), 1.58% (VSS) |
+- scan chains are stitched by clock branch, then by location;
+- every hold repair pads only the ends that miss its margin;
+- the flat check counts output budgets from the top's sign-off register,
+  and the top's output pads are the measured 12.0 ps (setup) and 0.45 ps
+  (hold);
+- the top's routed repair keeps 34 ps, the measured gap between the two
+  extractions.
+
+| Level | Sign-off | Setup at SS | Hold | Hold buffers | Cell area | Power |
+|---|---|---|---|---|---|---|
+| `wab_bank` | **SIGNOFF PASS** | +10.7 ps | +4.9 ps | 552 | 5,117 um2 | 46.05 mW |
+| `wab_seq` | **SIGNOFF PASS** | +16.6 ps | +3.7 ps | 38 | 5,149 um2 | 23.42 mW |
+| `wab_top` | **SIGNOFF PASS** | +7.2 ps | +7.2 ps | 2,889 | 2,880 um2 | 233.6 mW |
+| `wab_top_eco` (change order) | **SIGNOFF PASS** | +7.4 ps | +6.1 ps | 2,889 | 2,885 um2 | 234.4 mW |
+
+Release 1.0 for comparison: hold buffers 4,305 / 3,843 / 8,691 / 8,069,
+cell area 5,371 / 5,432 / 3,484 / 3,447 um2, power 46.16 / 23.43 / 236.3 /
+237.0 mW (bank, sequencer, top, change order).
 
 Every own check passed in the same run, for both revisions: flat timing
 across the levels, the flat clock tree, SLVT share, four-state reset, scan
 flush of all twelve chains, the revision's pin sides and its changed
-instances. Every target of both revisions is met at every level. The RTL is
-frozen at commit `2638417`; the change order needs no RTL change. The
-hand-off views of both revisions (`make views`, `doc/integration.rst`) and
-the change order's port slack (`make eco-port-slack`) were built on the
-release run's build folder.
-
-Commits after `6c353b5` add bench phases, mutant proofs, documents and
-records only; the design, its constraints and its flow are those of the
-release. The bench phases were run by sign-off's bench, mutation and
-gate-level checks on their own (`runs/mutants.rst`), not in a whole
-sign-off run.
+instances. Every target of both revisions is met at every level.
 
 Open:
 
-- The output pads of the top's layout constraints stay at 30 ps (setup)
-  and 15 ps (hold). The clock arrival that they stand for is 12.0 ps at SS
-  and 0.45 ps at FF; the rest covers the flat check's reference register,
-  which is not the one that the top's sign-off counts from. On the release
-  build the flat check reads the outputs at +29.6 ps (setup, SS) and
-  +15.8 ps (hold, FF), the top alone at +37.0 and +39.5 ps, and single
-  outputs up to 53 and 36 ps worse in the flat check, most of it pessimism
-  removal lost to a reference register in a bank (`runs/clock_arrival.rst`,
-  `runs/base_closure.rst`).
-- The top's routed repair keeps its 35 ps setup margin: with 5 ps the
-  closing repair, which only resizes, could not make up the gap between
-  the two extractions (`runs/base_closure.rst`, run `close-3`).
+- Release 1.1 itself: the `--release` run from a clean checkout.
+- The top keeps 2,675 hold buffers behind the host inputs. Their minimum
+  input delay of 0 counts from the reference register, whose clock gets no
+  pessimism removal against the capturing register's, so the whole derate
+  of both clock paths counts. Clocking the input registers earlier was not
+  tried (`runs/recovery.rst`).
+- The top's routed repair keeps 34 ps of setup margin, the largest measured
+  difference between its extraction and sign-off's (sign-off places the
+  coupling behind a long wire's resistance). Letting the closing repair
+  reroute long nets was not tried.
+- Scan hops between gated branches see about 18 ps of derate at FF; the
+  branches' mean arrivals lie within 3.8 ps, so the clock tree stage has
+  nothing to balance. 12 to 17 such hops a level are left.
+- The sequencer's power fell by 0.03% only, since its hold buffers sat on
+  scan paths; its wire length rose by 6.6% with the longer scan hops.
 - Sign-off still lists the `seed_q[6]` mutant as a survivor; the project's
   own proof of its equivalence covers the bank alone, from its all-zero
   start (`runs/mutants.rst`).
 - The partitions' own mutant draws pass their bars. Of their nine
-  survivors in the release run, two are now killed by new phases of the
-  `epochs` bench run (sequencer 28 of 30 caught, was 26), five are proved
-  equivalent by the project, one (a reorder buffer valid bit stuck high)
-  fails the bench only in four-state simulation, and one (descriptor ring
-  1's read arbitration flop) has no test that the specification's
-  behaviour can show (`runs/mutants.rst`). Sign-off still counts the last
-  seven as survivors.
-- The partitions keep about 4,300 (bank) and 3,800 (sequencer) hold
-  buffers, most on scan hops between clock gates.
+  survivors in the release 1.0 run, two are killed by the `epochs` bench
+  phases, five are proved equivalent by the project, one (a reorder buffer
+  valid bit stuck high) fails the bench only in four-state simulation, and
+  one (descriptor ring 1's read arbitration flop) has no test that the
+  specification's behaviour can show (`runs/mutants.rst`). Sign-off still
+  counts the last seven as survivors.
 
 ## Targets and results
 
-Sign-off runs are those of release 1.0, `make signoff` at `6c353b5` from a
-clean checkout (`runs/signoff/`, `runs/release.rst`); own checks ran in the
-same run. "Base" covers the three levels, "change order" the revision of the
-top on the same partitions.
+Sign-off runs are those of the release 1.1 record, `make signoff
+SIGNOFF_OPTIONS=--record` on the working build of `811acde`
+(`runs/signoff.csv`, `runs/recovery.rst`); own checks ran in the same run.
+"Base" covers the three levels, "change order" the revision of the top on the
+same partitions.
 
 | Target | Limit | Base | Change order | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | `runs/signoff/*.txt` |
-| Clock `clk`, setup at SS | 909 ps, 27 ps uncertainty | bank +13.7 ps, sequencer +20.2 ps, top +17.1 ps; flat +19.2 ps | top +17.1 ps; flat +19.2 ps | sign-off slack; own flat timing |
-| Hold, SS and FF | 0 ps, 8 ps uncertainty | bank +3.9 ps, sequencer +4.4 ps, top +7.0 ps; flat +3.9 ps | top +7.0 ps; flat +3.9 ps | same |
+| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | `runs/signoff.csv` |
+| Clock `clk`, setup at SS | 909 ps, 27 ps uncertainty | bank +10.7 ps, sequencer +16.6 ps, top +7.2 ps; flat +4.9 ps | top +7.4 ps; flat +5.2 ps | sign-off slack; own flat timing |
+| Hold, SS and FF | 0 ps, 8 ps uncertainty | bank +4.9 ps, sequencer +3.7 ps, top +7.2 ps; flat +4.3 ps | top +6.1 ps; flat +4.3 ps | same |
 | Scan shift | 10 ns | met at every level | met | same |
-| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +50.1 ps at SS (base layout at 52%: +50.1 ps) | sign-off sdc; `runs/eco_top.rst` |
+| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; port slack by `make eco-port-slack` not yet run on this layout (release 1.0: +50.1 ps at SS) | sign-off sdc; `make eco-port-slack` |
 | Read response and media outputs | 45% | sdc check passes | sdc check passes | sign-off sdc |
-| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 458.6 to 512.7 ps, skew 54.2 ps; at FF skew 43.6 ps | unchanged tree: 458.6 to 512.7 ps, skew 54.2 ps; at FF 43.6 ps | own clock tree check |
-| SLVT share | 28% per level | final netlists: bank 0.7%, sequencer 0.1%, top 0.0% | top 0.0% | own check |
-| Utilization | 53% per partition | placed 52.9% / 52.2%; routed 55.2% / 56.2% | unchanged partitions | `place-1`, `close-2` |
+| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 475.0 to 521.0 ps, skew 45.9 ps; at FF skew 35.7 ps | unchanged tree: 475.1 to 521.0 ps, skew 45.9 ps; at FF 35.5 ps | own clock tree check |
+| SLVT share | 28% per level | final netlists: bank 0.6%, sequencer 0.1%, top 0.0% | top 0.0% | own check |
+| Utilization | 53% per partition | placed 52.9% / 52.2%; routed 54.1% / 53.6% | unchanged partitions | final stage of each partition |
 | Outline | 2.2:1, die area goals | 637.96 x 289.98 um; bank 24,737, sequencer 11,379, top 184,994 um2 | same | sign-off goals |
 | Pin sides | host west; media south half of east (base), media write north half (change order) | pass | pass | `make check-floorplan-top`; own `eco-pins` |
-| Changed instances | 2% of the chip | | 1,234 of 181,329 instances (0.68%): 625 removed, 366 resized, 238 moved, 5 rewired | own `eco-changes` |
+| Changed instances | 2% of the chip | | 576 of 158,028 instances (0.36%): 1 removed, 70 resized, 504 moved, 1 rewired | own `eco-changes` |
 | Clock tree frozen, logic equivalent | unchanged tree, RTL equivalence | | frozen check passes; equivalent to the unchanged RTL | sign-off frozen; `make equiv-top-eco` |
 | Routing layers | M1-M6 partitions, M1-M7 top | pass | pass | sign-off routing |
-| Static IR drop | 3% per rail: 1% partition, 2% top | bank 0.59%, sequencer 0.87%, top 1.67% (VDD), 1.60% (VSS) | top 1.68% (VDD), 1.58% (VSS) | sign-off ir |
-| Power (TT, workload) | none | bank 46.2 mW, sequencer 23.4 mW, top 236.3 mW | 237.0 mW | sign-off power |
+| Static IR drop | 3% per rail: 1% partition, 2% top | bank 0.59%, sequencer 0.85% (VDD), 0.93% (VSS), top 1.30% (VDD), 1.35% (VSS) | top 1.30% (VDD), 1.35% (VSS) | sign-off ir |
+| Power (TT, workload) | lower than release 1.0 | bank 46.05 mW, sequencer 23.42 mW, top 233.6 mW | 234.4 mW | sign-off power |
+| Hold buffers | half of release 1.0 | bank 552 (2,152), sequencer 38 (1,921), top 2,889 (4,345) | 2,889 | `make hold-buffers` |
 | Throughput | 95% write, drain, lookup | 100 / 98 / 97% | same RTL | bench `+test=workload` |
 | Read latency | 8 cycles | 7 | same RTL | bench `+test=workload` |
-| Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766) | same | `runs/synthesis.rst` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 caught at the top, the survivor `seed_q[6]` proved equivalent by the project (`runs/mutants.rst`); bank 29 of 30, sequencer 26 of 30 (28 of 30 with the `epochs` phases added after the release, `runs/mutants.rst`) | same | sign-off |
-| DRC, LVS | no class beyond a stock block's | pass at every level; drc on two more draws of windows pass | pass | sign-off; `runs/drc_seeds.rst` |
+| Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766); 158,028 after layout | same | `runs/synthesis.rst`; own `eco-changes` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 caught at the top, the survivor `seed_q[6]` proved equivalent by the project (`runs/mutants.rst`); bank 29 of 30, sequencer 28 of 30 | same | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at every level | pass | sign-off |
 | Scan flush, four-state reset | every chain, no unknown control output | twelve chains pass; RTL and netlist pass | pass | own checks |
 
 ## Building and testing
@@ -135,6 +140,7 @@ constraint checks of every level (about 12 minutes on 15 cores).
 | `make own-checks`, `make own-faults` | the project's own checks alone, and each of them on a bad input |
 | `make views` | the hand-off views of both revisions in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) |
 | `make picture-routed` | the pictures above |
+| `make hold-buffers` | each final layout's hold buffers by cause, and its scan hops between clock branches |
 
 The release run is `make -j2 signoff NUM_THREADS=4 SIGNOFF_CORES=7
 SIGNOFF_OPTIONS=--release` from a clean checkout; it compares every figure
