@@ -40,11 +40,11 @@ It fails on a buffer that drives nothing or a clock net without a source.
      - 1,921
    * - ``wab_top``
      - 8,691
-     - 2,889
+     - 2,892
      - 4,345
    * - ``wab_top_eco``
      - 8,069
-     - 2,889
+     - 2,892
      - (no target)
 
 .. list-table:: Hold buffers by the endpoint behind them, v1.0 / r1.1
@@ -57,11 +57,11 @@ It fails on a buffer that drives nothing or a clock net without a source.
    * - Scan input
      - 3,685 / 19
      - 3,808 / 10
-     - 91 / 15
+     - 91 / 16
    * - Register data input
      - 97 / 7
      - 6 / 5
-     - 4,976 / 2,859
+     - 4,976 / 2,861
    * - Output port
      - 0 / 0
      - 0 / 0
@@ -301,15 +301,15 @@ in hand early. Hold buffers added by each stage of the top:
    * - Routing
      - 8,676
      - 2,888
-   * - Final
+   * - Closing repair and final
      - 8,691
-     - 2,889
+     - 2,892
 
 In the partitions, with the new scan order, the same change took the
 routing stage from 969 to 529 buffers (bank) and from 335 to 29
 (sequencer).
 
-The 2,675 buffers left in the top sit behind the host input ports, in front
+The 2,678 buffers left in the top sit behind the host input ports, in front
 of the input registers. Their budget has a minimum input delay of 0 from the
 reference register, and the timer gives a port's reference clock no
 pessimism removal against the capturing register's clock, so the whole

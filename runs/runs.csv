@@ -74,5 +74,9 @@ release-1,2026-12-25,6c353b5,wab_top,signoff,17.1,,7.0,,0,3484.3,29344,"release 
 release-1,2026-12-25,6c353b5,wab_top_eco,signoff,17.1,,7.0,,0,3447.0,28719,"release 1.0; SIGNOFF PASS, 31 checks; 1,234 of 181,329 instances changed (0.68%); IR 1.68% / 1.58%; final DEFs of all four equal the clean build of 8cf17e9"
 rec-11,2026-12-26,811acde,wab_bank,signoff,10.7,,4.9,,0,5117.1,27499,"release 1.1 record (make signoff --record): SIGNOFF PASS, 28 checks; 552 hold buffers (4,305 in v1.0); 46.05 mW; scan by clock branch, hold repair pads only misses"
 rec-11,2026-12-26,811acde,wab_seq,signoff,16.6,,3.7,,0,5149.2,24427,"release 1.1 record; SIGNOFF PASS, 28 checks; 38 hold buffers (3,843); 23.42 mW; wire length +6.6% from the longer scan hops"
-rec-11,2026-12-26,811acde,wab_top,signoff,7.2,,7.2,,0,2880.4,23574,"release 1.1 record; SIGNOFF PASS, 29 checks; 2,889 hold buffers (8,691); 233.6 mW; own checks pass: flat +4.9 / +4.3 ps, flat skew 45.9 / 35.7 ps"
+rec-11,2026-12-26,811acde,wab_top,signoff,7.2,,7.2,,0,2880.4,23574,"release 1.1 record; SIGNOFF PASS, 29 checks; 2,892 hold buffers (8,691); 233.6 mW; own checks pass: flat +4.9 / +4.3 ps, flat skew 45.9 / 35.7 ps"
 rec-11,2026-12-26,811acde,wab_top_eco,signoff,7.4,,6.1,,0,2885.5,23573,"release 1.1 record; SIGNOFF PASS, 30 checks; 576 of 158,028 instances changed (0.36%); 234.4 mW"
+release-11,2026-12-26,7b8f968,wab_bank,signoff,10.7,,4.9,,0,5117.1,27499,"release 1.1: make signoff --release from a clean checkout; SIGNOFF PASS, 29 checks; 552 hold buffers; IR 0.59%; 46.05 mW; every figure equals the record"
+release-11,2026-12-26,7b8f968,wab_seq,signoff,16.6,,3.7,,0,5149.2,24427,"release 1.1; SIGNOFF PASS, 29 checks; 38 hold buffers; IR 0.85% / 0.93%; 23.42 mW"
+release-11,2026-12-26,7b8f968,wab_top,signoff,7.2,,7.2,,0,2880.4,23574,"release 1.1; SIGNOFF PASS, 30 checks; 2,892 hold buffers; IR 1.30% / 1.35%; 233.59 mW; own checks pass in the same run: flat +4.9 / +4.3 ps, flat skew 45.9 / 35.7 ps"
+release-11,2026-12-26,7b8f968,wab_top_eco,signoff,7.4,,6.1,,0,2885.5,23573,"release 1.1; SIGNOFF PASS, 31 checks; 576 of 158,028 instances changed (0.36%); final DEFs of all four equal the record run's build"

@@ -24,14 +24,19 @@ are in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.0 is signed off** at commit `6c353b5` (tag `v1.0`,
-`runs/release.rst`). **Release 1.1**, the same function with the hold
-fixing recovered, is recorded but not yet released: `make -j2 signoff
-NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--record` on the working
-build of commit `811acde` passed on all four configurations and every own
-check, and its figures are the committed record (`runs/signoff.csv`,
-commit `d80e64d`). Every figure below comes from that run unless a row
-names another; the release run from a clean checkout is still to come.
+**Release 1.1 is signed off** at commit `7b8f968` (tag `v1.1`): release
+1.0's function with the hold fixing recovered. One `make -j2 signoff
+NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` in a clean checkout
+of that commit, with an empty build folder, rebuilt every level and the
+change order to GDS in 25 minutes, ran the sign-off command with `--release`
+on all four configurations and then every own check, and passed in 1 hour
+44 minutes (`runs/release_1_1.rst`, `runs/signoff/`). Every figure below
+comes from that run unless a row names another; it found every figure of
+the committed record again, and its final DEFs equal those of the record
+run's build. Release 1.0 stays at commit `6c353b5` (tag `v1.0`,
+`runs/release.rst`). Commits after `7b8f968` change records and documents
+only.
+
 The flow and layout constraints changed since release 1.0, the RTL and the
 bench did not (`runs/recovery.rst`):
 
@@ -47,8 +52,8 @@ bench did not (`runs/recovery.rst`):
 |---|---|---|---|---|---|---|
 | `wab_bank` | **SIGNOFF PASS** | +10.7 ps | +4.9 ps | 552 | 5,117 um2 | 46.05 mW |
 | `wab_seq` | **SIGNOFF PASS** | +16.6 ps | +3.7 ps | 38 | 5,149 um2 | 23.42 mW |
-| `wab_top` | **SIGNOFF PASS** | +7.2 ps | +7.2 ps | 2,889 | 2,880 um2 | 233.6 mW |
-| `wab_top_eco` (change order) | **SIGNOFF PASS** | +7.4 ps | +6.1 ps | 2,889 | 2,885 um2 | 234.4 mW |
+| `wab_top` | **SIGNOFF PASS** | +7.2 ps | +7.2 ps | 2,892 | 2,880 um2 | 233.6 mW |
+| `wab_top_eco` (change order) | **SIGNOFF PASS** | +7.4 ps | +6.1 ps | 2,892 | 2,885 um2 | 234.4 mW |
 
 Release 1.0 for comparison: hold buffers 4,305 / 3,843 / 8,691 / 8,069,
 cell area 5,371 / 5,432 / 3,484 / 3,447 um2, power 46.16 / 23.43 / 236.3 /
@@ -61,8 +66,7 @@ instances. Every target of both revisions is met at every level.
 
 Open:
 
-- Release 1.1 itself: the `--release` run from a clean checkout.
-- The top keeps 2,675 hold buffers behind the host inputs. Their minimum
+- The top keeps 2,678 hold buffers behind the host inputs. Their minimum
   input delay of 0 counts from the reference register, whose clock gets no
   pessimism removal against the capturing register's, so the whole derate
   of both clock paths counts. Clocking the input registers earlier was not
@@ -89,19 +93,19 @@ Open:
 
 ## Targets and results
 
-Sign-off runs are those of the release 1.1 record, `make signoff
-SIGNOFF_OPTIONS=--record` on the working build of `811acde`
-(`runs/signoff.csv`, `runs/recovery.rst`); own checks ran in the same run.
+Sign-off runs are those of release 1.1, `make signoff` at `7b8f968` from a
+clean checkout (`runs/signoff/`, `runs/release_1_1.rst`); own checks ran in
+the same run.
 "Base" covers the three levels, "change order" the revision of the top on the
 same partitions.
 
 | Target | Limit | Base | Change order | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | `runs/signoff.csv` |
+| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | `runs/signoff/*.txt` |
 | Clock `clk`, setup at SS | 909 ps, 27 ps uncertainty | bank +10.7 ps, sequencer +16.6 ps, top +7.2 ps; flat +4.9 ps | top +7.4 ps; flat +5.2 ps | sign-off slack; own flat timing |
 | Hold, SS and FF | 0 ps, 8 ps uncertainty | bank +4.9 ps, sequencer +3.7 ps, top +7.2 ps; flat +4.3 ps | top +6.1 ps; flat +4.3 ps | same |
 | Scan shift | 10 ns | met at every level | met | same |
-| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; port slack by `make eco-port-slack` not yet run on this layout (release 1.0: +50.1 ps at SS) | sign-off sdc; `make eco-port-slack` |
+| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +111.1 ps at SS (release 1.0: +50.1 ps) | sign-off sdc; `make eco-port-slack` |
 | Read response and media outputs | 45% | sdc check passes | sdc check passes | sign-off sdc |
 | Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 475.0 to 521.0 ps, skew 45.9 ps; at FF skew 35.7 ps | unchanged tree: 475.1 to 521.0 ps, skew 45.9 ps; at FF 35.5 ps | own clock tree check |
 | SLVT share | 28% per level | final netlists: bank 0.6%, sequencer 0.1%, top 0.0% | top 0.0% | own check |
@@ -113,7 +117,7 @@ same partitions.
 | Routing layers | M1-M6 partitions, M1-M7 top | pass | pass | sign-off routing |
 | Static IR drop | 3% per rail: 1% partition, 2% top | bank 0.59%, sequencer 0.85% (VDD), 0.93% (VSS), top 1.30% (VDD), 1.35% (VSS) | top 1.30% (VDD), 1.35% (VSS) | sign-off ir |
 | Power (TT, workload) | lower than release 1.0 | bank 46.05 mW, sequencer 23.42 mW, top 233.6 mW | 234.4 mW | sign-off power |
-| Hold buffers | half of release 1.0 | bank 552 (2,152), sequencer 38 (1,921), top 2,889 (4,345) | 2,889 | `make hold-buffers` |
+| Hold buffers | half of release 1.0 | bank 552 (2,152), sequencer 38 (1,921), top 2,892 (4,345) | 2,892 | `make hold-buffers` |
 | Throughput | 95% write, drain, lookup | 100 / 98 / 97% | same RTL | bench `+test=workload` |
 | Read latency | 8 cycles | 7 | same RTL | bench `+test=workload` |
 | Cells | about 117,000 | 114,248 after synthesis (bank 22,053 x 4, sequencer 21,270, top 4,766); 158,028 after layout | same | `runs/synthesis.rst`; own `eco-changes` |
