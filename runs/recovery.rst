@@ -208,8 +208,10 @@ hold repair settings:
      - 2,688 (2,660 at scan inputs)
      - 335 (126 at scan inputs)
 
-The hops left between groups need no lockup element: at most 17 a level
-remain, and the ECO's hold repair pads the few that miss with one buffer.
+No lockup element was added on the hops left between groups: 12 to 17 a
+partition remain, and the final layouts hold 19 buffers at the bank's scan
+inputs and 10 at the sequencer's, placed by the hold repairs on the ends
+that missed.
 
 Skew between gated branches
 ---------------------------
