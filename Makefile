@@ -186,3 +186,4 @@ FORCE:
 -include flow/top_backend.mk
 -include flow/eco_top.mk
 -include flow/views.mk
+include eco/error_mask.mk

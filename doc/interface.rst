@@ -343,6 +343,135 @@ drop before anything reaches a bank or the sequencer, so a dropped record is
 not logged, drained or returned to a read, and it does not count as held in the
 buffer.
 
+Error mask
+==========
+
+The error mask revisions of the top, ``wab_top_error_mask`` (built on the
+base) and ``wab_top_eco_error_mask`` (built on the change order revision),
+have one more config register. With it the host can keep an error that it
+expects, such as the stale records of a replay, out of ``stat_error`` while
+the other bits go on reporting. Every other section holds for these revisions
+as written, except that register 2 is no longer unknown. The base and the
+change order revision have no mask, and a packet to register 2 sets
+``stat_error[2]`` there.
+
+.. list-table:: Config registers added or changed in the error mask revisions
+   :header-rows: 1
+   :widths: 10 18 12 10 50
+
+   * - Number
+     - Name
+     - Value bits
+     - Reset
+     - Effect
+   * - 2
+     - ``ERROR_MASK``
+     - [3:0]
+     - 0
+     - while a value bit is 1, the event that sets the ``stat_error`` bit of the
+       same number does not set it
+   * - 3 to 255
+     - (none)
+     -
+     -
+     - the packet is dropped and ``stat_error[2]`` is set
+
+A packet to register 2 writes all four mask bits and never sets
+``stat_error[2]`` itself, whatever the mask. Like the other registers, the
+mask cannot be read back.
+
+The mask acts on the status alone. A masked event has all its other effects.
+A stale record or a bad close packet is dropped, a ``HASH_SEED`` packet is
+refused while the buffer is not empty, and a packet to an unknown register is
+dropped, just as without the mask. A bit that is already set stays set
+whatever the mask, until ``ERROR_CLEAR`` or a reset clears it.
+``ERROR_CLEAR`` clears a masked bit like any other, and the bit then stays
+clear for as long as the mask holds.
+
+For example, a host that replays its log after a crash expects stale records.
+It writes 0x1 to ``ERROR_MASK``, replays, and then writes 0x0. A stale record
+of the replay is dropped and leaves ``stat_error[0]`` as it was, a close packet
+for the wrong epoch during the replay still sets ``stat_error[3]``, and a stale
+record accepted after the second mask packet sets ``stat_error[0]`` again. If
+``stat_error[0]`` was set before the replay, it stays set until the host
+clears it.
+
+When the mask applies
+---------------------
+
+Each event that sets a ``stat_error`` bit belongs to one transfer of the write
+channel: a stale record, a refused ``HASH_SEED`` packet, a packet to an unknown
+register or a bad close packet. The event is judged against the value of the
+last mask packet that was accepted at an earlier edge than its own transfer,
+or against 0 if there is none since reset. The channel accepts at most one
+transfer per edge, so for a mask packet accepted at edge ``t`` the rule gives
+the following for all four bits alike.
+
+.. list-table:: Mask seen by the event of a transfer, for a mask packet at edge ``t``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Offending transfer accepted at
+     - Mask applied to its event
+   * - ``t - 1`` or earlier
+     - the old mask
+   * - ``t``
+     - none, as the mask packet itself sets no bit
+   * - ``t + 1`` or later
+     - the new mask
+
+There is no window in which the order is free, even for a transfer accepted at
+the very next edge. An unmasked event sets its bit no later than 2 cycles after
+the edge that accepted its transfer, as in `Status`_, and a masked event
+leaves ``stat_error`` unchanged in every cycle.
+
+.. list-table:: A mask packet ``M`` accepted at edge ``t`` next to other transfers
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - an offending transfer at ``t - 1``, and ``M`` masks its bit
+     - the bit is set, and stays set after ``M``
+   * - ``M`` masks a bit, and an offending transfer of that bit follows at
+       ``t + 1``
+     - the transfer is dropped, and the bit keeps its value
+   * - ``M`` clears a mask bit, and an offending transfer of that bit follows
+       at ``t + 1``
+     - the bit is set
+   * - ``ERROR_CLEAR`` at ``t - 1`` or ``t + 1``
+     - the bits that its value names are cleared, masked or not
+   * - ``M`` masks a set bit, ``ERROR_CLEAR`` of that bit follows at
+       ``t + 1``, and an offending transfer of the bit at ``t + 2``
+     - the bit is cleared, and stays clear
+   * - ``ERROR_CLEAR`` of a bit at ``t - 1``, ``M`` masks it, and an
+       offending transfer of the bit follows at ``t + 1``
+     - the bit is cleared, and stays clear
+   * - ``M`` masks bit 1, and a ``HASH_SEED`` packet follows at ``t + 1`` while
+       records accepted before it still wait for media
+     - the packet is dropped, the seed is unchanged, and ``stat_error[1]``
+       keeps its value
+   * - a ``HASH_SEED`` packet at ``t - 1`` is dropped while bit 1 is not
+       masked, and ``M`` masks bit 1
+     - ``stat_error[1]`` is set, and stays set after ``M``
+   * - bit 1 is masked, and a ``HASH_SEED`` packet is accepted at one of the
+       edges ``A`` to ``A + 3`` of `Config registers`_
+     - the packet is applied or dropped, and no output tells which. A host
+       that masks bit 1 and must know the outcome sends the packet at
+       ``A + 4`` or later, where it is always applied.
+   * - a second mask packet at ``t + 1``
+     - its value applies from ``t + 2`` on, and the value of ``M`` to no
+       event
+
+A reset sets the mask to 0 at the edge at which it clears ``stat_error``, the
+fifth edge at which ``rst_n`` is sampled low (see `Reset`_). No mask value
+survives a reset, including that of a packet accepted in the two cycles before
+the synchronizer's output edge, so after reset every event sets its bit until
+the next mask packet. The first transfer after reset may be a mask packet. It
+is accepted at the first edge at which ``host_wr_ready`` is high, like any
+other transfer, and its value applies to the events of the transfers accepted
+after it.
+
 Epochs
 ======
 

@@ -152,6 +152,65 @@ The ``protocol`` run catches a hold that is cut altogether. With one bank's
 ``rd_hold`` tied low it leaves 47 of that bank's 64 records off media after
 1,500 cycles, where the bank as built drains them in about 250.
 
+Error mask revisions
+====================
+
+The error mask revisions are verified on the patched copy that
+``make error-mask-sources`` builds (``eco/README.rst``). The patched bench
+models the mask in the same way as the error bits, so every cycle checks
+``stat_error`` against the mask of the packets accepted before each offending
+transfer. Sign-off takes at most twelve runs, so the mask cases extend two of
+the existing runs rather than adding runs of their own. Every earlier case
+stays in and passes on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Mask cases
+   * - ``errors``
+     - packets to registers 2 and 3, each bit masked and unmasked with the
+       other three events right behind the mask packet, an offence right
+       before and right after the packet, ``ERROR_CLEAR`` right before and
+       right after it, two mask packets back to back, and all four bits at
+       once. Then 24 mask packets in random traffic, each with offences of
+       random bits right before and after it and a clear before two of every
+       three.
+   * - ``reset`` (seeds 1 and 3)
+     - a nonzero mask written in mid-traffic before each of the six resets,
+       an offence of every bit after each reset, and in two rounds a mask
+       packet taken as the first write after reset with offences right behind
+       it
+
+Media is held while the test's own offending transfers go in, so that each
+``HASH_SEED`` packet among them is refused for certain, and generated writes
+pause meanwhile, since with media held a record that took the last credit
+would stop the write channel. In the ``errors`` run, 28 offences came right
+before a mask packet and 54 right after one (``bench_mask_offences_before``
+and ``bench_mask_offences_after``), and the run fails below 16 of either.
+Run by ``make error-mask-bench``, the patched design passes design, bench,
+coverage and mutants. Line coverage is 1,000 of 1,034 and branch coverage 350
+of 368, with every line and branch of the mask covered. Sign-off's own draw
+caught 29 of 30 and 20 of 20 in control logic, and its survivor is the bank's
+``seed_q[6]`` proved above. No mutant of either draw fell in the mask logic.
+
+``make error-mask-mutants`` runs the bench's list in the simulator of
+``make bench`` on each of the 14 mutants in ``tests/mask/``: each mask bit
+stuck at 0 and at 1 where it meets its event, the decode of register 3
+instead of 2, no mask write, register 2 setting ``stat_error[2]`` again, the
+mask without its reset, loaded from value bits [4:1], and seen one cycle
+late. Each is killed by a ``reset`` run, the first of the list that writes a
+mask, and each also fails the ``errors`` run alone. That simulator starts in
+four states, where the mutant without a reset shows as an unknown
+``stat_error`` at once. With registers starting at zero it passes ``errors``,
+but both ``reset`` runs still fail on it, because the offences after a reset
+find the old mask. The own mutants were not run in the two-state simulator of
+sign-off.
+The target fails when a mutant survives. A script that only changed a
+comment survived every run and made it fail, and a script that changes
+nothing fails it too.
+
 RTL freeze
 ==========
 

@@ -11,12 +11,8 @@ ECO_COMMON := $(TOP_COMMON) $(ECO_SDC) $(ECO_FLOW_SDC)
 # through ECO_NEEDS, which may be set empty to take it as it stands.
 ECO_NEEDS ?= $(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.gds
 
-# RTL or testbench changes of the revision would be patches in eco/, applied
-# to a copy; the change order changes no function, so there are none.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ifneq ($(ECO_PATCHES),)
-$(error the revision's flow has no step for the patches $(ECO_PATCHES))
-endif
+# The change order changes no function, so it is built from the base's RTL.
+# The error mask revisions' patch in eco/ applies to a copy of its own.
 
 .PHONY: layout-top-eco final-top-eco equiv-top-eco
 

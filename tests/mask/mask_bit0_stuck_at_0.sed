@@ -1,0 +1,2 @@
+# mask bit 0 stuck at 0 where it meets its error event
+s/!mask_q\[ERR_STALE_EPOCH\]/!1'b0/

@@ -1,0 +1,2 @@
+# mask bit 2 stuck at 1 where it meets its error event
+s/!mask_q\[ERR_CONFIG_REG\]/!1'b1/

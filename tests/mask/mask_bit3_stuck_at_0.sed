@@ -1,0 +1,2 @@
+# mask bit 3 stuck at 0 where it meets its error event
+s/!mask_q\[ERR_BAD_CLOSE\]/!1'b0/
