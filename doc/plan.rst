@@ -980,13 +980,29 @@ then has its 473 ps for a short wire only, and the long wire across the die
 lies between two registers with the full period. The single synchronizer stays
 in the middle of the die, and its net to each edge is one buffered path.
 
-The only timing exceptions are on ``rst_n``, which is asynchronous to ``clk``.
+The timing exceptions are on ``rst_n`` and on the scan inputs. ``rst_n`` is
+asynchronous to ``clk``.
 It takes the host input budget, its path to the first synchronizer stage is
 bounded with clock latency ignored, and it has no hold check. The budget
 counts from the registers' mean clock arrival, so the bound is one period
 plus that arrival, which leaves the wire from the pin 60% of the period as
 for the host inputs. A bound of one period alone left it 83 ps, and the
 synchronizer sits 450 um from the pin.
+
+In the functional mode the scan inputs carry no data. With ``scan_en`` at 0
+every scan flop takes its D input, so nothing on ``scan_in`` reaches a
+register or an output, and sign-off's equivalence checks prove this at every
+level with ``scan_en`` held at 0 and ``scan_in`` left free. The timer still
+times ``scan_in`` to the SI pin of each chain's first flop, because the scan
+flop's Liberty also defines its SI check without a condition, which case
+analysis does not remove, and each partition's view carries that check to its
+``scan_in`` pins. The functional constraints therefore cut setup from the
+``scan_in`` ports and keep hold, and the shift mode times these paths in full.
+Without the cut, their slack followed the top's register tree, from which the
+input budget counts, while the partitions capture on another branch of the
+trunk: that cost release 1.1 8.1 of the 9.9 ps that its worst functional end
+(``scan_in[10]`` to ``u_seq/scan_in[0]``, +7.2 ps) lost against release 1.0
+(``runs/scan_input_path.rst``).
 
 Timing closure
 ==============
