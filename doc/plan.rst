@@ -1122,6 +1122,119 @@ SLVT cells are used only on paths that need them, and they must stay at or
 below 28% of the cells at each level. LVT is not limited. Partitions route on
 M1 to M6 and the top on M1 to M7.
 
+Spare cells
+===========
+
+A block that has gone to masks can still take a small logic change in metal
+only, on cells that were placed with it. Every level therefore carries
+clusters of general-purpose spare cells beside the top's spares for the
+change order. A cluster holds flops of the kind that scan uses and the gates
+that small patches need, in the proportions of the level's synthesized
+netlist, with at least one of each kind. The kit has no two-input mux, so an
+``AO22`` with an inverter serves as one. Each cluster has its own ``TIELO``
+cell, which holds every gate input low, and the gates' outputs stay open.
+
+.. list-table:: Spare kinds and the netlist cells that count towards each
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Kind
+     - Cell
+     - Netlist cells counted
+   * - flop
+     - ``SDFHx1`` (LVT)
+     - every flop
+   * - nand2
+     - ``NAND2x1`` (RVT)
+     - NAND and AND gates
+   * - nor2
+     - ``NOR2x1`` (RVT)
+     - NOR and OR gates
+   * - inv
+     - ``INVx1`` (RVT)
+     - inverters
+   * - aoi21, oai21
+     - ``AOI21x1``, ``OAI21x1`` (RVT)
+     - AO21, AOI21, AO211 and their OR-AND twins
+   * - aoi22
+     - ``AOI22x1`` (RVT)
+     - inverting AND-OR and OR-AND gates of four or more inputs
+   * - ao22
+     - ``AO22x1`` (RVT)
+     - the same without inversion, such as ``AO32`` and ``OA332``
+   * - xor2
+     - ``XOR2x1`` (RVT)
+     - XOR, XNOR, full and half adders, majority gates
+   * - buf
+     - ``BUFx2`` (RVT)
+     - buffers
+
+The clusters are placed after the placement's timing repair, so that they do
+not steer it, and before the final legalization. The standard cell area is
+cut into bins of 10 um, and clusters are added one at a time where they cover
+the most bins still uncovered within 50 um, until every bin is covered. The
+area of each level then sets the cluster's size. The bank's core leaves about
+19 um2 below 53% at placement, so its gates are the ``xp5`` and ``xp33``
+sizes of the same kinds. The sequencer takes about 1% of its logic area and
+the top 1.5%, since its long channels need many small clusters.
+
+A spare flop takes the clock from the ungated root, so the tree is built
+with it, and it joins a scan chain after the nearest register on that root,
+with its D input tied low. A flop that a patch uses is therefore clocked and
+scanned already. It stands beside that register, so that it joins one of the
+tree's existing leaves. Placed in the clusters themselves, the top's spare
+flops lay up to 185 um from any register, took 30 clock buffers of their own,
+and the tree builder delayed the whole register tree by 23 ps at FF to match
+them, which cost 775 hold buffers at the host inputs. Flops therefore go only
+to clusters with an ungated register within 50 um, as many in all as the
+proportions give. Spare gates and tie cells are kept from repair, while the
+flops stay free because the clock tree builder does not accept a flop that
+it may not touch.
+
+.. list-table:: Spare cells by level (base of release 1.2, ``make spare-report``)
+   :header-rows: 1
+   :widths: 12 9 33 14 10 10 12
+
+   * - Level
+     - Clusters
+     - Gates in each cluster
+     - Flops
+     - Area (um2)
+     - Leakage at TT (nW)
+     - Farthest cell (um)
+   * - ``wab_bank``
+     - 8
+     - 1 nand2, 1 nor2, 3 inv, 1 aoi21, 1 oai21, 1 aoi22, 1 ao22, 1 xor2,
+       1 buf
+     - 8, in 6 clusters
+     - 9.80
+     - 27.6
+     - 55.7
+   * - ``wab_seq``
+     - 4
+     - 2 nand2, 1 nor2, 8 inv, 1 aoi21, 1 oai21, 1 aoi22, 12 ao22, 1 xor2,
+       1 buf
+     - 92, in 3 clusters
+     - 44.96
+     - 250.9
+     - 56.8
+   * - ``wab_top``
+     - 19
+     - 1 nand2, 3 nor2, 5 inv, 1 aoi21, 1 oai21, 1 aoi22, 1 ao22, 1 xor2,
+       1 buf
+     - 38, in 6 clusters
+     - 39.89
+     - 127.8
+     - 55.5
+
+The bank's placed utilization with its spares is 52.96% (52.92% without), the
+sequencer's 52.60% (52.19%). The spares add 0.2%, 0.9% and 1.5% to the cell
+area of the bank, the sequencer and the top, and their leakage is under 0.01%
+of each level's power.
+
+The farthest cell is measured from each logic cell's origin to the nearest
+cluster's tie cell, so bins covered within 50 um leave up to about 56 um.
+
 Change order readiness
 ======================
 

@@ -7,7 +7,7 @@ PICTURE_WIDTH_wab_bank := 900
 
 FLOW_COMMON := flow/kit.tcl flow/settings.py flow/def_file.py
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl $(FLOW_COMMON)
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/input_registers.tcl flow/spare_cells.tcl flow/reports.tcl \
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/input_registers.tcl flow/spare_cells.tcl flow/spare_kinds.tcl flow/spare_clusters.tcl flow/reports.tcl \
 	flow/checks.tcl $(FLOW_COMMON) $(PLACE_HOOKS)
 ABSTRACT_SCRIPTS := flow/abstract.tcl flow/kit.tcl
 
@@ -37,7 +37,7 @@ define run_layout_stage
 	/usr/bin/time -f "%e s, %M kB" -o $(BUILD)/$(1)/$(2)/time.txt \
 	$(PNR_SHELL) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)/log.txt 2>&1 \
 	|| { grep -v '^read \|PPL-0070' $(BUILD)/$(1)/$(2)/log.txt | tail -n 40; rm -f $@; exit 1; }
-@grep -h '^placement:\|^checks:\|^scan \|^input registers:\|^floorplan:' $(BUILD)/$(1)/$(2)/log.txt || true
+@grep -h '^placement:\|^checks:\|^scan \|^spare clusters:\|^input registers:\|^floorplan:' $(BUILD)/$(1)/$(2)/log.txt || true
 @echo "$(2) of $(1): $$(cat $(BUILD)/$(1)/$(2)/time.txt)"
 endef
 
@@ -116,3 +116,15 @@ layout: place-bank place-seq place-top
 # Landing check: the bank through global placement with scan, its placed
 # DEF and netlist (for the equivalence check) and the floorplan check.
 ci-place-bank: place-bank
+
+# General spare cells of each level's final layout: kinds, area and leakage
+# at the typical corner, which sign-off's power figures use
+TT_LIBS = $(foreach vt,LVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+
+.PHONY: spare-report
+spare-report:
+	@for level in $(LEVELS); do \
+		$(PYTHON) scripts/spare_report.py --level $$level --def $(BUILD)/$$level/final/final.def \
+			$(foreach vt,R L,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(foreach lib,$(TT_LIBS),--lib $(lib)) || exit 1; \
+	done

@@ -19,6 +19,7 @@ set_routing_layers -signal [join $signal_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 
 # first placement and scan chains
+source $flow_dir/spare_kinds.tcl
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 if {[info exists input_registers]} {
@@ -40,8 +41,12 @@ if {[info exists input_registers]} {
 if {[info exists spare_cells]} {
   source $flow_dir/spare_cells.tcl
 }
+
+# General spares come after the repairs, which they would otherwise steer.
+source $flow_dir/spare_clusters.tcl
 detailed_placement
 check_placement
+report_spare_reach
 
 # results
 estimate_parasitics -placement

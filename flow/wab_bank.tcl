@@ -50,3 +50,19 @@ set top_routing_layer M6
 
 # placement
 set place_density 0.65
+
+# General spare cells: clusters that reach every cell within 50 um, and
+# their area in um2. The core leaves about 19 um2 below 53% at placement,
+# so the gates are the smaller sizes.
+set spare_reach 50
+set spare_bin 10
+set spare_flop_reach 50
+set spare_area 10
+set spare_sizes {
+  nand2 NAND2xp5_ASAP7_75t_R
+  nor2 NOR2xp33_ASAP7_75t_R
+  aoi21 AOI21xp5_ASAP7_75t_R
+  oai21 OAI21xp5_ASAP7_75t_R
+  aoi22 AOI22xp5_ASAP7_75t_R
+  xor2 XOR2xp5_ASAP7_75t_R
+}

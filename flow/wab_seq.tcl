@@ -38,3 +38,10 @@ set top_routing_layer M6
 
 # placement
 set place_density 0.65
+
+# General spare cells: clusters that reach every cell within 50 um, and
+# their area in um2 (about 1% of the logic)
+set spare_reach 50
+set spare_bin 10
+set spare_flop_reach 50
+set spare_area 45

@@ -76,3 +76,10 @@ set top_routing_layer M7
 
 # placement
 set place_density 0.65
+
+# General spare cells: clusters that reach every cell within 50 um, and
+# their area in um2 (about 1.5% of the logic, for the long channels)
+set spare_reach 50
+set spare_bin 10
+set spare_flop_reach 50
+set spare_area 40

@@ -233,7 +233,7 @@ class Checker:
                 size = self.sizes.get(component.master)
                 if size is None or component.master.startswith(("wab_", "TAPCELL")) or component.status == "UNPLACED":
                     continue
-                if component.name.startswith("spare_"):
+                if re.match(r"spare_(tie_)?\d+$", component.name):
                     spares += 1
                     continue
                 x, y = component.x / self.units + size[0] / 2, component.y / self.units + size[1] / 2
