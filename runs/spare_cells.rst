@@ -46,7 +46,7 @@ paid for the later capture clock at the host inputs:
    * - Mean register arrival at FF (flow extraction)
      - 295.8 ps
      - 318.1 ps
-     -
+     - 291.8 ps
    * - Insertion delay, max / mean at SS
      - 495.8 / 479.1 ps
      - 501.3 / 487.3 ps
