@@ -1193,10 +1193,11 @@ it may not touch.
 
 .. list-table:: Spare cells by level (base of release 1.2, ``make spare-report``)
    :header-rows: 1
-   :widths: 12 9 33 14 10 10 12
+   :widths: 11 8 10 31 12 9 9 10
 
    * - Level
      - Clusters
+     - Pitch (um)
      - Gates in each cluster
      - Flops
      - Area (um2)
@@ -1204,6 +1205,7 @@ it may not touch.
      - Farthest cell (um)
    * - ``wab_bank``
      - 8
+     - 37.5 (19.5 to 73.2)
      - 1 nand2, 1 nor2, 3 inv, 1 aoi21, 1 oai21, 1 aoi22, 1 ao22, 1 xor2,
        1 buf
      - 8, in 6 clusters
@@ -1212,6 +1214,7 @@ it may not touch.
      - 55.7
    * - ``wab_seq``
      - 4
+     - 33.8 (22.4 to 49.8)
      - 2 nand2, 1 nor2, 8 inv, 1 aoi21, 1 oai21, 1 aoi22, 12 ao22, 1 xor2,
        1 buf
      - 92, in 3 clusters
@@ -1220,6 +1223,7 @@ it may not touch.
      - 56.8
    * - ``wab_top``
      - 19
+     - 45.4 (10.5 to 109.9)
      - 1 nand2, 3 nor2, 5 inv, 1 aoi21, 1 oai21, 1 aoi22, 1 ao22, 1 xor2,
        1 buf
      - 38, in 6 clusters
@@ -1232,8 +1236,10 @@ sequencer's 52.60% (52.19%). The spares add 0.2%, 0.9% and 1.5% to the cell
 area of the bank, the sequencer and the top, and their leakage is under 0.01%
 of each level's power.
 
-The farthest cell is measured from each logic cell's origin to the nearest
-cluster's tie cell, so bins covered within 50 um leave up to about 56 um.
+The pitch is each cluster's distance to its nearest neighbour, on average and
+at its least and most. The farthest cell is measured from each logic cell's
+origin to the nearest cluster's tie cell, so bins covered within 50 um leave
+up to about 56 um.
 
 Change order readiness
 ======================

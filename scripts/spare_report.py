@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import math
 import re
 import sys
 from pathlib import Path
@@ -63,11 +64,14 @@ def main():
     design = def_file.read(args.def_path)
     kinds = {}
     clusters = set()
+    ties = []
     for component in design.components.values():
         match = SPARE.match(component.name)
         if not match:
             continue
         clusters.add(match.group(1))
+        if match.group(2) == "tie":
+            ties.append((component.x / design.units, component.y / design.units))
         kind = match.group(2).rsplit("_", 1)[0] if match.group(2) != "tie" else "tie"
         kinds.setdefault((kind, component.master), []).append(component.name)
     if not clusters:
@@ -89,6 +93,11 @@ def main():
         total_area += area
         total_leakage += power
         print("spare report: %-6s %-22s %4d  %7.2f um2  %7.2f nW" % (kind, master, len(names), area, power))
+    # cluster pitch: each tie cell's distance to the nearest other one
+    if len(ties) > 1:
+        nearest = [min(math.hypot(x - u, y - v) for u, v in ties if (u, v) != (x, y)) for x, y in ties]
+        print("spare report: %s cluster pitch %.1f um on average, %.1f to %.1f um" % (
+            args.level, sum(nearest) / len(nearest), min(nearest), max(nearest)))
     print("spare report: %s total %d cells, %.2f um2, %.2f nW at TT" % (
         args.level, sum(len(n) for n in kinds.values()), total_area, total_leakage))
 
