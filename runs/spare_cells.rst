@@ -2,10 +2,11 @@ Spare cells in every level
 ==========================
 
 Release 1.2 adds clusters of general spare cells to the bank, the sequencer
-and the top (doc/plan.rst, "Spare cells"). Three rebuilds of the whole design
-decided where they go and when. Each ran ``make -j2 rebuild-levels
-NUM_THREADS=4`` on the working tree; the figures come from the flow's stage
-logs, ``make hold-buffers`` and ``make spare-report``.
+and the top (doc/plan.rst, "Spare cells"). Placement runs of each level
+(``flow/place.tcl`` alone, at 4 threads) and three rebuilds of the whole
+design decided where they go and when. Each rebuild ran ``make -j2
+rebuild-levels NUM_THREADS=4`` on the working tree; the figures come from the
+flow's stage logs, ``make hold-buffers`` and ``make spare-report``.
 
 Placed before the repairs
 -------------------------
@@ -26,7 +27,7 @@ smaller gate sizes.
 Spare flops away from the registers
 -----------------------------------
 
-In the second rebuild each spare flop stood in its cluster. On the top, the
+In the first rebuild each spare flop stood in its cluster. On the top, the
 clusters of the channels and the east strip lay up to 185 um from the nearest
 register. The tree builder gave those 38 flops 30 clock buffers of their own
 and delayed the whole register tree to match them, and the hold repair then
@@ -64,7 +65,7 @@ A replay of the top's clock tree stage on the same placement with the spare
 flops' clocks cut built the register tree with 51 buffers, against 81 with
 them. Each spare flop now stands beside the ungated register that it follows
 in its chain, and only clusters with such a register within 50 um get flops,
-as many in all as the netlist's proportions give. The third rebuild, whose
+as many in all as the netlist's proportions give. The second rebuild, whose
 figures are in the last column, is the base of release 1.2. The bank ends
 with 669 hold buffers and the sequencer with 94 (release 1.1: 552 and 38),
 both far below half of release 1.0's.
@@ -96,6 +97,25 @@ both far below half of release 1.0's.
      - 38 in 6 clusters
      - 39.89 um2
      - 55.5 um
+
+Fewer spare flops in the sequencer
+----------------------------------
+
+The sequencer's spares of the second rebuild took 0.128 mW of its 23.61 mW
+(sign-off's power check on the workload, ``instances.tsv``), almost all of it
+the clock power of its 92 spare flops, and the sequencer read 0.18 mW above
+release 1.0's 23.43 mW. A third rebuild gave it 12 um2 of spares instead of
+45 um2. That changed the sequencer's placement and thereby its abstract, and
+the top, placed again on that abstract, got a register tree 9 levels deep at
+a mean of 632 ps at the clock tree stage (the second rebuild: 514 ps), 606 ps
+still after routing and the routed repair, above the 595 ps insertion limit,
+with setup at -35.9 ps. A replay of the top's clock tree stage on the same
+placement with release 1.1's sequencer views built the same tree, so the
+placement, not the view, set it. The rebuild was stopped before the top's
+closing repair and the sequencer went back to 45 um2, which rebuilds the
+second rebuild's layouts exactly. How the top's register tree depends on its
+placement is not traced, and the sequencer's power stays above release 1.0's
+(README, open items).
 
 Not checked here: sign-off of these layouts, which the record run of the base
 does, and whether a patch at the partitions could use their spares, since no
