@@ -76,6 +76,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n comes from outside the block, unrelated to clk"
 
+# The functional constraints cut setup from the scan inputs, which carry no
+# data while scan_en is 0, so the search takes them as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "with scan_en held at 0 every scan flop takes D, so scan_in reaches no register or output in this mode: equiv and rtl prove the netlist with scan_in free, and the shift mode times these paths"
+
 # Hardened partitions, as in the base
 [[macro]]
 name = "wab_bank"
