@@ -187,3 +187,4 @@ FORCE:
 -include flow/eco_top.mk
 -include flow/views.mk
 include eco/error_mask.mk
+-include flow/eco_mask.mk

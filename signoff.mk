@@ -28,8 +28,17 @@ OWN_CHECKS := vt-wab_bank vt-wab_seq vt-wab_top fourstate-rtl fourstate-netlist 
 # on the base's routed top, and gets the base's own checks and two more.
 SIGNOFF_LEVELS := $(LEVELS) wab_top_eco
 ECO_TARGETS ?= final-top-eco equiv-top-eco
+# The error mask revisions' own equivalence runs (equiv-top-error-mask and
+# equiv-top-eco-error-mask) end undecided, so they stay out of the rebuild.
+MASK_TARGETS ?= final-top-error-mask final-top-eco-error-mask timing-top-error-mask timing-top-eco-error-mask
 OWN_CHECKS += vt-wab_top_eco fourstate-netlist-eco scan-wab_top_eco flat-timing-eco clock-tree-eco \
 	eco-pins eco-changes
+
+# The two revisions with the error mask, each made by a metal-only change on
+# the routed layout of the base or of the change order
+SIGNOFF_LEVELS += wab_top_error_mask wab_top_eco_error_mask
+OWN_CHECKS += $(foreach revision,wab_top_error_mask wab_top_eco_error_mask,vt-$(revision) fourstate-netlist-$(revision) \
+	scan-$(revision) flat-timing-$(revision) clock-tree-$(revision) eco-changes-$(revision)) eco-pins-wab_top_eco_error_mask
 
 .PHONY: signoff own-checks own-faults rebuild-levels $(addprefix own-,$(OWN_CHECKS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -68,7 +77,7 @@ endef
 
 # The partitions are judged side by side, then the base top beside its
 # revision: the top's runs take most of the time, its drc above all.
-SIGNOFF_GROUPS ?= wab_bank,wab_seq wab_top,wab_top_eco
+SIGNOFF_GROUPS ?= wab_bank,wab_seq wab_top,wab_top_eco wab_top_error_mask,wab_top_eco_error_mask
 comma := ,
 
 signoff:
@@ -84,16 +93,17 @@ own-checks:
 	$(print_summary)
 
 # Synthesis, placement and the routing stages, one level after another, then
-# the top's revision on the base's routed top
+# the top's revision on the base's routed top, then the error mask on both
 rebuild-levels:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
-	@for target in $(FINAL_TARGETS) $(ECO_TARGETS); do \
+	@for target in $(FINAL_TARGETS) $(ECO_TARGETS) $(MASK_TARGETS); do \
 		$(MAKE) --no-print-directory -n $$target > /dev/null 2>&1 \
 			|| { echo "rebuild: the flow has no stage $$target, so no level reaches its final layout"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory $(FINAL_TARGETS)
 	$(MAKE) --no-print-directory $(ECO_TARGETS)
+	$(MAKE) --no-print-directory $(MASK_TARGETS)
 
 # The sign-off command on one level. Only SIGNOFF PASS counts, since OPEN and
 # PARTIAL end with exit 0 too.
@@ -237,6 +247,69 @@ eco-port-slack:
 			> $(ECO_OWN)/port_slack/$${level}_$$corner.log 2>&1 || status=1; \
 		grep -h '^port slack\|^Error' $(ECO_OWN)/port_slack/$${level}_$$corner.log; \
 	done; done; exit $$status
+
+# The error mask revisions' own checks
+# Each revision with the mask gets the checks of the layout it was made from,
+# on its own netlist, in a folder of links like the change order's. Its
+# changes are counted against that layout.
+# revision, base revision, functional mode of the flat checks
+define mask_checks
+$(1)_OWN = $$(OWN)/$(1)
+FINAL_NETLIST_$(1) ?= $$(FINAL_DIR)/$(1)/final/final.v
+
+.PHONY: $(1)-levels
+$(1)-levels:
+	@rm -rf $$($(1)_OWN)/levels
+	@mkdir -p $$($(1)_OWN)/levels/final $$($(1)_OWN)/levels/signoff
+	@ln -s $$(abspath $$(FINAL_DIR)/$(1)) $$($(1)_OWN)/levels/final/wab_top
+	@ln -s $$(abspath $$(SIGNOFF_OUT)/$(1)) $$($(1)_OWN)/levels/signoff/wab_top
+	@for level in wab_bank wab_seq; do \
+		ln -s $$(abspath $$(FINAL_DIR))/$$$$level $$($(1)_OWN)/levels/final/$$$$level; \
+		ln -s $$(abspath $$(SIGNOFF_OUT))/$$$$level $$($(1)_OWN)/levels/signoff/$$$$level; \
+	done
+
+own-vt-$(1):
+	@$$(MAKE) --no-print-directory own-vt-wab_top FINAL_NETLIST_wab_top=$$(FINAL_NETLIST_$(1)) OWN=$$($(1)_OWN)
+
+own-fourstate-netlist-$(1):
+	@$$(MAKE) --no-print-directory own-fourstate-netlist FINAL_NETLIST_wab_top=$$(FINAL_NETLIST_$(1)) OWN=$$($(1)_OWN)
+
+own-scan-$(1):
+	@$$(MAKE) --no-print-directory own-scan-wab_top FINAL_NETLIST_wab_top=$$(FINAL_NETLIST_$(1)) OWN=$$($(1)_OWN)
+
+own-flat-timing-$(1): $(1)-levels
+	@mkdir -p $$($(1)_OWN)/flat_timing
+	@status=0; for mode in $(3) shift; do for corner in slow fast; do \
+		env LEVEL=wab_top FINAL_DIR=$$($(1)_OWN)/levels/final SIGNOFF_DIR=$$($(1)_OWN)/levels/signoff \
+			REPORT_DIR=$$($(1)_OWN)/flat_timing MODE=$$$$mode CORNER=$$$$corner $$(TIMER_COMMAND) scripts/flat_timing.tcl \
+			> $$($(1)_OWN)/flat_timing/$$$${mode}_$$$$corner.log 2>&1 || status=1; \
+		grep -h '^flat timing\|^Error' $$($(1)_OWN)/flat_timing/$$$${mode}_$$$$corner.log; \
+	done; done; exit $$$$status
+
+own-clock-tree-$(1): $(1)-levels
+	@mkdir -p $$($(1)_OWN)/clock_tree
+	@status=0; for corner in slow fast; do \
+		env LEVEL=wab_top FINAL_DIR=$$($(1)_OWN)/levels/final SIGNOFF_DIR=$$($(1)_OWN)/levels/signoff \
+			REPORT_DIR=$$($(1)_OWN)/clock_tree MODE=$(3) CORNER=$$$$corner $$(TIMER_COMMAND) scripts/clock_tree_report.tcl \
+			> $$($(1)_OWN)/clock_tree/$(3)_$$$$corner.log 2>&1 || status=1; \
+		grep -h '^clock tree\|^Error' $$($(1)_OWN)/clock_tree/$(3)_$$$$corner.log; \
+	done; exit $$$$status
+
+own-eco-changes-$(1):
+	@mkdir -p $$($(1)_OWN)
+	@$$(PYTHON) scripts/eco_check.py changes --def $$(FINAL_DIR)/$(1)/final/final.def --netlist $$(FINAL_NETLIST_$(1)) \
+		--base-def $$(FINAL_DIR)/$(2)/final/final.def --base-netlist $$(FINAL_DIR)/$(2)/final/final.v \
+		--partition wab_bank=$$(FINAL_NETLIST_wab_bank) --partition wab_seq=$$(FINAL_NETLIST_wab_seq) \
+		--json $$($(1)_OWN)/changes.json --list $$($(1)_OWN)/changes.txt
+endef
+
+MASK_REVISIONS := wab_top_error_mask wab_top_eco_error_mask
+$(eval $(call mask_checks,wab_top_error_mask,wab_top,func))
+$(eval $(call mask_checks,wab_top_eco_error_mask,wab_top_eco,eco_func))
+
+own-eco-pins-wab_top_eco_error_mask:
+	@$(PYTHON) scripts/eco_check.py pins --def $(FINAL_DIR)/wab_top_eco_error_mask/final/final.def \
+		--base-def $(FINAL_DIR)/wab_top/final/final.def
 
 # Each check on a bad input, which it must fail with the message given
 

@@ -1278,3 +1278,129 @@ smaller and moved west to the east strip's last M5 straps, where the supply
 rails are strongest, and the base's hold buffers come out of the chains that
 now run short of setup. The count of changed instances is about 1,270 of
 182,616 in the final netlists, partitions included, or 0.7%.
+
+Error mask ECO
+==============
+
+The error mask revisions (``wab_top_error_mask`` on the base's routed top,
+``wab_top_eco_error_mask`` on the change order's) add config register 2,
+``ERROR_MASK``, by a metal-only ECO. Every cell of the start layout, fill
+included, keeps its place, and the new logic is made of the general spare
+cells that the top already holds. The RTL change is a patch in ``eco/``
+(``interface.rst`` specifies the register). Synthesis of the patched RTL is
+only the reference for the equivalence checks.
+
+The patch has four parts. Each sticky error bit ``error_q[i]`` is masked at
+an early term of its set event, on the pins of its own cone (cells whose
+outputs reach only that bit), so that no other logic sees the mask. The
+stage finds these terms by their function, not their names: it evaluates
+every net behind the write front end's input registers as a truth table
+over those registers, and for each candidate pin it proves over every value
+of the cone's inputs that the bit keeps its next state while the mask is 0,
+and that with the mask at 1 no event sets it. The later logic of the cone
+(the epoch compare, the count of held records) is left free in that proof.
+A mask flop holds each bit, with ``D = rst_q && (mask_write ? cfg_value[i]
+: mask_q[i])`` made from an ``AO22`` (or an ``AOI22`` or ``AOI21`` where a
+cluster has no ``AO22`` left) and a ``NOR2`` with the inverted reset. The
+``SDFHx1`` has only ``QN``, which is the inverted mask that the gates at the
+masked terms need. The decode of ``cfg_valid`` and of ``cfg_register == 2``
+gives the mask write, and register 2 no longer sets ``stat_error[2]``
+because the term of bit 2's cone that already takes out registers 0 and 1
+(``reg[3:1] == 0``) widens to ``reg[3:2] == 0 && reg[1:0] != 3``.
+
+.. list-table:: Masked terms (base of release 1.2)
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bit
+     - Term
+     - Why there
+   * - 0, stale epoch
+     - ``taken && is_record``, inverted
+     - the epoch compare arrives last
+   * - 1, seed busy
+     - ``empty``, where it enters the bit's cone from the held count
+     - ``seed_write`` comes from single-strength gates at the config
+       logic, and the way through a spare cluster and back costs more there
+   * - 2, config register
+     - ``cfg_valid``, inverted
+     - the register compare stays off this path
+   * - 3, bad close
+     - ``taken && is_close``, inverted
+     - the epoch compare arrives last
+
+The spares are picked by cost, in units that each go into one cluster, or
+two that stand within 30 um: the ``cfg_valid`` decode, the register 2
+compare with the mask write, each mask flop with its next state, and the
+gates at each masked term. An ``AOI21`` with one input left on its tie cell
+is a ``NAND2``, and the other kinds stand in for each other in the same way,
+so that a cluster's few gates of each kind go further. Nets that the patch
+loads are taken from copies that the base's repair left along the die, the
+strongest and nearest that keep 40 ps of setup slack after the new load.
+The config logic's own decode of ``cfg_valid`` is a chain of
+single-strength gates, and the patch never loads it from another cluster.
+A new net longer than 50 um gets the spare buffer of its driver's cluster.
+
+Only the changed nets are routed again, and no other wire moves. The
+router rips up neighbouring signal nets whatever their wire type, so the
+stage writes the patched layout as DEF with the changed nets unrouted, and
+a scratch session reads it, turns every other net into a special net with
+its wires as special shapes, and routes the changed nets alone. Their
+wiring is then spliced into the patched DEF, which becomes the revision's
+database. A spare that the router finds no way into (its output never had a
+net, so other wires may cover it), or one beside which violations remain,
+is left out, and the stage starts again.
+
+``make error-mask-layouts`` builds both revisions: the reference synthesis,
+the stage, the base's final stage, the merged GDS, the error bits' timing on
+both extractions and the equivalence with the patched RTL. The stage's
+folder holds the change list (``changes.txt``: each spare with its master
+and function, each pin with the net that it now takes, each net whose pins
+changed) and the rerouted nets with their layers (``rerouted.txt``).
+
+On the base of release 1.2 both revisions take the same patch: 42 spares in
+four clusters (``spare_c3`` and ``spare_c10`` west of the config logic,
+``spare_c1`` and ``spare_c11`` east of it, 55 to 110 um away), 72 nets
+rerouted on M2 to M7 with 3.7 mm of wire. Sign-off with ``--only
+frozen,equiv,rtl,timing`` on each revision gives:
+
+.. list-table:: Error mask revisions, sign-off on the base of release 1.2
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - ``wab_top_error_mask``
+     - ``wab_top_eco_error_mask``
+   * - frozen (base layers, clock tree, ports, pins, outline)
+     - pass, 0 cells added, removed, moved or resized; 72 nets rerouted
+     - pass, the same
+   * - equiv, rtl
+     - pass
+     - pass
+   * - Setup, SS
+     - -43.0 ps, ``mask_q[2]`` to ``error_q[2]``; -2.8 ps at ``mask_q[3]``
+     - -43.0 ps, the same paths
+   * - Hold
+     - +6.7 ps
+     - +6.7 ps
+   * - Slew
+     - 15 pins over 320 ps at SS, worst 523 ps
+     - the same
+
+The project's own equivalence job (``make equiv-top-error-mask``) ends
+without an answer on both revisions: it finds no partner for the four mask
+flops among the top's 38 spare flops, and so leaves the error bits
+uncompared. Sign-off's ``equiv`` and ``rtl`` prove both revisions.
+
+The patch does not close. The nearest clusters stand 55 um and more from
+the config logic, and the top's spare flops stand only in six clusters,
+beside registers of the base, so that the mask flops are 30 to 150 um from
+the gates that read them. A single-strength spare drives such a route with
+up to 523 ps of slew (the QN of ``mask_q[2]``, 150 um to its gate at the
+masked term), and the mask write runs 131 um from the compare to the flops
+through the one buffer of its cluster. Every other end of the 6,348 meets
+setup and hold at both corners, the base's paths that the patch loads
+included (``error_q[0]`` keeps +22.8 ps on sign-off's extraction), and only
+the 72 changed nets moved. A cluster of spares with flops within about
+20 um of the config logic, or spare gates of drive strength 4, would let the
+same stage close.

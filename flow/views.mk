@@ -116,6 +116,12 @@ $(eval $(call handoff_views,base,wab_top,constraints/wab_top_func.sdc,constraint
 $(eval $(call handoff_views,eco,wab_top_eco,constraints/wab_top_eco_func.sdc,constraints/wab_top_shift.sdc,\
 	signoff/wab_top_eco.toml,constraints/wab_top_eco_flow.sdc))
 
+# The error mask revisions keep their base's constraints.
+$(eval $(call handoff_views,error_mask,wab_top_error_mask,constraints/wab_top_func.sdc,constraints/wab_top_shift.sdc,\
+	signoff/wab_top_error_mask.toml,constraints/wab_top_flow.sdc))
+$(eval $(call handoff_views,eco_error_mask,wab_top_eco_error_mask,constraints/wab_top_eco_func.sdc,\
+	constraints/wab_top_shift.sdc,signoff/wab_top_eco_error_mask.toml,constraints/wab_top_eco_flow.sdc))
+
 # The checks on bad copies of the base's views. Every copy is made of links,
 # so a changed file is written anew and never through its link.
 VIEWS_FAULTS := $(VIEWS_WORK)/faults
