@@ -998,6 +998,9 @@ flop's Liberty also defines its SI check without a condition, which case
 analysis does not remove, and each partition's view carries that check to its
 ``scan_in`` pins. The functional constraints therefore cut setup from the
 ``scan_in`` ports and keep hold, and the shift mode times these paths in full.
+Sign-off's crossing search then takes the scan inputs as asynchronous in the
+functional mode, so the top's configurations list them there as a static
+crossing with the same reason.
 Without the cut, their slack followed the top's register tree, from which the
 input budget counts, while the partitions capture on another branch of the
 trunk: that cost release 1.1 8.1 of the 9.9 ps that its worst functional end

@@ -80,3 +80,7 @@ release-11,2026-12-26,7b8f968,wab_bank,signoff,10.7,,4.9,,0,5117.1,27499,"releas
 release-11,2026-12-26,7b8f968,wab_seq,signoff,16.6,,3.7,,0,5149.2,24427,"release 1.1; SIGNOFF PASS, 29 checks; 38 hold buffers; IR 0.85% / 0.93%; 23.42 mW"
 release-11,2026-12-26,7b8f968,wab_top,signoff,7.2,,7.2,,0,2880.4,23574,"release 1.1; SIGNOFF PASS, 30 checks; 2,892 hold buffers; IR 1.30% / 1.35%; 233.59 mW; own checks pass in the same run: flat +4.9 / +4.3 ps, flat skew 45.9 / 35.7 ps"
 release-11,2026-12-26,7b8f968,wab_top_eco,signoff,7.4,,6.1,,0,2885.5,23573,"release 1.1; SIGNOFF PASS, 31 checks; 576 of 158,028 instances changed (0.36%); final DEFs of all four equal the record run's build"
+base-12,2026-12-26,63f5284,wab_bank,signoff,18.3,,3.1,,0,5145.7,27603,"release 1.2 base with spare cells: make signoff --record on the working build; SIGNOFF PASS, 28 checks; 669 hold buffers; IR 0.57%; 46.19 mW (release 1.0: 46.16); 104 spares, 9.80 um2, placed 52.96%"
+base-12,2026-12-26,63f5284,wab_seq,signoff,2.4,,3.0,,0,5208.2,24854,"release 1.2 base; SIGNOFF PASS, 28 checks; 94 hold buffers; IR 0.98%; 23.61 mW (release 1.0: 23.43), 0.128 mW of it the spares; 208 spares, 44.96 um2, placed 52.60%"
+base-12,2026-12-26,b20286f,wab_top,signoff,17.9,,6.7,,0,2944.8,24272,"release 1.2 base; SIGNOFF PASS, 29 checks; 2,844 hold buffers; IR 1.37%; 234.93 mW; 342 spares, 39.89 um2; own checks pass: flat +16.2 / +4.1 ps, flat skew 45.8 / 35.3 ps"
+base-12,2026-12-26,b20286f,wab_top_eco,signoff,17.9,,6.7,,0,2950.8,24271,"release 1.2 base; SIGNOFF PASS, 30 checks; 235.69 mW; 588 of 159,569 instances changed (0.37%); pins and clock tree as the base"

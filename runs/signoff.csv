@@ -26,18 +26,18 @@ wab_bank,bench_same_cycle_write_read,134
 wab_bank,bench_seed_open_applied,6
 wab_bank,bench_seed_open_packets,8
 wab_bank,bench_write_rate_pct,100
-wab_bank,cell_area_um2,5117.13
+wab_bank,cell_area_um2,5145.66
 wab_bank,core_area_um2,24020.7
 wab_bank,die_area_um2,24736.7
 wab_bank,excepted_endpoints,0
 wab_bank,exceptions,2
-wab_bank,hold_slack_ns,0.004876
+wab_bank,hold_slack_ns,0.003075
 wab_bank,period_ns,0.909
-wab_bank,power_mw,46.0534
-wab_bank,setup_slack_ns,0.010662
+wab_bank,power_mw,46.1938
+wab_bank,setup_slack_ns,0.01826
 wab_bank,synth_cells,22053
-wab_bank,timed_endpoints,39134
-wab_bank,wire_length_um,248513
+wab_bank,timed_endpoints,39150
+wab_bank,wire_length_um,248887
 wab_seq,bench_backpressure_drain_rate_pct,57
 wab_seq,bench_backpressure_write_rate_pct,61
 wab_seq,bench_bank0_reads_lookup_rate_pct,72
@@ -65,18 +65,18 @@ wab_seq,bench_same_cycle_write_read,134
 wab_seq,bench_seed_open_applied,6
 wab_seq,bench_seed_open_packets,8
 wab_seq,bench_write_rate_pct,100
-wab_seq,cell_area_um2,5149.19
+wab_seq,cell_area_um2,5208.18
 wab_seq,core_area_um2,10922.1
 wab_seq,die_area_um2,11379
 wab_seq,excepted_endpoints,0
 wab_seq,exceptions,2
-wab_seq,hold_slack_ns,0.003745
+wab_seq,hold_slack_ns,0.003017
 wab_seq,period_ns,0.909
-wab_seq,power_mw,23.4232
-wab_seq,setup_slack_ns,0.016554
+wab_seq,power_mw,23.6087
+wab_seq,setup_slack_ns,0.002411
 wab_seq,synth_cells,21270
-wab_seq,timed_endpoints,40560
-wab_seq,wire_length_um,218587
+wab_seq,timed_endpoints,40744
+wab_seq,wire_length_um,218694
 wab_top,bench_backpressure_drain_rate_pct,57
 wab_top,bench_backpressure_write_rate_pct,61
 wab_top,bench_bank0_reads_lookup_rate_pct,72
@@ -105,19 +105,19 @@ wab_top,bench_same_cycle_write_read,134
 wab_top,bench_seed_open_applied,6
 wab_top,bench_seed_open_packets,8
 wab_top,bench_write_rate_pct,100
-wab_top,cell_area_um2,2880.44
+wab_top,cell_area_um2,2944.75
 wab_top,core_area_um2,182995
 wab_top,die_area_um2,184994
-wab_top,excepted_endpoints,2
-wab_top,exceptions,5
-wab_top,hold_slack_ns,0.007193
-wab_top,max_delays_ns,1.37626
+wab_top,excepted_endpoints,14
+wab_top,exceptions,6
+wab_top,hold_slack_ns,0.006726
+wab_top,max_delays_ns,1.3646
 wab_top,period_ns,0.909
-wab_top,power_mw,233.592
-wab_top,setup_slack_ns,0.007153
+wab_top,power_mw,234.926
+wab_top,setup_slack_ns,0.017852
 wab_top,synth_cells,4766
-wab_top,timed_endpoints,15049
-wab_top,wire_length_um,1.30156e+06
+wab_top,timed_endpoints,15113
+wab_top,wire_length_um,1.31111e+06
 wab_top_eco,bench_backpressure_drain_rate_pct,57
 wab_top_eco,bench_backpressure_write_rate_pct,61
 wab_top_eco,bench_bank0_reads_lookup_rate_pct,72
@@ -146,16 +146,16 @@ wab_top_eco,bench_same_cycle_write_read,134
 wab_top_eco,bench_seed_open_applied,6
 wab_top_eco,bench_seed_open_packets,8
 wab_top_eco,bench_write_rate_pct,100
-wab_top_eco,cell_area_um2,2885.45
+wab_top_eco,cell_area_um2,2950.8
 wab_top_eco,core_area_um2,182995
 wab_top_eco,die_area_um2,184994
-wab_top_eco,excepted_endpoints,2
-wab_top_eco,exceptions,5
-wab_top_eco,hold_slack_ns,0.006123
-wab_top_eco,max_delays_ns,1.37637
+wab_top_eco,excepted_endpoints,14
+wab_top_eco,exceptions,6
+wab_top_eco,hold_slack_ns,0.006711
+wab_top_eco,max_delays_ns,1.3646
 wab_top_eco,period_ns,0.909
-wab_top_eco,power_mw,234.352
-wab_top_eco,setup_slack_ns,0.007432
+wab_top_eco,power_mw,235.688
+wab_top_eco,setup_slack_ns,0.01785
 wab_top_eco,synth_cells,4766
-wab_top_eco,timed_endpoints,15049
-wab_top_eco,wire_length_um,1.33693e+06
+wab_top_eco,timed_endpoints,15113
+wab_top_eco,wire_length_um,1.34718e+06
