@@ -10,11 +10,17 @@ are forwarded to media, in at most 8 cycles. The block is built in ASAP7 at
 `wab_seq` and `wab_top`, about 114,000 cells and 26 SRAM macros. It ships in two
 revisions: the base, and a change order built as an ECO on the base's routed
 top, which gives the host inputs 52% of the period instead of 40% and moves the
-media write bus to the north half of the east edge.
+media write bus to the north half of the east edge. From release 1.2 on, every
+level carries clusters of general spare cells, and two more revisions of the
+top add an error mask register by a metal-only ECO on the routed base and on
+the routed change order.
 
 | Base | Change order |
 |---|---|
 | <img src="doc/images/wab_top_routed.png" alt="Routed base top: four banks around the spine, the sequencer east of them, media write pins on the south half of the east edge" width="100%"> | <img src="doc/images/wab_top_eco_routed.png" alt="Routed change order top: the same layout with the media write pins on the north half of the east edge" width="100%"> |
+
+The pictures show the routed tops of release 1.2's base (`make
+picture-routed` on the build of the base's record, `runs/base_1_2.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); [doc/index.rst](doc/index.rst) lists the
@@ -24,78 +30,109 @@ are in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.1 is signed off** at commit `7b8f968` (tag `v1.1`): release
-1.0's function with the hold fixing recovered. One `make -j2 signoff
-NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` in a clean checkout
-of that commit, with an empty build folder, rebuilt every level and the
-change order to GDS in 25 minutes, ran the sign-off command with `--release`
-on all four configurations and then every own check, and passed in 1 hour
-44 minutes (`runs/release_1_1.rst`, `runs/signoff/`). Every figure below
-comes from that run unless a row names another; it found every figure of
-the committed record again, and its final DEFs equal those of the record
-run's build. Release 1.0 stays at commit `6c353b5` (tag `v1.0`,
-`runs/release.rst`). Commits after `7b8f968` change records and documents
-only.
+| Release | Commit | Contents | State |
+|---|---|---|---|
+| 1.0 | `6c353b5` | base and change order | signed off (`runs/release.rst`) |
+| 1.1 | `7b8f968` | 1.0's function, hold fixing recovered | signed off (`runs/release_1_1.rst`) |
+| 1.2 | not yet | spare cells in every level, error mask revisions | in progress, see below |
 
-The flow and layout constraints changed since release 1.0, the RTL and the
-bench did not (`runs/recovery.rst`):
+A release is built from a clean clone checked out at its commit (`git
+checkout 7b8f968`, say), with an empty build folder: `make -j2 signoff
+NUM_THREADS=4 SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` rebuilds every
+level and revision to GDS, runs the sign-off command with `--release` on
+each configuration against the record committed with it, and then every
+own check.
 
-- scan chains are stitched by clock branch, then by location;
-- every hold repair pads only the ends that miss its margin;
-- the flat check counts output budgets from the top's sign-off register,
-  and the top's output pads are the measured 12.0 ps (setup) and 0.45 ps
-  (hold);
-- the top's routed repair keeps 34 ps, the measured gap between the two
-  extractions.
+**Release 1.1 is signed off** at commit `7b8f968`: release 1.0's function
+with the hold fixing recovered. That command in a clean checkout of the
+commit rebuilt every level and the change order to GDS in 25 minutes and
+passed in 1 hour 44 minutes (`runs/release_1_1.rst`, `runs/signoff/`). The
+table under "Targets and results" gives its figures. Commits after
+`7b8f968` belong to release 1.2.
 
-| Level | Sign-off | Setup at SS | Hold | Hold buffers | Cell area | Power |
-|---|---|---|---|---|---|---|
-| `wab_bank` | **SIGNOFF PASS** | +10.7 ps | +4.9 ps | 552 | 5,117 um2 | 46.05 mW |
-| `wab_seq` | **SIGNOFF PASS** | +16.6 ps | +3.7 ps | 38 | 5,149 um2 | 23.42 mW |
-| `wab_top` | **SIGNOFF PASS** | +7.2 ps | +7.2 ps | 2,892 | 2,880 um2 | 233.6 mW |
-| `wab_top_eco` (change order) | **SIGNOFF PASS** | +7.4 ps | +6.1 ps | 2,892 | 2,885 um2 | 234.4 mW |
+### Release 1.2, in progress
 
-Release 1.0 for comparison: hold buffers 4,305 / 3,843 / 8,691 / 8,069,
-cell area 5,371 / 5,432 / 3,484 / 3,447 um2, power 46.16 / 23.43 / 236.3 /
-237.0 mW (bank, sequencer, top, change order).
+Figures in this section come from the record run of the base on the working
+build (`make -j2 signoff ... SIGNOFF_OPTIONS=--record`, partitions at
+`63f5284`, the top and the change order at `b20286f`, which differ only in
+files that the partitions do not read; `runs/base_1_2.rst`) and from the
+error mask stage's runs (`doc/plan.rst`, "Error mask ECO").
 
-Every own check passed in the same run, for both revisions: flat timing
-across the levels, the flat clock tree, SLVT share, four-state reset, scan
-flush of all twelve chains, the revision's pin sides and its changed
-instances. Every target of both revisions is met at every level.
+Closed:
+
+- **Spare cells** in every level (`runs/spare_cells.rst`, plan "Spare
+  cells"): clusters of flops, NAND2, NOR2, inverters, AOI21/OAI21, AOI22,
+  AO22, XOR2 and buffers in each netlist's proportions, placed after the
+  placement's repair so that every logic cell has a cluster within about
+  50 um. Spare flops are clocked from the ungated root beside a register and
+  stitched into the scan chains.
+
+  | Level | Clusters | Cells | Flops | Area | Pitch | Placed utilization |
+  |---|---|---|---|---|---|---|
+  | `wab_bank` | 8 | 104 | 8 | 9.80 um2 | 37.5 um | 52.92% before, 52.96% with |
+  | `wab_seq` | 4 | 208 | 92 | 44.96 um2 | 33.8 um | 52.19% before, 52.60% with |
+  | `wab_top` | 19 | 342 | 38 | 39.89 um2 | 45.4 um | (no limit) |
+
+- **The base with spares, re-signed off:** all four configurations SIGNOFF PASS
+  and every own check passes (`runs/base_1_2.rst`, `runs/signoff/base_1_2/`).
+
+  | Level | Setup at SS | Hold | Hold buffers | Cell area | Power | IR drop |
+  |---|---|---|---|---|---|---|
+  | `wab_bank` | +18.3 ps | +3.1 ps | 669 | 5,146 um2 | 46.19 mW | 0.57% |
+  | `wab_seq` | +2.4 ps | +3.0 ps | 94 | 5,208 um2 | 23.61 mW | 0.98% |
+  | `wab_top` | +17.9 ps | +6.7 ps | 2,844 | 2,945 um2 | 234.9 mW | 1.37% |
+  | `wab_top_eco` | +17.9 ps | +6.7 ps | 2,844 | 2,951 um2 | 235.7 mW | 1.37% |
+
+  Flat timing +16.2 ps (SS) and +4.1 ps (FF), flat clock tree up to 514.5 ps
+  with 45.8 ps of skew, 588 of 159,569 instances changed by the change order
+  (0.37%). Every release 1.1 target is met but the power of the partitions
+  (open, below).
+
+- **The scan input finding:** the top's 9.9 ps fall at `scan_in[10]` came from
+  the port budget's reference register, 8.1 ps later in the top's register
+  tree, while the partition captures on the trunk
+  (`runs/scan_input_path.rst`). Scan inputs carry no data in the functional
+  mode, so its constraints cut their setup and keep hold, and sign-off lists
+  them as a static crossing there.
+- **The error mask** (config register 2, `doc/interface.rst`, "Error mask"):
+  the patch in `eco/`, the patched bench and model, and 14 own mutants that
+  the patched bench kills (`make error-mask-mutants`). Sign-off's design,
+  bench, coverage and mutants pass on the patched RTL (29 of 30, control 20
+  of 20), and CI runs them.
 
 Open:
 
-- The top keeps 2,678 hold buffers behind the host inputs. Their minimum
-  input delay of 0 counts from the reference register, whose clock gets no
-  pessimism removal against the capturing register's, so the whole derate
-  of both clock paths counts. Clocking the input registers earlier was not
-  tried (`runs/recovery.rst`).
-- The top's routed repair keeps 34 ps of setup margin, the largest measured
-  difference between its extraction and sign-off's (sign-off places the
-  coupling behind a long wire's resistance). Letting the closing repair
-  reroute long nets was not tried.
-- Scan hops between gated branches see about 18 ps of derate at FF; the
-  branches' mean arrivals lie within 3.8 ps, so the clock tree stage has
-  nothing to balance. 12 to 17 such hops a level are left.
-- The sequencer's power fell by 0.03% only, since its hold buffers sat on
-  scan paths; its wire length rose by 6.6% with the longer scan hops.
-- Sign-off still lists the `seed_q[6]` mutant as a survivor; the project's
-  own proof of its equivalence covers the bank alone, from its all-zero
-  start (`runs/mutants.rst`).
-- The partitions' own mutant draws pass their bars. Of their nine
-  survivors in the release 1.0 run, two are killed by the `epochs` bench
-  phases, five are proved equivalent by the project, one (a reorder buffer
-  valid bit stuck high) fails the bench only in four-state simulation, and
-  one (descriptor ring 1's read arbitration flop) has no test that the
-  specification's behaviour can show (`runs/mutants.rst`). Sign-off still
-  counts the last seven as survivors.
+- **The error mask revisions do not close timing.** The metal-only stage
+  (`flow/eco_mask.tcl`) builds both revisions from 42 spares in four
+  clusters and reroutes only the 72 changed nets (3.7 mm on M2 to M7 and V1
+  to V6). On both, sign-off's `frozen` (base layers, clock tree, ports,
+  pins, outline: no cell added, removed, moved or resized), `equiv` and `rtl`
+  pass, but setup misses by 43.0 ps at SS from a mask flop to `error_q[2]`
+  and 15 pins exceed the slew limit (`signoff/pending`). The top's spare
+  flops stand beside registers 60 to 95 um from the config logic, and
+  single-strength spares drive those routes. Spare flops near the config
+  logic, or spare gates of drive 4, are the next step. The project's own
+  equivalence job ends undecided on them, whole sign-off runs of the two
+  revisions were not made, and `make views` has not run since they were
+  added.
+- **Power of the partitions.** Release 1.1's targets ask for less power than
+  release 1.0 at every level. The tops meet it (234.9 and 235.7 mW against
+  236.3 and 237.0), the bank misses by 0.03 mW (46.19 against 46.16) and the
+  sequencer by 0.18 mW (23.61 against 23.43). The sequencer's 92 spare flops
+  take 0.128 mW of clock power, and the bank has 117 more hold buffers than
+  in release 1.1 at its SRAM inputs. Fewer sequencer spares moved the top's
+  register tree above its limit (`runs/spare_cells.rst`).
+- Release 1.2 itself: no release run yet.
+- From release 1.1, still open: the top's hold buffers behind the host
+  inputs (2,800 of 2,844 now), the routed repair's 34 ps margin, the derate
+  on scan hops between gated branches, sign-off's `seed_q[6]` survivor at
+  the top and the partitions' survivors (`runs/mutants.rst`).
 
 ## Targets and results
 
-Sign-off runs are those of release 1.1, `make signoff` at `7b8f968` from a
-clean checkout (`runs/signoff/`, `runs/release_1_1.rst`); own checks ran in
-the same run.
+This table is release 1.1's: `make signoff` at `7b8f968` from a clean
+checkout (`runs/signoff/`, `runs/release_1_1.rst`); own checks ran in the
+same run. Release 1.2's base figures are in its section above.
 "Base" covers the three levels, "change order" the revision of the top on the
 same partitions.
 
@@ -128,9 +165,10 @@ same partitions.
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the bench, coverage and mutants
-through the sign-off command, the bank through global placement with its
+through the sign-off command on the RTL and on the error mask's patched RTL,
+with the mask's own mutants, the bank through global placement with its
 floorplan check and an equivalence proof of the placed netlist, and the early
-constraint checks of every level (about 12 minutes on 15 cores).
+constraint checks of every level.
 
 | Command | What it does |
 |---|---|
@@ -138,9 +176,12 @@ constraint checks of every level (about 12 minutes on 15 cores).
 | `make place-bank`, `place-seq`, `place-top` | floorplan, power grid, scan and global placement |
 | `make final-bank`, `final-seq`, `layout-top` | clock tree, routing, fill, GDS and the partitions' views |
 | `make final-top-eco`, `equiv-top-eco` | the change order revision on the base's routed top, and its equivalence with the RTL |
+| `make error-mask-sources`, `error-mask-bench`, `error-mask-mutants` | the patched copy of the RTL, bench and model in `build/error_mask/`, sign-off's function checks on it, and the own mask mutants |
+| `make error-mask-layouts` | both error mask revisions: the patched RTL's reference synthesis, the metal-only stage, final files, GDS, timing and own equivalence |
+| `make spare-report` | each level's general spare cells: kinds, area, leakage and cluster pitch |
 | `make bench` | the bench runs in the simulator |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
-| `make signoff` | rebuilds every level and the change order from a clean checkout, runs the sign-off command on the four configurations, then the project's own checks |
+| `make signoff` | rebuilds every level and revision from a clean checkout, runs the sign-off command on the six configurations, then the project's own checks |
 | `make own-checks`, `make own-faults` | the project's own checks alone, and each of them on a bad input |
 | `make views` | the hand-off views of both revisions in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) |
 | `make picture-routed` | the pictures above |
@@ -166,7 +207,7 @@ never committed.
 | `protocol/` | the Murphi models of the protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode, and the change order's |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, change order and view stages |
-| `eco/` | RTL and test patches of the change order (none: its function is the base's) |
+| `eco/` | the error mask patch of the RTL, bench and model, and its make rules |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `runs/` | the run table (`runs.csv`), sign-off figures (`signoff.csv`, `signoff/`) and run records |
