@@ -130,7 +130,7 @@ SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--record`` on the working build of
 ``runs/signoff.csv`` at ``d80e64d``). The v1.0 setup at SS, hold at the
 worst corner, power, cell area and wire length are the release 1.0 record;
 the other v1.0 slacks come from ``signoff run --only slack`` on the v1.0
-layouts (a checkout of ``v1.0`` whose build folder held the saved v1.0
+layouts (a checkout of ``6c353b5`` whose build folder held the saved v1.0
 layouts). Instances are counted in the final DEFs without fill, tap and
 decap cells. Power falls least in the sequencer (0.03%): its hold buffers
 sat on scan hops, whose nets switch only as often as the flops before them,

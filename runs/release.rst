@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``6c353b5`` (tag ``v1.0``). We cloned it into an empty
+Release 1.0 is commit ``6c353b5``. We cloned it into an empty
 folder beside the specification's lock, with an empty build folder and an
 empty home, and ran::
 

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``7b8f968`` (tag ``v1.1``): release 1.0's function,
+Release 1.1 is commit ``7b8f968``: release 1.0's function,
 RTL and bench, with the hold fixing recovered (``runs/recovery.rst``). We
 cloned it into an empty folder beside the specification's lock, with an
 empty build folder and an empty home, and ran::
