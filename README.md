@@ -106,15 +106,20 @@ Open:
   (`flow/eco_mask.tcl`) builds both revisions from 42 spares in four
   clusters and reroutes only the 72 changed nets (3.7 mm on M2 to M7 and V1
   to V6). On both, sign-off's `frozen` (base layers, clock tree, ports,
-  pins, outline: no cell added, removed, moved or resized), `equiv` and `rtl`
-  pass, but setup misses by 43.0 ps at SS from a mask flop to `error_q[2]`
-  and 15 pins exceed the slew limit (`signoff/pending`). The top's spare
-  flops stand beside registers 60 to 95 um from the config logic, and
-  single-strength spares drive those routes. Spare flops near the config
-  logic, or spare gates of drive 4, are the next step. The project's own
-  equivalence job ends undecided on them, whole sign-off runs of the two
-  revisions were not made, and `make views` has not run since they were
-  added.
+  pins, outline: no cell added, removed, moved or resized), `equiv` and
+  `rtl` pass, but setup misses by 43.0 ps at SS from a mask flop to
+  `error_q[2]` and 15 pins exceed the slew limit (`signoff/pending`). The
+  top's spare flops stand beside registers 60 to 95 um from the config
+  logic, and single-strength spares drive those routes. Spare flops near the
+  config logic, or spare gates of drive 4, are the next step. Whole sign-off
+  runs of both revisions on the working build, with the configurations of
+  `b20286f`, passed every check that had ended when this was written, the
+  patched bench's gate simulation of each revision's netlist, lvs, frozen
+  and power among them, with slack and electrical OPEN on their pending
+  rows; drc and ir were still running, so neither run has a verdict here.
+  The project's own equivalence job ends undecided on both revisions, and
+  `make views` was not run for them (a start was stopped to leave memory to
+  those runs).
 - **Power of the partitions.** Release 1.1's targets ask for less power than
   release 1.0 at every level. The tops meet it (234.9 and 235.7 mW against
   236.3 and 237.0), the bank misses by 0.03 mW (46.19 against 46.16) and the
