@@ -1194,6 +1194,34 @@ proportions give. Spare gates and tie cells are kept from repair, while the
 flops stay free because the clock tree builder does not accept a flop that
 it may not touch.
 
+The cover alone puts clusters in the middle of the channels, which reach the
+most bins but few cells: at the top, two clusters in the channels between the
+banks had no logic cell within 50 um, while the config registers' next-state
+logic, where a change to a control register lands, stood 43 um from the
+nearest cluster. The top therefore names its config registers as an anchor
+(``spare_anchors``, ``u_config.*`` with four clusters): the register nearest
+to all the others of the block (its medoid, ``seed_q[3]``) takes four
+clusters of its own in the bins nearest to it, ahead of the cover, and their
+spare flops stand beside the config registers on the ungated tree. That
+logic hugs ``u_bank2``'s south edge, where the wires to the partition's pins
+crowd M2 and M3: clusters in the bins along the edge left the ECO's router
+with shorts between its new nets that it could not mend, so the anchor's
+bins keep 10 um from every partition (``spare_anchor_clearance``).
+
+A spare gate's inputs are routed to its tie cell, but its output is open, so
+the base's router may run other wires over it. In the top's spine every M2
+track over some of the anchor clusters' outputs carried a long wire, and the
+error mask ECO, which holds every other wire, found no access point on them.
+Before its first global route the top therefore puts an obstruction on the
+M2 track nearest each spare gate's output, over the pin's width, and one on
+the M3 track nearest its middle, over two M2 pitches to either side
+(``flow/spare_access.tcl``), and holds the spare gates in place (``FIRM``)
+from then on, so that no later legalization moves one off its boxes. The 504
+obstructions stay in the routed database as the reservation for a later
+change, whose router takes them off before it routes. Boxes of five M3
+pitches by two tracks walled in the neighbours' pins (1,632 router
+violations); one track each routed clean.
+
 .. list-table:: Spare cells by level (base of release 1.2, ``make spare-report``)
    :header-rows: 1
    :widths: 11 8 10 31 12 9 9 10

@@ -2,7 +2,7 @@
 
 MASK_RTL ?= $(ERROR_MASK_DIR)/rtl
 MASK_SYNTH_DIR := $(BUILD)/wab_top_error_mask/synth
-MASK_SCRIPTS := flow/eco_mask.tcl flow/eco_mask_logic.tcl flow/eco_mask_route.tcl flow/eco_mask_splice.py \
+MASK_SCRIPTS := flow/eco_mask.tcl flow/eco_mask_logic.tcl flow/eco_mask_route.tcl flow/eco_mask_splice.py flow/spare_access.tcl \
 	flow/eco_mask_db.tcl flow/wab_top.tcl flow/kit.tcl flow/corners.tcl flow/top_views.tcl
 MASK_REVISIONS := wab_top_error_mask wab_top_eco_error_mask
 
@@ -64,22 +64,28 @@ $(BUILD)/$(1)/eco_mask/inputs.sha: FORCE | $$(MASK_NEEDS_$(1))
 		$(SIGNOFF_SDC) $(PARTITION_VIEW_FILES)
 
 # A spare that the router finds no way into, or where violations stay, is
-# left out, and the patch is made again, up to MASK_TRIES times.
+# left out, and the patch is made again, up to MASK_TRIES times. Violations
+# away from every spare send the existing nets in them to a list whose
+# other copies the next try takes.
 $(BUILD)/$(1)/eco_mask/eco_mask.odb $(BUILD)/$(1)/eco_mask/eco_mask.def &: $(BUILD)/$(1)/eco_mask/inputs.sha
 	@echo "error mask ECO of $(1) on $(3)"
-	@rm -f $$(@D)/excluded_spares.txt && touch $$(@D)/excluded_spares.txt
+	@rm -f $$(@D)/excluded_spares.txt $$(@D)/excluded_nets.txt && touch $$(@D)/excluded_spares.txt $$(@D)/excluded_nets.txt
 	@for try in $$$$(seq $$(MASK_TRIES)); do \
 		$$(call mask_session,$(1),eco_mask,eco_mask,log.txt,BASE_ODB=$(3)/final.odb BASE_SPEF=$(3)/final.spef \
-			SDC=$(4) EXCLUDED_SPARES=$$(@D)/excluded_spares.txt) \
+			SDC=$(4) EXCLUDED_SPARES=$$(@D)/excluded_spares.txt EXCLUDED_NETS=$$(@D)/excluded_nets.txt) \
 			|| { grep -v '^read \|STA-1122\|STA-1140' $$(@D)/log.txt | tail -n 30; exit 1; }; \
 		$$(call mask_summary,$(1),eco_mask,eco_mask,log.txt); \
 		if $$(call mask_session,$(1),eco_mask,eco_mask_route,route_log.txt,PATCHED_DEF=$$(@D)/patched.def \
 			ROUTE_NETS=$$(@D)/route_nets.txt OUT_DEF=$$(@D)/routed.def); then \
 			$$(call mask_summary,$(1),eco_mask,eco_mask_route,route_log.txt); exit 0; \
 		fi; \
-		test -s $$(@D)/blocked_spares.txt || { grep -v '^read ' $$(@D)/route_log.txt | tail -n 30; exit 1; }; \
-		echo "eco mask: try $$$$try could not route at $$$$(tr '\n' ' ' < $$(@D)/blocked_spares.txt)which the next leaves out"; \
-		cat $$(@D)/blocked_spares.txt >> $$(@D)/excluded_spares.txt; \
+		if test -s $$(@D)/blocked_spares.txt; then \
+			echo "eco mask: try $$$$try could not route at $$$$(tr '\n' ' ' < $$(@D)/blocked_spares.txt)which the next leaves out"; \
+			cat $$(@D)/blocked_spares.txt >> $$(@D)/excluded_spares.txt; \
+		elif test -s $$(@D)/blocked_nets.txt; then \
+			echo "eco mask: try $$$$try left violations among $$$$(tr '\n' ' ' < $$(@D)/blocked_nets.txt)whose other copies the next takes"; \
+			cat $$(@D)/blocked_nets.txt >> $$(@D)/excluded_nets.txt; \
+		else grep -v '^read ' $$(@D)/route_log.txt | tail -n 30; exit 1; fi; \
 	done; echo "eco mask: no routable patch in $$(MASK_TRIES) tries"; exit 1
 	@$$(PYTHON) flow/eco_mask_splice.py --patched $$(@D)/patched.def --routed $$(@D)/routed.def \
 		--nets $$(@D)/route_nets.txt --out $$(@D)/eco_mask.def || { rm -f $$(@D)/eco_mask.def; exit 1; }

@@ -170,6 +170,15 @@ proc drive_strength {inst} {
   return 1
 }
 
+# Existing nets among which an earlier try's router left violations
+# (EXCLUDED_NETS) are taken as copies of a term only where no other copy is.
+set excluded_nets {}
+if {[info exists ::env(EXCLUDED_NETS)] && [file exists $::env(EXCLUDED_NETS)]} {
+  set handle [open $::env(EXCLUDED_NETS)]
+  set excluded_nets [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+
 # The cheapest net with a table, as {net cost}, or {}
 proc find_table_cost {table near} {
   return [lrange [find_table_rank $table $near] 0 1]
@@ -177,12 +186,21 @@ proc find_table_cost {table near} {
 
 # The same with a third item, 1 if the copy would leave too little slack
 proc find_table_rank {table near} {
-  global catalog source_margin dbu
+  global catalog source_margin dbu excluded_nets
   if {![dict exists $catalog $table]} {
     return {}
   }
-  set best {}
+  set copies {}
   foreach net [dict get $catalog $table] {
+    if {[$net getName] ni $excluded_nets} {
+      lappend copies $net
+    }
+  }
+  if {[llength $copies] == 0} {
+    set copies [dict get $catalog $table]
+  }
+  set best {}
+  foreach net $copies {
     set driver [logic::driver $net]
     if {$driver eq ""} {
       continue

@@ -6,6 +6,12 @@ source $flow_dir/kit.tcl
 read_kit_lef
 read_def $::env(SPLICED_DEF)
 
+# The routing room that the base kept over the spare outputs was released
+# for this change's router, whose wires may now cross any of it, so the
+# revision keeps none.
+source $flow_dir/spare_access.tcl
+release_spare_outputs
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set handle [open $::env(ROUTE_NETS)]

@@ -8,6 +8,11 @@ set_thread_count $::env(NUM_THREADS)
 read_kit_lef
 read_def $::env(PATCHED_DEF)
 
+# The base keeps routing room over the spare gates' outputs; this is the
+# change that it was kept for.
+source $flow_dir/spare_access.tcl
+release_spare_outputs
+
 set block [ord::get_db_block]
 set handle [open $::env(ROUTE_NETS)]
 set route_nets [split [string trim [read $handle]] "\n"]
@@ -69,7 +74,7 @@ proc route_details {} {
   global out_dir
   detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-file delete $out_dir/blocked_spares.txt
+file delete $out_dir/blocked_spares.txt $out_dir/blocked_nets.txt
 if {[catch {tee -variable route_output route_details} message options]} {
   set blocked {}
   foreach {match inst} [regexp -all -inline {DRT-0073\] No access point for ([^/ ]+)/} $route_output] {
@@ -124,6 +129,23 @@ if {$violations > 0} {
   if {[llength $blocked] > 0} {
     set handle [open $out_dir/blocked_spares.txt w]
     puts $handle [join [lsort -unique $blocked] "\n"]
+    close $handle
+  }
+  # A violation away from every spare of the patch lies among the existing
+  # cells that the patch reads or rewires. The existing nets in it go to a
+  # file of their own, and the next try takes other copies of those terms
+  # where the base has them, which sends the new routes another way.
+  set crowded {}
+  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $report] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $routed $name] && ![string match error_mask_* $name] && ![string match spare_c* $name]} {
+        lappend crowded $name
+      }
+    }
+  }
+  if {[llength $blocked] == 0 && [llength $crowded] > 0} {
+    set handle [open $out_dir/blocked_nets.txt w]
+    puts $handle [join [lsort -unique $crowded] "\n"]
     close $handle
   }
   error "eco mask route: the routed nets leave $violations violations ($out_dir/route_drc.rpt)"

@@ -74,6 +74,73 @@ foreach key [array names bin_area] {
 }
 set candidates [lsort [array names bin_area]]
 set sites {}
+
+# Anchors: a level may name the registers of logic that takes late changes
+# (spare_anchors, pattern and count), such as the top's config registers,
+# whose next-state logic the cover alone would leave some 40 um from a
+# cluster. The register nearest to all the others of the pattern (its
+# medoid) then takes that many clusters of its own, in the bins nearest to
+# it, ahead of the cover; their spare flops stand beside those registers.
+# With spare_anchor_clearance (um), those bins keep that far from every
+# macro and partition, whose pins' wires crowd the rows along their edges.
+if {[info exists spare_anchors]} {
+  foreach {pattern count} $spare_anchors {
+    set points {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
+        lappend points [$inst getLocation]
+      }
+    }
+    if {[llength $points] == 0} {
+      error "spare clusters: no placed cell matches the anchor $pattern"
+    }
+    set medoid {}
+    set medoid_sum inf
+    foreach point $points {
+      set sum 0.0
+      foreach other $points {
+        set sum [expr {$sum + abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+      }
+      if {$sum < $medoid_sum} {
+        set medoid $point
+        set medoid_sum $sum
+      }
+    }
+    lassign $medoid mx my
+    set by_distance {}
+    foreach key $candidates {
+      lassign $bin_area($key) x y
+      if {[info exists spare_anchor_clearance]} {
+        set near_block 0
+        foreach box $obstacles {
+          lassign $box x0 y0 x1 y1
+          set gap [expr {hypot(max($x0 - $x, $x - $x1, 0), max($y0 - $y, $y - $y1, 0))}]
+          if {$gap < $spare_anchor_clearance * $dbu} {
+            set near_block 1
+            break
+          }
+        }
+        if {$near_block} {
+          continue
+        }
+      }
+      lappend by_distance [list $key [expr {hypot($x - $mx, $y - $my)}]]
+    }
+    set by_distance [lsort -real -index 1 $by_distance]
+    if {[llength $by_distance] < $count} {
+      error "spare clusters: the anchor $pattern asks for $count clusters, and [llength $by_distance] bins can hold one"
+    }
+    foreach item [lrange $by_distance 0 [expr {$count - 1}]] {
+      set key [lindex $item 0]
+      lappend sites $bin_area($key)
+      foreach other $covers($key) {
+        unset -nocomplain uncovered($other)
+      }
+    }
+    puts [format "spare clusters: %d clusters anchored at %s, around (%.1f, %.1f) um, within %.1f um of it" $count $pattern \
+      [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [expr {[lindex $by_distance [expr {$count - 1}] 1] / double($dbu)}]]
+  }
+}
 while {[array size uncovered] > 0} {
   set best ""
   set best_gain 0

@@ -52,7 +52,7 @@ $(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/inputs.sha
 		SDC=constraints/wab_top_func.sdc FLOW_SDC=constraints/wab_top_flow.sdc)
 
 $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/cts/cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/cts/cts.def flow/top_route.tcl flow/route.tcl $(TOP_COMMON)
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/cts/cts.def flow/top_route.tcl flow/route.tcl flow/spare_access.tcl $(TOP_COMMON)
 
 # The top goes on to the detailed route with setup misses of up to
 # TOP_ROUTE_GATE_PS. Its worst path is the reset input (-267 ps at global

@@ -9,7 +9,11 @@ rename read_db read_layout_db
 proc read_db {args} {
   read_layout_db {*}$args
   read_partition_views {slow fast}
+  reserve_spare_outputs
 }
+
+# The general spares' outputs get routing room for a metal-only change.
+source $flow_dir/spare_access.tcl
 
 # The top has 1,891 pins on two edges and the media buses beside the
 # sequencer. With the partitions' adjustment of 0.25 its first global route

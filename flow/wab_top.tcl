@@ -83,3 +83,9 @@ set spare_reach 50
 set spare_bin 10
 set spare_flop_reach 50
 set spare_area 40
+# The config registers' next-state logic (the seed and the error bits) takes
+# four clusters of its own: a late change to a control register lands there.
+# They keep 10 um from the partitions: the logic hugs u_bank2's south edge,
+# where every M2 track over a spare's output carried a wire to its pins.
+set spare_anchors {u_config.* 4}
+set spare_anchor_clearance 10
