@@ -1253,14 +1253,14 @@ violations); one track each routed clean.
      - 250.9
      - 56.8
    * - ``wab_top``
-     - 19
-     - 45.4 (10.5 to 109.9)
+     - 23, four of them at the config registers
+     - 41.2 (9.5 to 90.2)
      - 1 nand2, 3 nor2, 5 inv, 1 aoi21, 1 oai21, 1 aoi22, 1 ao22, 1 xor2,
        1 buf
-     - 38, in 6 clusters
-     - 39.89
-     - 127.8
-     - 55.5
+     - 23, in 12 clusters
+     - 39.91
+     - 94.8
+     - 56.0
 
 The bank's placed utilization with its spares is 52.96% (52.92% without), the
 sequencer's 52.60% (52.19%). The spares add 0.2%, 0.9% and 1.5% to the cell
@@ -1389,49 +1389,55 @@ folder holds the change list (``changes.txt``: each spare with its master
 and function, each pin with the net that it now takes, each net whose pins
 changed) and the rerouted nets with their layers (``rerouted.txt``).
 
-On the base of release 1.2 both revisions take the same patch: 42 spares in
-four clusters (``spare_c3`` and ``spare_c10`` west of the config logic,
-``spare_c1`` and ``spare_c11`` east of it, 55 to 110 um away), 72 nets
-rerouted on M2 to M7 with 3.7 mm of wire. Sign-off with ``--only
-frozen,equiv,rtl,timing`` on each revision gives:
+On the base of release 1.2 both revisions take the same patch: 34 spares in
+the four clusters at the config registers (``spare_c0`` and ``spare_c1``
+with 15 cells each, 3 to 12 um from the config logic, ``spare_c2`` and
+``spare_c3`` with two each, about 20 um away), 58 nets rerouted on M2 to M7
+and V1 to V6 with 1.73 mm of wire (``make error-mask-layouts`` at
+``d7e41bb``). The first try left three shorts between rerouted nets among
+the config logic's own cells; the second took other copies of the four
+existing nets in them and routed clean. On sign-off's extraction the error
+bits meet setup at SS with +46.5 ps (``error_q[0]``) to +119.6 ps and the
+mask flops with +37.7 ps to +66.6 ps; the worst end of the whole top has
++37.4 ps (base with the mask) and +27.0 ps (change order with the mask), and
+hold +10.4 ps at SS and +4.6 and +5.2 ps at FF.
 
-.. list-table:: Error mask revisions, sign-off on the base of release 1.2
+.. list-table:: Error mask revisions, whole sign-off runs on the working build of ``d7e41bb``
    :header-rows: 1
    :widths: 28 36 36
 
    * - Check
      - ``wab_top_error_mask``
      - ``wab_top_eco_error_mask``
+   * - Verdict
+     - every check passed; the run failed on its two pending rows, under
+       which nothing failed any more, and they went
+     - SIGNOFF PASS
    * - frozen (base layers, clock tree, ports, pins, outline)
-     - pass, 0 cells added, removed, moved or resized; 72 nets rerouted
+     - pass, 0 cells added, removed, moved or resized
      - pass, the same
-   * - equiv, rtl
+   * - equiv, rtl, gatesim (patched bench on the final netlist)
      - pass
      - pass
-   * - Setup, SS
-     - -43.0 ps, ``mask_q[2]`` to ``error_q[2]``; -2.8 ps at ``mask_q[3]``
-     - -43.0 ps, the same paths
-   * - Hold
-     - +6.7 ps
-     - +6.7 ps
-   * - Slew
-     - 15 pins over 320 ps at SS, worst 523 ps
+   * - Setup at SS, hold
+     - +38.4 ps, +5.1 ps
+     - +38.4 ps, +5.2 ps
+   * - Power (TT, workload), cell area
+     - 234.22 mW, 3,003.7 um2
+     - 235.04 mW, 3,016.6 um2
+   * - Changed instances (own ``eco-changes``)
+     - 38 of 160,059 (34 spares, 4 existing cells rewired)
      - the same
+
+The first patch of release 1.2, on spares placed by the cover alone, did not
+close: its nearest clusters stood 55 um and more from the config logic and
+its spare flops 60 to 95 um from the gates that read them, so single-strength
+spares drove routes of up to 150 um (setup -43.0 ps at ``mask_q[2]`` to
+``error_q[2]``, 15 pins over the slew limit). The anchored clusters and the
+routing room at the spares' outputs (section "Spare cells") are the base's
+answer to it.
 
 The project's own equivalence job (``make equiv-top-error-mask``) ends
 without an answer on both revisions: it finds no partner for the four mask
-flops among the top's 38 spare flops, and so leaves the error bits
-uncompared. Sign-off's ``equiv`` and ``rtl`` prove both revisions.
-
-The patch does not close. The nearest clusters stand 55 um and more from
-the config logic, and the top's spare flops stand only in six clusters,
-beside registers of the base, so that the mask flops are 30 to 150 um from
-the gates that read them. A single-strength spare drives such a route with
-up to 523 ps of slew (the QN of ``mask_q[2]``, 150 um to its gate at the
-masked term), and the mask write runs 131 um from the compare to the flops
-through the one buffer of its cluster. Every other end of the 6,348 meets
-setup and hold at both corners, the base's paths that the patch loads
-included (``error_q[0]`` keeps +22.8 ps on sign-off's extraction), and only
-the 72 changed nets moved. A cluster of spares with flops within about
-20 um of the config logic, or spare gates of drive strength 4, would let the
-same stage close.
+flops among the top's spare flops, and so leaves the error bits uncompared.
+Sign-off's ``equiv`` and ``rtl`` judge both revisions.

@@ -94,3 +94,75 @@ miss stays open.
 
 Not run here: the error mask revisions' whole sign-off, ``make views`` and
 ``make eco-port-slack`` on this base, and a release run.
+
+The top rebuilt with anchored spares
+------------------------------------
+
+The error mask ECO did not close on this base (doc/plan.rst, "Error mask
+ECO"), so the top's spares changed: four clusters at the config registers,
+10 um clear of the partitions, and routing room over every spare gate's
+output (``runs/spare_cells.rst``, rebuild 8; ``d7e41bb``). The partitions'
+final DEFs are byte for byte those of the record above, so their record
+stands. The four top configurations were signed off again on the working
+build of ``d7e41bb`` with ``--record``, one or two runs at a time
+(``make signoff-NAME SIGNOFF_OPTIONS=--record``, ``SIGNOFF_CORES`` 6 or 7),
+and their own checks ran on those runs' extractions:
+
+.. list-table:: Sign-off of the rebuilt top (``runs/signoff/base_1_2/``)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Power (TT)
+     - Cell area
+   * - ``wab_top``
+     - SIGNOFF PASS
+     - +38.4 ps
+     - +5.1 ps
+     - 234.21 mW
+     - 3,003.7 um2
+   * - ``wab_top_eco``
+     - no verdict yet: the run was killed for memory 331 s in, after
+       ``frozen`` passed, while the views' extractions and own checks ran
+       beside it; a run of its own follows
+     - 
+     - 
+     - 
+     - 
+   * - ``wab_top_error_mask``
+     - every check passed; FAIL on its two pending rows, under which nothing
+       failed any more (removed since)
+     - +38.4 ps
+     - +5.1 ps
+     - 234.22 mW
+     - 3,003.7 um2
+   * - ``wab_top_eco_error_mask``
+     - SIGNOFF PASS
+     - +38.4 ps
+     - +5.2 ps
+     - 235.04 mW
+     - 3,016.6 um2
+
+The first run of ``wab_top_eco_error_mask``, side by side with
+``wab_top_error_mask`` and started with it, was killed for memory near its
+end (two top runs at their last checks at once); the run above started
+23 minutes after ``wab_top``'s. The top has 2,813 hold buffers (2,783 behind
+the host inputs), and 38 of 160,059 instances change in each error mask
+revision (34 spares and 4 existing cells rewired). Own checks on the base
+top and both error mask revisions: SLVT 0.0%, four-state reset with no
+unknown output, scan flush of all twelve chains, the flat clock tree
+(insertion up to 505.1 ps at SS, skew 66.2 ps at SS and 50.7 ps at FF) and
+flat timing (+36.4 ps setup at SS, +4.1 ps hold at FF; the change order with
+the mask +22.4 ps and +4.1 ps) pass on each. The change order with the mask
+keeps its pins (593 media write pins in the north half of the east edge),
+and against the base top it changes 626 of 160,059 instances (0.39%:
+``scripts/eco_check.py changes`` with the base's DEF and netlist, run by
+hand; the own check ``eco-changes-wab_top_eco_error_mask`` compares it with
+the change order, 38 instances).
+
+Not run on the rebuilt top: a whole run of ``wab_top_eco`` to its verdict
+(its rows in ``runs/signoff.csv`` are still those of ``b20286f``), its own
+checks, a release run, ``make eco-port-slack``, and a second whole run of
+``wab_top_error_mask`` after its pending rows went.

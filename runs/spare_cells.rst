@@ -117,6 +117,57 @@ second rebuild's layouts exactly. How the top's register tree depends on its
 placement is not traced, and the sequencer's power stays above release 1.0's
 (README, open items).
 
-Not checked here: sign-off of these layouts, which the record run of the base
-does, and whether a patch at the partitions could use their spares, since no
-change is planned inside them.
+Clusters at the config logic
+----------------------------
+
+The error mask ECO on that base (doc/plan.rst, "Error mask ECO") missed setup
+by 43.0 ps: the cover had put the top's clusters in the middle of its
+channels, 43 to 60 um from the config registers' next-state logic at about
+(207, 173) um, and its spare flops 60 to 95 um from it. A placement replay of
+the top counted the logic cells within 50 um of each cluster: two clusters in
+the channels between the banks had none. Five more rebuilds
+(``make -j2 rebuild-levels NUM_THREADS=4``) then changed the top's spares
+only; the partitions' layouts stayed equal to the record's DEFs:
+
+.. list-table:: Top spares and the error mask ECO
+   :header-rows: 1
+
+   * - Rebuild
+     - Spares
+     - Result
+   * - 4
+     - three clusters at the medoid of ``u_config.*`` (``seed_q[3]``), in
+       the bins along ``u_bank2``'s south edge
+     - the ECO's router found no access point on spare outputs under other
+       wires (every M2 track over them carried one); six tries left out 15
+       spares and still ended with a violation
+   * - 5
+     - the same, with an M2 box of five M3 pitches by two tracks and an M3
+       box over every spare gate's output through the base's routing
+     - the base's detailed route ended with 1,632 violations: the boxes
+       walled in neighbouring pins
+   * - 6
+     - one M2 track and one M3 track over each output
+     - the base routed clean, but later legalization had moved two spares
+       off their boxes, which the ECO's check found
+   * - 7
+     - spare gates held in place from the routing stage on
+     - eight spares of the cluster on the partition's edge left shorts
+       between new nets; the exclusions pushed the patch 60 to 130 um away
+       (setup -318.8 ps on the flow's extraction)
+   * - 8
+     - four anchored clusters, 10 um clear of every partition
+     - first try: three shorts among the config logic's own cells; second
+       try, with other copies of those nets: routed clean with 34 spares,
+       error bits +46.5 ps and more on sign-off's extraction
+
+The base top of rebuild 8 has 23 clusters, 391 cells, 23 spare flops in 12
+clusters and 39.91 um2 of spares (94.8 nW at TT), a cluster pitch of 41.2 um
+(9.5 to 90.2 um) and every logic cell within 56.0 um of a cluster
+(``make spare-report``). Its flow figures at the final stage: setup +51.5 ps
+at SS, hold +4.8 ps at SS and +0.5 ps at FF on the flow's extraction,
+insertion delay up to 451.8 ps.
+
+Not checked here: sign-off of these layouts, which the record runs do, and
+whether a patch at the partitions could use their spares, since no change is
+planned inside them.

@@ -20,7 +20,8 @@ the routed change order.
 | <img src="doc/images/wab_top_routed.png" alt="Routed base top: four banks around the spine, the sequencer east of them, media write pins on the south half of the east edge" width="100%"> | <img src="doc/images/wab_top_eco_routed.png" alt="Routed change order top: the same layout with the media write pins on the north half of the east edge" width="100%"> |
 
 The pictures show the routed tops of release 1.2's base (`make
-picture-routed` on the build of the base's record, `runs/base_1_2.rst`).
+picture-routed` on the working build of `d7e41bb`, whose sign-off is in
+`runs/base_1_2.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); [doc/index.rst](doc/index.rst) lists the
@@ -52,11 +53,12 @@ table under "Targets and results" gives its figures. Commits after
 
 ### Release 1.2, in progress
 
-Figures in this section come from the record run of the base on the working
-build (`make -j2 signoff ... SIGNOFF_OPTIONS=--record`, partitions at
-`63f5284`, the top and the change order at `b20286f`, which differ only in
-files that the partitions do not read; `runs/base_1_2.rst`) and from the
-error mask stage's runs (`doc/plan.rst`, "Error mask ECO").
+Figures in this section come from the record run of the partitions at
+`63f5284` (`runs/base_1_2.rst`; their final DEFs are unchanged since, byte
+for byte), from whole sign-off runs of the four top configurations with
+`--record` on the working build of `d7e41bb` (`runs/base_1_2.rst`, "The top
+rebuilt with anchored spares") and from the error mask stage
+(`doc/plan.rst`, "Error mask ECO").
 
 Closed:
 
@@ -64,72 +66,90 @@ Closed:
   cells"): clusters of flops, NAND2, NOR2, inverters, AOI21/OAI21, AOI22,
   AO22, XOR2 and buffers in each netlist's proportions, placed after the
   placement's repair so that every logic cell has a cluster within about
-  50 um. Spare flops are clocked from the ungated root beside a register and
-  stitched into the scan chains.
+  56 um. Spare flops are clocked from the ungated root beside a register and
+  stitched into the scan chains. The top's config registers take four
+  clusters of their own, 10 um clear of the partitions, and every spare
+  gate's output keeps one M2 and one M3 track free through the base's
+  routing for a later metal-only change.
 
   | Level | Clusters | Cells | Flops | Area | Pitch | Placed utilization |
   |---|---|---|---|---|---|---|
   | `wab_bank` | 8 | 104 | 8 | 9.80 um2 | 37.5 um | 52.92% before, 52.96% with |
   | `wab_seq` | 4 | 208 | 92 | 44.96 um2 | 33.8 um | 52.19% before, 52.60% with |
-  | `wab_top` | 19 | 342 | 38 | 39.89 um2 | 45.4 um | (no limit) |
+  | `wab_top` | 23 | 391 | 23 | 39.91 um2 | 41.2 um | (no limit) |
 
-- **The base with spares, re-signed off:** all four configurations SIGNOFF PASS
-  and every own check passes (`runs/base_1_2.rst`, `runs/signoff/base_1_2/`).
+- **The base with spares, signed off again:** the partitions at `63f5284`
+  and the rebuilt top on the working build of `d7e41bb`, each SIGNOFF PASS
+  with its own checks passing. The change order on the rebuilt top has no
+  verdict yet (open, below).
 
   | Level | Setup at SS | Hold | Hold buffers | Cell area | Power | IR drop |
   |---|---|---|---|---|---|---|
   | `wab_bank` | +18.3 ps | +3.1 ps | 669 | 5,146 um2 | 46.19 mW | 0.57% |
   | `wab_seq` | +2.4 ps | +3.0 ps | 94 | 5,208 um2 | 23.61 mW | 0.98% |
-  | `wab_top` | +17.9 ps | +6.7 ps | 2,844 | 2,945 um2 | 234.9 mW | 1.37% |
-  | `wab_top_eco` | +17.9 ps | +6.7 ps | 2,844 | 2,951 um2 | 235.7 mW | 1.37% |
+  | `wab_top` | +38.4 ps | +5.1 ps | 2,813 | 3,004 um2 | 234.2 mW | 1.42% |
 
-  Flat timing +16.2 ps (SS) and +4.1 ps (FF), flat clock tree up to 514.5 ps
-  with 45.8 ps of skew, 588 of 159,569 instances changed by the change order
-  (0.37%). Every release 1.1 target is met but the power of the partitions
-  (open, below).
+  Flat timing +36.4 ps (SS) and +4.1 ps (FF), flat clock tree up to
+  505.1 ps with 66.2 ps of skew at SS.
 
+- **The error mask revisions close** (config register 2, `doc/interface.rst`,
+  "Error mask"). The metal-only stage (`flow/eco_mask.tcl`) builds both from
+  the same patch: 34 spares in the four clusters at the config registers, 3
+  to 20 um from the config logic, and 58 rerouted nets (1.73 mm on M2 to M7
+  and V1 to V6); no other wire moves. 38 of 160,059 instances change
+  (0.02%). The change order with the mask keeps the change order's targets:
+  its pins, the frozen clock tree, the 52% host input budget (sign-off
+  `sdc`), and 626 of 160,059 instances changed against the base (0.39%).
+
+  | Revision | Verdict | Setup at SS | Hold | Power |
+  |---|---|---|---|---|
+  | `wab_top_error_mask` | every check passed; its two pending rows failed, as nothing failed under them any more, and went | +38.4 ps | +5.1 ps | 234.2 mW |
+  | `wab_top_eco_error_mask` | SIGNOFF PASS | +38.4 ps | +5.2 ps | 235.0 mW |
+
+  Sign-off's `frozen` (base layers, clock tree, ports, pins, outline: no
+  cell added, removed, moved or resized), `equiv` and `rtl` pass on both,
+  and the patched bench runs on each revision's final netlist (`gatesim`).
+  The error bits keep +46.5 ps and more of setup, the mask flops +37.7 ps.
+  The patch in `eco/`, the patched bench and model and 14 own mutants that
+  the patched bench kills (`make error-mask-mutants`) come with it, and CI
+  runs the patched bench.
 - **The scan input finding:** the top's 9.9 ps fall at `scan_in[10]` came from
   the port budget's reference register, 8.1 ps later in the top's register
   tree, while the partition captures on the trunk
   (`runs/scan_input_path.rst`). Scan inputs carry no data in the functional
   mode, so its constraints cut their setup and keep hold, and sign-off lists
   them as a static crossing there.
-- **The error mask** (config register 2, `doc/interface.rst`, "Error mask"):
-  the patch in `eco/`, the patched bench and model, and 14 own mutants that
-  the patched bench kills (`make error-mask-mutants`). Sign-off's design,
-  bench, coverage and mutants pass on the patched RTL (29 of 30, control 20
-  of 20), and CI runs them.
+- **Hand-off views** of all four top revisions: `make views` builds the
+  base's, the change order's and both error mask revisions' GDS, netlist,
+  abstract LEF, Liberty at three corners and SPEF, each Liberty written in a
+  session of its own corner (run on the working build of `8764abd`,
+  `build/views/*/manifest.txt`).
 
 Open:
 
-- **The error mask revisions do not close timing.** The metal-only stage
-  (`flow/eco_mask.tcl`) builds both revisions from 42 spares in four
-  clusters and reroutes only the 72 changed nets (3.7 mm on M2 to M7 and V1
-  to V6). On both, sign-off's `frozen` (base layers, clock tree, ports,
-  pins, outline: no cell added, removed, moved or resized), `equiv` and
-  `rtl` pass, but setup misses by 43.0 ps at SS from a mask flop to
-  `error_q[2]` and 15 pins exceed the slew limit (`signoff/pending`). The
-  top's spare flops stand beside registers 60 to 95 um from the config
-  logic, and single-strength spares drive those routes. Spare flops near the
-  config logic, or spare gates of drive 4, are the next step. Whole sign-off
-  runs of both revisions on the working build, with the configurations of
-  `b20286f`, passed every check that had ended when this was written, the
-  patched bench's gate simulation of each revision's netlist, lvs, frozen
-  and power among them, with slack and electrical OPEN on their pending
-  rows; drc and ir were still running, so neither run has a verdict here.
-  The project's own equivalence job ends undecided on both revisions, and
-  `make views` was not run for them (a start was stopped to leave memory to
-  those runs).
+- **The change order on the rebuilt top is not signed off yet.** Its run
+  was killed for memory after `frozen` passed, while other work ran beside
+  it; its figures in `runs/signoff.csv` are still those of `b20286f`. Its
+  error mask revision, built on it, passes.
+- **Release 1.2 has no release run yet.** `make -j2 signoff NUM_THREADS=4
+  SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` from a clean checkout takes
+  about three hours for the six configurations, and two top runs side by
+  side came close to the machine's 47 GB (one was killed for memory at its
+  end). `wab_top_error_mask` has no whole run with a PASS verdict since its
+  pending rows went.
 - **Power of the partitions.** Release 1.1's targets ask for less power than
-  release 1.0 at every level. The tops meet it (234.9 and 235.7 mW against
-  236.3 and 237.0), the bank misses by 0.03 mW (46.19 against 46.16) and the
-  sequencer by 0.18 mW (23.61 against 23.43). The sequencer's 92 spare flops
-  take 0.128 mW of clock power, and the bank has 117 more hold buffers than
-  in release 1.1 at its SRAM inputs. Fewer sequencer spares moved the top's
-  register tree above its limit (`runs/spare_cells.rst`).
-- Release 1.2 itself: no release run yet.
+  release 1.0 at every level. The top meets it (234.2 mW against 236.3; the
+  change order with the mask 235.0 against the change order's 237.0), the bank misses by 0.03 mW (46.19 against
+  46.16) and the sequencer by 0.18 mW (23.61 against 23.43). The sequencer's
+  92 spare flops take 0.128 mW of clock power, and the bank has 117 more
+  hold buffers than in release 1.1 at its SRAM inputs. Fewer sequencer
+  spares moved the top's register tree above its limit
+  (`runs/spare_cells.rst`).
+- The project's own equivalence job (`make equiv-top-error-mask`) ends
+  undecided on both mask revisions: it pairs no register with the mask
+  flops. Sign-off's `equiv` and `rtl` pass on both.
 - From release 1.1, still open: the top's hold buffers behind the host
-  inputs (2,800 of 2,844 now), the routed repair's 34 ps margin, the derate
+  inputs (2,783 of 2,813 now), the routed repair's 34 ps margin, the derate
   on scan hops between gated branches, sign-off's `seed_q[6]` survivor at
   the top and the partitions' survivors (`runs/mutants.rst`).
 
