@@ -124,13 +124,11 @@ and their own checks ran on those runs' extractions:
      - 234.21 mW
      - 3,003.7 um2
    * - ``wab_top_eco``
-     - no verdict yet: the run was killed for memory 331 s in, after
-       ``frozen`` passed, while the views' extractions and own checks ran
-       beside it; a run of its own follows
-     - 
-     - 
-     - 
-     - 
+     - SIGNOFF PASS (a run of its own, below)
+     - +38.4 ps
+     - +5.2 ps
+     - 235.03 mW
+     - 3,016.6 um2
    * - ``wab_top_error_mask``
      - every check passed; FAIL on its two pending rows, under which nothing
        failed any more (removed since)
@@ -162,7 +160,15 @@ and against the base top it changes 626 of 160,059 instances (0.39%:
 hand; the own check ``eco-changes-wab_top_eco_error_mask`` compares it with
 the change order, 38 instances).
 
-Not run on the rebuilt top: a whole run of ``wab_top_eco`` to its verdict
-(its rows in ``runs/signoff.csv`` are still those of ``b20286f``), its own
-checks, a release run, ``make eco-port-slack``, and a second whole run of
-``wab_top_error_mask`` after its pending rows went.
+The first run of ``wab_top_eco`` was killed for memory 331 s in, after
+``frozen`` passed, while the views' extractions, own checks and the run of
+``wab_top_eco_error_mask`` ran beside it. A run of its own on the working
+build of ``45b6cab`` (the flow as at ``d7e41bb``, ``SIGNOFF_CORES=8``) passed
+every check. Its own checks pass as well: SLVT 0.0%, four-state reset, scan
+flush of all twelve chains, flat timing +22.4 ps at SS and +4.1 ps at FF,
+the flat clock tree (505.1 ps, skew 66.2 ps at SS), its pins (593 media
+write pins in the north half of the east edge) and 588 of 160,059
+instances changed against the base (0.37%).
+
+Not run on the rebuilt top: a release run, ``make eco-port-slack``, and a
+second whole run of ``wab_top_error_mask`` after its pending rows went.

@@ -146,19 +146,19 @@ wab_top_eco,bench_same_cycle_write_read,134
 wab_top_eco,bench_seed_open_applied,6
 wab_top_eco,bench_seed_open_packets,8
 wab_top_eco,bench_write_rate_pct,100
-wab_top_eco,cell_area_um2,2950.8
+wab_top_eco,cell_area_um2,3016.62
 wab_top_eco,core_area_um2,182995
 wab_top_eco,die_area_um2,184994
 wab_top_eco,excepted_endpoints,14
 wab_top_eco,exceptions,6
-wab_top_eco,hold_slack_ns,0.006711
-wab_top_eco,max_delays_ns,1.3646
+wab_top_eco,hold_slack_ns,0.005223
+wab_top_eco,max_delays_ns,1.33406
 wab_top_eco,period_ns,0.909
-wab_top_eco,power_mw,235.688
-wab_top_eco,setup_slack_ns,0.01785
+wab_top_eco,power_mw,235.032
+wab_top_eco,setup_slack_ns,0.038354
 wab_top_eco,synth_cells,4766
-wab_top_eco,timed_endpoints,15113
-wab_top_eco,wire_length_um,1.34718e+06
+wab_top_eco,timed_endpoints,15083
+wab_top_eco,wire_length_um,1.34818e+06
 wab_top_eco_error_mask,bench_backpressure_drain_rate_pct,57
 wab_top_eco_error_mask,bench_backpressure_write_rate_pct,61
 wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,72

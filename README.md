@@ -55,7 +55,7 @@ table under "Targets and results" gives its figures. Commits after
 
 Figures in this section come from the record run of the partitions at
 `63f5284` (`runs/base_1_2.rst`; their final DEFs are unchanged since, byte
-for byte), from whole sign-off runs of the four top configurations with
+for byte), from whole sign-off runs of the top configurations with
 `--record` on the working build of `d7e41bb` (`runs/base_1_2.rst`, "The top
 rebuilt with anchored spares") and from the error mask stage
 (`doc/plan.rst`, "Error mask ECO").
@@ -78,19 +78,21 @@ Closed:
   | `wab_seq` | 4 | 208 | 92 | 44.96 um2 | 33.8 um | 52.19% before, 52.60% with |
   | `wab_top` | 23 | 391 | 23 | 39.91 um2 | 41.2 um | (no limit) |
 
-- **The base with spares, signed off again:** the partitions at `63f5284`
-  and the rebuilt top on the working build of `d7e41bb`, each SIGNOFF PASS
-  with its own checks passing. The change order on the rebuilt top has no
-  verdict yet (open, below).
+- **The base with spares, signed off again:** the partitions at `63f5284`,
+  the rebuilt top and its change order on the working build of `d7e41bb`
+  (the change order's run at `45b6cab`, with the same flow), each SIGNOFF
+  PASS with its own checks passing.
 
   | Level | Setup at SS | Hold | Hold buffers | Cell area | Power | IR drop |
   |---|---|---|---|---|---|---|
   | `wab_bank` | +18.3 ps | +3.1 ps | 669 | 5,146 um2 | 46.19 mW | 0.57% |
   | `wab_seq` | +2.4 ps | +3.0 ps | 94 | 5,208 um2 | 23.61 mW | 0.98% |
   | `wab_top` | +38.4 ps | +5.1 ps | 2,813 | 3,004 um2 | 234.2 mW | 1.42% |
+  | `wab_top_eco` | +38.4 ps | +5.2 ps | 2,813 | 3,017 um2 | 235.0 mW | 1.42% |
 
-  Flat timing +36.4 ps (SS) and +4.1 ps (FF), flat clock tree up to
-  505.1 ps with 66.2 ps of skew at SS.
+  Flat timing +36.4 ps (SS) and +4.1 ps (FF), +22.4 ps at SS on the change
+  order; flat clock tree up to 505.1 ps with 66.2 ps of skew at SS; 588 of
+  160,059 instances changed by the change order (0.37%).
 
 - **The error mask revisions close** (config register 2, `doc/interface.rst`,
   "Error mask"). The metal-only stage (`flow/eco_mask.tcl`) builds both from
@@ -127,19 +129,18 @@ Closed:
 
 Open:
 
-- **The change order on the rebuilt top is not signed off yet.** Its run
-  was killed for memory after `frozen` passed, while other work ran beside
-  it; its figures in `runs/signoff.csv` are still those of `b20286f`. Its
-  error mask revision, built on it, passes.
-- **Release 1.2 has no release run yet.** `make -j2 signoff NUM_THREADS=4
-  SIGNOFF_CORES=7 SIGNOFF_OPTIONS=--release` from a clean checkout takes
-  about three hours for the six configurations, and two top runs side by
-  side came close to the machine's 47 GB (one was killed for memory at its
-  end). `wab_top_error_mask` has no whole run with a PASS verdict since its
+- **Release 1.2 has no release run yet.** Every configuration now has a
+  record of its own layouts in `runs/signoff.csv`, so the release run
+  (`make -j2 signoff NUM_THREADS=4 SIGNOFF_CORES=7
+  SIGNOFF_OPTIONS=--release` from a clean checkout, about three hours for
+  the six configurations) can start from the commit that holds them. Two top
+  runs side by side came close to the machine's 47 GB: two were killed for
+  memory, each with other work beside it or at the same last checks.
+  `wab_top_error_mask` has no whole run with a PASS verdict since its
   pending rows went.
 - **Power of the partitions.** Release 1.1's targets ask for less power than
-  release 1.0 at every level. The top meets it (234.2 mW against 236.3; the
-  change order with the mask 235.0 against the change order's 237.0), the bank misses by 0.03 mW (46.19 against
+  release 1.0 at every level. The tops meet it (234.2 and 235.0 mW against
+  236.3 and 237.0), the bank misses by 0.03 mW (46.19 against
   46.16) and the sequencer by 0.18 mW (23.61 against 23.43). The sequencer's
   92 spare flops take 0.128 mW of clock power, and the bank has 117 more
   hold buffers than in release 1.1 at its SRAM inputs. Fewer sequencer
