@@ -1394,7 +1394,7 @@ the four clusters at the config registers (``spare_c0`` and ``spare_c1``
 with 15 cells each, 3 to 12 um from the config logic, ``spare_c2`` and
 ``spare_c3`` with two each, about 20 um away), 58 nets rerouted on M2 to M7
 and V1 to V6 with 1.73 mm of wire (``make error-mask-layouts`` at
-``d7e41bb``). The first try left three shorts between rerouted nets among
+``d7e41bb``; the spares and nets by name are in ``runs/error_mask_eco.rst``). The first try left three shorts between rerouted nets among
 the config logic's own cells; the second took other copies of the four
 existing nets in them and routed clean. On sign-off's extraction the error
 bits meet setup at SS with +46.5 ps (``error_q[0]``) to +119.6 ps and the

@@ -98,7 +98,8 @@ Closed:
   "Error mask"). The metal-only stage (`flow/eco_mask.tcl`) builds both from
   the same patch: 34 spares in the four clusters at the config registers, 3
   to 20 um from the config logic, and 58 rerouted nets (1.73 mm on M2 to M7
-  and V1 to V6); no other wire moves. 38 of 160,059 instances change
+  and V1 to V6, each spare and net by name in `runs/error_mask_eco.rst`);
+  no other wire moves. 38 of 160,059 instances change
   (0.02%). The change order with the mask keeps the change order's targets:
   its pins, the frozen clock tree, the 52% host input budget (sign-off
   `sdc`), and 626 of 160,059 instances changed against the base (0.39%).
