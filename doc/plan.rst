@@ -1410,8 +1410,8 @@ hold +10.4 ps at SS and +4.6 and +5.2 ps at FF.
      - ``wab_top_error_mask``
      - ``wab_top_eco_error_mask``
    * - Verdict
-     - every check passed; the run failed on its two pending rows, under
-       which nothing failed any more, and they went
+     - SIGNOFF PASS (its record run failed only on its two pending rows,
+       under which nothing failed any more; a second run passed)
      - SIGNOFF PASS
    * - frozen (base layers, clock tree, ports, pins, outline)
      - pass, 0 cells added, removed, moved or resized

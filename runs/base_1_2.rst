@@ -130,8 +130,9 @@ and their own checks ran on those runs' extractions:
      - 235.03 mW
      - 3,016.6 um2
    * - ``wab_top_error_mask``
-     - every check passed; FAIL on its two pending rows, under which nothing
-       failed any more (removed since)
+     - SIGNOFF PASS (the record run failed only on its two pending rows,
+       under which nothing failed any more; a second run after they went
+       passed every check, the record included)
      - +38.4 ps
      - +5.1 ps
      - 234.22 mW
@@ -170,5 +171,8 @@ the flat clock tree (505.1 ps, skew 66.2 ps at SS), its pins (593 media
 write pins in the north half of the east edge) and 588 of 160,059
 instances changed against the base (0.37%).
 
-Not run on the rebuilt top: a release run, ``make eco-port-slack``, and a
-second whole run of ``wab_top_error_mask`` after its pending rows went.
+The second run of ``wab_top_error_mask`` (without ``--record``, on the
+working build of ``031575f``, alone on the machine) said SIGNOFF PASS, and
+its record check found all 48 figures within 2% of the first run's.
+
+Not run on the rebuilt top: a release run and ``make eco-port-slack``.

@@ -106,7 +106,7 @@ Closed:
 
   | Revision | Verdict | Setup at SS | Hold | Power |
   |---|---|---|---|---|
-  | `wab_top_error_mask` | every check passed; its two pending rows failed, as nothing failed under them any more, and went | +38.4 ps | +5.1 ps | 234.2 mW |
+  | `wab_top_error_mask` | SIGNOFF PASS (a second run, after its two stale pending rows went) | +38.4 ps | +5.1 ps | 234.2 mW |
   | `wab_top_eco_error_mask` | SIGNOFF PASS | +38.4 ps | +5.2 ps | 235.0 mW |
 
   Sign-off's `frozen` (base layers, clock tree, ports, pins, outline: no
@@ -137,8 +137,6 @@ Open:
   the six configurations) can start from the commit that holds them. Two top
   runs side by side came close to the machine's 47 GB: two were killed for
   memory, each with other work beside it or at the same last checks.
-  `wab_top_error_mask` has no whole run with a PASS verdict since its
-  pending rows went.
 - **Power of the partitions.** Release 1.1's targets ask for less power than
   release 1.0 at every level. The tops meet it (234.2 and 235.0 mW against
   236.3 and 237.0), the bank misses by 0.03 mW (46.19 against
