@@ -98,7 +98,8 @@ $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco_mask/eco_mask.odb FORCE
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/eco_mask/eco_mask.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON) $(4)
 
-$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/final/final.odb &: $(BUILD)/$(1)/final/inputs.sha
+$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/final/final.odb \
+		$(BUILD)/$(1)/final/final.spef &: $(BUILD)/$(1)/final/inputs.sha
 	$$(call run_mask_session,$(1),final,top_final,log.txt,ROUTE_ODB=$(BUILD)/$(1)/eco_mask/eco_mask.odb SDC=$(4))
 
 # GDS with the partitions merged as in the base

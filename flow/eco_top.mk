@@ -47,7 +47,7 @@ $(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco/eco.odb FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_DIR)/eco/eco.def flow/top_final.tcl flow/final.tcl $(ECO_COMMON)
 
-$(ECO_DIR)/final/final.def $(ECO_DIR)/final/final.v $(ECO_DIR)/final/final.odb &: $(ECO_DIR)/final/inputs.sha
+$(ECO_DIR)/final/final.def $(ECO_DIR)/final/final.v $(ECO_DIR)/final/final.odb $(ECO_DIR)/final/final.spef &: $(ECO_DIR)/final/inputs.sha
 	$(call run_eco_stage,final,top_final,ROUTE_ODB=$(ECO_DIR)/eco/eco.odb SDC=$(ECO_SDC))
 
 # GDS with the partitions merged as in the base

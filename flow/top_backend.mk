@@ -102,7 +102,7 @@ $(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/closure/eco.odb FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_DIR)/closure/eco.def flow/top_final.tcl flow/final.tcl $(TOP_COMMON)
 
-$(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.odb &: $(TOP_DIR)/final/inputs.sha
+$(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.spef &: $(TOP_DIR)/final/inputs.sha
 	$(call run_top_stage,final,top_final,ROUTE_ODB=$(TOP_DIR)/closure/eco.odb SDC=constraints/wab_top_func.sdc)
 
 # The partitions' GDS go in whole, under their own cell names.
