@@ -30,7 +30,9 @@ SIGNOFF_LEVELS := $(LEVELS) wab_top_eco
 ECO_TARGETS ?= final-top-eco equiv-top-eco
 # The error mask revisions' own equivalence runs (equiv-top-error-mask and
 # equiv-top-eco-error-mask) end undecided, so they stay out of the rebuild.
-MASK_TARGETS ?= final-top-error-mask final-top-eco-error-mask timing-top-error-mask timing-top-eco-error-mask
+# The patched RTL's synthesis is the reference that their sign-off proves the
+# layouts against (files.synth), so it is built here as well.
+MASK_TARGETS ?= error-mask-synth final-top-error-mask final-top-eco-error-mask timing-top-error-mask timing-top-eco-error-mask
 OWN_CHECKS += vt-wab_top_eco fourstate-netlist-eco scan-wab_top_eco flat-timing-eco clock-tree-eco \
 	eco-pins eco-changes
 
@@ -38,7 +40,8 @@ OWN_CHECKS += vt-wab_top_eco fourstate-netlist-eco scan-wab_top_eco flat-timing-
 # the routed layout of the base or of the change order
 SIGNOFF_LEVELS += wab_top_error_mask wab_top_eco_error_mask
 OWN_CHECKS += $(foreach revision,wab_top_error_mask wab_top_eco_error_mask,vt-$(revision) fourstate-netlist-$(revision) \
-	scan-$(revision) flat-timing-$(revision) clock-tree-$(revision) eco-changes-$(revision)) eco-pins-wab_top_eco_error_mask
+	scan-$(revision) flat-timing-$(revision) clock-tree-$(revision) eco-changes-$(revision)) eco-pins-wab_top_eco_error_mask \
+	error-mask-mutants
 
 .PHONY: signoff own-checks own-faults rebuild-levels $(addprefix own-,$(OWN_CHECKS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -306,6 +309,10 @@ endef
 MASK_REVISIONS := wab_top_error_mask wab_top_eco_error_mask
 $(eval $(call mask_checks,wab_top_error_mask,wab_top,func))
 $(eval $(call mask_checks,wab_top_eco_error_mask,wab_top_eco,eco_func))
+
+# The mask logic's own mutants, each of which the patched bench must kill
+own-error-mask-mutants:
+	@$(MAKE) --no-print-directory error-mask-mutants
 
 own-eco-pins-wab_top_eco_error_mask:
 	@$(PYTHON) scripts/eco_check.py pins --def $(FINAL_DIR)/wab_top_eco_error_mask/final/final.def \
