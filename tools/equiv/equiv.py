@@ -63,7 +63,16 @@ def main():
     parser.add_argument("--strict-wall", type=int, default=240,
                         help="wall budget of the first try, where a looser one follows")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--reset", action="append", default=[], metavar="NAME=VALUE",
+                        help="compare from a reset: hold NAME at VALUE for --reset-cycles ticks (mode reset)")
+    parser.add_argument("--reset-cycles", type=int, default=8)
     args = parser.parse_args()
+    resets = {}
+    for item in args.reset:
+        name, _, value = item.partition("=")
+        if not re.fullmatch(r"[A-Za-z_]\w*", name) or value not in ("0", "1"):
+            sys.exit(f"equiv: --reset wants NAME=0 or NAME=1, not {item}")
+        resets[name] = value
 
     # eqcheck refuses paths through links and inputs in its own folder.
     work = Path(os.path.realpath(args.work))
@@ -115,13 +124,18 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(libs)}",
-        "mode: replace",
+        # replace: each power-up of the netlist acts as one of the reference's.
+        # reset: both start from the reset held for the given ticks.
+        "mode: reset" if resets else "mode: replace",
         "coarse_cells: true",
         "clock: ['clk']",
         f"threads: {args.threads}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if resets:
+        job.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+        job.append(f"reset_cycles: {args.reset_cycles}")
     if hints:
         job.append(f"hints: {quoted(hints)}")
     if args.scan:
