@@ -28,11 +28,10 @@ OWN_CHECKS := vt-wab_bank vt-wab_seq vt-wab_top fourstate-rtl fourstate-netlist 
 # on the base's routed top, and gets the base's own checks and two more.
 SIGNOFF_LEVELS := $(LEVELS) wab_top_eco
 ECO_TARGETS ?= final-top-eco equiv-top-eco
-# The error mask revisions' own equivalence runs (equiv-top-error-mask and
-# equiv-top-eco-error-mask) end undecided, so they stay out of the rebuild.
-# The patched RTL's synthesis is the reference that their sign-off proves the
-# layouts against (files.synth), so it is built here as well.
-MASK_TARGETS ?= error-mask-synth final-top-error-mask final-top-eco-error-mask timing-top-error-mask timing-top-eco-error-mask
+# The patched RTL's synthesis is the reference that the mask revisions'
+# sign-off and their own equivalence runs prove the layouts against.
+MASK_TARGETS ?= error-mask-synth final-top-error-mask final-top-eco-error-mask timing-top-error-mask timing-top-eco-error-mask \
+	equiv-top-error-mask equiv-top-eco-error-mask
 OWN_CHECKS += vt-wab_top_eco fourstate-netlist-eco scan-wab_top_eco flat-timing-eco clock-tree-eco \
 	eco-pins eco-changes
 
@@ -330,6 +329,11 @@ define expect_failure
 @echo "$(1): fails as it should"; grep -h -m 3 '$(2)' $(OWN)/faults/$(1).log
 endef
 
+# The base top, which has no mask, against the patched RTL, as the mask
+# revisions' equivalence runs compare
+equiv_mask_fault = $(call run_equivalence,wab_top,$(FINAL_DIR)/wab_top/final/final.v,$(OWN)/faults/equiv_mask,\
+	$(MASK_SYNTH_DIR)/sources.f,$(BLACK_BOXES_wab_top),$(MASK_SYNTH_DIR)/stages,$(MASK_EQUIV_OPTIONS))
+
 own-faults:
 	@test -f $(FAULT_BASE) || { echo "faults: no netlist at $(FAULT_BASE)"; exit 1; }
 	@mkdir -p $(OWN)/faults/inputs $(OWN)/faults/empty
@@ -354,6 +358,7 @@ own-faults:
 		--final-dir $(OWN)/faults/empty --signoff-dir $(OWN)/faults/empty --report-dir $(OWN)/faults/clock_slew)
 	$(call expect_failure,eco_pins,lies in the south half,$(MAKE) --no-print-directory own-eco-pins \
 		ECO_DEF=$(FINAL_DIR)/wab_top/final/final.def)
+	$(call expect_failure,equiv_mask,NOT-EQUIVALENT,$(equiv_mask_fault))
 	@test -f $(ECO_DEF) || { echo "faults: no revision at $(ECO_DEF)"; exit 1; }
 	@sed -f tests/faults/eco_cells_moved.sed $(ECO_DEF) > $(OWN)/faults/inputs/eco_cells_moved.def
 	$(call expect_failure,eco_changes,too many changed,$(MAKE) --no-print-directory own-eco-changes \

@@ -50,6 +50,13 @@ define run_mask_session
 @$(call mask_summary,$(1),$(2),$(3),$(4))
 endef
 
+# Equivalence of each revision with the patched RTL, in functional mode and
+# from the reset: both start after rst_n has been low for 8 edges, the least
+# that doc/interface.rst ("Reset") allows. The mask's four bits are spare
+# flops in the layout; compared from any power-up, as the base and the change
+# order are, the proof pairs no register with them and ends undecided.
+MASK_EQUIV_OPTIONS := --scan --reset rst_n=0 --reset-cycles 8
+
 # One revision: name, target suffix, base layout folder, functional SDC.
 # MASK_BASE_<revision> names another base folder (a copy, say).
 # The ECO runs in three sessions: the patch on the base's database, which
@@ -134,13 +141,14 @@ $(BUILD)/$(1)/eco_mask/timing.txt: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/f
 $(BUILD)/$(1)/equiv/inputs.sha: $(BUILD)/$(1)/final/final.v $(MASK_SYNTH_DIR)/synth.v FORCE
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/final/final.v $$$$(cat $(MASK_SYNTH_DIR)/sources.f) \
-		tools/equiv/equiv.py $(LIBERTY) --text "$(EQUIV_TOOL_ID)" --text "$(EQUIV_WALL) $(EQUIV_STRICT_WALL)"
+		tools/equiv/equiv.py $(LIBERTY) --text "$(EQUIV_TOOL_ID)" --text "$(EQUIV_WALL) $(EQUIV_STRICT_WALL)" \
+		--text "$(MASK_EQUIV_OPTIONS)"
 
 $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv/inputs.sha
 	@rm -f $$@
 	@echo "equivalence of $(1) with the patched RTL"
 	@$$(call run_equivalence,wab_top,$(BUILD)/$(1)/final/final.v,$(BUILD)/$(1)/equiv,$(MASK_SYNTH_DIR)/sources.f,\
-		$(BLACK_BOXES_wab_top),$(MASK_SYNTH_DIR)/stages,--scan) > $(BUILD)/$(1)/equiv/log.txt 2>&1 \
+		$(BLACK_BOXES_wab_top),$(MASK_SYNTH_DIR)/stages,$(MASK_EQUIV_OPTIONS)) > $(BUILD)/$(1)/equiv/log.txt 2>&1 \
 		|| { tail -n 20 $(BUILD)/$(1)/equiv/log.txt; exit 1; }
 	@tail -n 3 $(BUILD)/$(1)/equiv/log.txt
 	@touch $$@
