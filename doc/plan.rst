@@ -1437,7 +1437,15 @@ spares drove routes of up to 150 um (setup -43.0 ps at ``mask_q[2]`` to
 routing room at the spares' outputs (section "Spare cells") are the base's
 answer to it.
 
-The project's own equivalence job (``make equiv-top-error-mask``) ends
-without an answer on both revisions: it finds no partner for the four mask
-flops among the top's spare flops, and so leaves the error bits uncompared.
-Sign-off's ``equiv`` and ``rtl`` judge both revisions.
+The project's own equivalence job (``make equiv-top-error-mask`` and
+``equiv-top-eco-error-mask``) compares each revision's final netlist with the
+patched RTL from the reset: both designs start after ``rst_n`` has been low
+for 8 edges, the least that the interface allows ("Reset" in
+``doc/interface.rst``), in functional mode with ``scan_en`` at 0. From any
+power-up, as the base and the change order are compared, it found no
+partner for the four mask flops among the top's spare flops and ended
+without an answer. From the reset both revisions prove equal, about 20 s
+each on the working build of ``1a0493a``, and the base's netlist against the
+patched RTL is seen to fail at ``stat_error[2]`` (``make own-faults``). The
+job is part of the rebuild, and sign-off's ``equiv`` and ``rtl`` judge both
+revisions as well.
