@@ -77,9 +77,10 @@ endef
 
 # Whole sign-off
 
-# The partitions are judged side by side, then the base top beside its
-# revision: the top's runs take most of the time, its drc above all.
-SIGNOFF_GROUPS ?= wab_bank,wab_seq wab_top,wab_top_eco wab_top_error_mask,wab_top_eco_error_mask
+# The partitions are judged side by side, then the four tops one at a time:
+# a top's run peaks near 20 GB in its last checks, and two side by side were
+# killed for memory on a machine of 47 GB.
+SIGNOFF_GROUPS ?= wab_bank,wab_seq wab_top wab_top_eco wab_top_error_mask wab_top_eco_error_mask
 comma := ,
 
 signoff:
