@@ -40,7 +40,7 @@ and ``record`` finds every figure of the committed record
 ``811acde``) again, each the same to its last digit. The four final DEFs
 are byte for byte those of the working build folder.
 
-.. list-table:: Sign-off (``runs/signoff/``)
+.. list-table:: Sign-off (``runs/signoff/release_1_1/``)
    :header-rows: 1
 
    * - Configuration

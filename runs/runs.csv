@@ -89,3 +89,9 @@ mask-12,2026-12-26,d7e41bb,wab_top_error_mask,signoff,38.4,,5.1,,0,3003.7,24762,
 mask-12,2026-12-26,d7e41bb,wab_top_eco_error_mask,signoff,38.4,,5.2,,0,3016.6,24761,"error mask by metal-only ECO on the change order: the same patch; SIGNOFF PASS, 30 checks; 235.04 mW; 626 of 160,059 instances changed against the base (0.39%); own checks pass"
 base-12b,2026-12-26,45b6cab,wab_top_eco,signoff,38.4,,5.2,,0,3016.6,24761,"release 1.2 change order on the rebuilt top (flow as at d7e41bb); make signoff-wab_top_eco --record on the working build; SIGNOFF PASS, 30 checks; IR 1.42%; 235.03 mW; 588 of 160,059 instances changed (0.37%); own checks pass: flat +22.4 / +4.1 ps"
 mask-12b,2026-12-26,031575f,wab_top_error_mask,signoff,38.4,,5.1,,0,3003.7,24762,"second whole run without --record after the stale pending rows went (flow as at d7e41bb): SIGNOFF PASS, 31 checks, record check 48 of 48 within 2%"
+rel-12,2026-12-26,1a0493a,wab_bank,signoff,18.3,,3.1,,0,5145.7,27603,"release 1.2: make signoff --release from a clean checkout; SIGNOFF PASS, 29 checks, record 41 of 41; IR 0.57%; 46.19 mW; final DEF equal to the record's"
+rel-12,2026-12-26,1a0493a,wab_seq,signoff,2.4,,3.0,,0,5208.2,24854,"release 1.2; SIGNOFF PASS, 29 checks, record 41 of 41; IR 0.98%; 23.61 mW; final DEF equal to the record's"
+rel-12,2026-12-26,1a0493a,wab_top,signoff,38.4,,5.1,,0,3003.7,24762,"release 1.2; SIGNOFF PASS, 30 checks, record 43 of 43; IR 1.42%; 234.21 mW; final DEF equal to the record's"
+rel-12,2026-12-26,1a0493a,wab_top_eco,signoff,38.4,,5.2,,0,3016.6,24761,"release 1.2; SIGNOFF PASS, 31 checks, record 43 of 43; IR 1.42%; 235.03 mW; final DEF equal to the record's"
+rel-12,2026-12-26,1a0493a,wab_top_error_mask,signoff,38.4,,5.1,,0,3003.7,24762,"release 1.2; SIGNOFF PASS, 31 checks, record 48 of 48; frozen with base_layers 0 changes; 234.22 mW; final DEF equal to the record's"
+rel-12,2026-12-26,1a0493a,wab_top_eco_error_mask,signoff,38.4,,5.2,,0,3016.6,24761,"release 1.2; SIGNOFF PASS, 31 checks, record 48 of 48; frozen with base_layers 0 changes; 235.04 mW; final DEF equal to the record's"
