@@ -12,9 +12,16 @@ ports and their behaviour are specified in the interface specification
 what the chip must provide and what it gets.
 
 Figures below come from release 1.0, the ``make signoff`` run of commit
-``6c353b5`` from a clean checkout (``runs/release.rst``, ``runs/signoff/``),
-unless a run is named. Figures of the views come from ``make views`` on that
-run's build folder.
+``6c353b5`` from a clean checkout (``runs/release.rst``, and its sign-off
+excerpts in ``runs/signoff/`` at that commit), unless a run is named. Figures
+of the views come from ``make views`` on that run's build folder.
+
+Release 1.2 (commit ``1a0493a``, ``runs/release_1_2.rst``) keeps the ports
+and adds two revisions with the error mask register (config register 2,
+"Error mask" in ``interface.rst``): the base with the mask and the change
+order with the mask, each a metal-only change of the routed layout without
+it. ``make views`` builds the views of all four revisions, each in a folder
+of its own under ``build/views/``, with the file names below.
 
 Hand-off views
 ==============

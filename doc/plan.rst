@@ -1049,7 +1049,7 @@ extraction reads setup 6 to 15 ps worse than sign-off, so it left hold at the
 write queue inputs unmended. The ECO therefore times the routed layout on the
 sign-off's own extraction of it, pads hold to 4 ps, routes the touched nets and
 fills again. In the bank it keeps setup, and in the sequencer it may take
-setup slack. The signed-off partitions give these figures (``runs/signoff/``),
+setup slack. The first signed-off partitions gave these figures (``runs/backend_partitions.rst``),
 at SS for setup and at the worst corner for hold:
 
 .. list-table:: Routed partitions
