@@ -195,5 +195,20 @@ The partitions' power is above release 1.0's, by 0.03 mW in the bank and
 release 1.0 at every level; the README lists it as open, with the rest that
 the release leaves open.
 
+``make eco-port-slack`` on the same build folder, after the run: the
+host inputs and media ports of the base and of the change order, both under
+the change order's constraints, on sign-off's extraction::
+
+   port slack: wab_top slow host inputs setup 129.9 hold 50.2 ps
+   port slack: wab_top slow media write outputs setup 46.6 hold 159.7 ps
+   port slack: wab_top_eco slow host inputs setup 129.9 hold 50.2 ps
+   port slack: wab_top_eco slow media write outputs setup 25.6 hold 199.6 ps
+   port slack: wab_top_eco fast host inputs setup 268.9 hold 10.9 ps
+   port slack: wab_top_eco fast media write outputs setup 226.5 hold 105.1 ps
+
+The host inputs at 52% have 129.9 ps of setup slack (release 1.1: 111.1 ps),
+and the change order's moved media write outputs 25.6 ps (release 1.1:
+38.7 ps); neither was traced further.
+
 Not run on this build folder: ``make views`` (run on the working build of
-``8764abd``, whose final DEFs this run repeated) and ``make eco-port-slack``.
+``8764abd``, whose final DEFs this run repeated).

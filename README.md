@@ -136,8 +136,6 @@ Open:
   the routed repair's 34 ps margin, the derate
   on scan hops between gated branches, sign-off's `seed_q[6]` survivor at
   the top and the partitions' survivors (`runs/mutants.rst`).
-- Not run on the release's layouts: `make eco-port-slack` since the top was
-  rebuilt with the anchored spares.
 
 ## Targets and results
 
@@ -154,7 +152,7 @@ the base and on the change order.
 | Clock `clk`, setup at SS | 909 ps, 27 ps uncertainty | bank +18.3 ps, sequencer +2.4 ps, top +38.4 ps; flat +36.4 ps | top +38.4 ps; flat +22.4 ps | top +38.4 ps, +38.4 ps; flat +36.4 ps, +22.4 ps | sign-off slack; own flat timing |
 | Hold, SS and FF | 0 ps, 8 ps uncertainty | bank +3.1 ps, sequencer +3.0 ps, top +5.1 ps; flat +4.1 ps | top +5.2 ps; flat +4.1 ps | top +5.1 ps, +5.2 ps; flat +4.1 ps, +4.1 ps | same |
 | Scan shift | 10 ns | met at every level | met | met | same |
-| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes | 40%, 52%; sdc check passes | sign-off sdc |
+| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +129.9 ps at SS (release 1.1: +111.1 ps) | 40%, 52%; sdc check passes | sign-off sdc; `make eco-port-slack` after the release run |
 | Read response and media outputs | 45% | sdc check passes | sdc check passes | sdc check passes | sign-off sdc |
 | Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 438.9 to 505.1 ps, skew 66.2 ps; at FF 284.6 to 335.3 ps, skew 50.7 ps | unchanged tree: the same figures | the same figures on both | own clock tree check |
 | SLVT share | 28% per level | final netlists: bank 0.7%, sequencer 0.1%, top 0.0% | top 0.0% | 0.0%, 0.0% | own check |
