@@ -1445,7 +1445,7 @@ for 8 edges, the least that the interface allows ("Reset" in
 power-up, as the base and the change order are compared, it found no
 partner for the four mask flops among the top's spare flops and ended
 without an answer. From the reset both revisions prove equal, about 20 s
-each on the working build of ``1a0493a``, and the base's netlist against the
+each on the working build with the files of ``cd070ba``, and the base's netlist against the
 patched RTL is seen to fail at ``stat_error[2]`` (``make own-faults``). The
 job is part of the rebuild, and sign-off's ``equiv`` and ``rtl`` judge both
 revisions as well.
