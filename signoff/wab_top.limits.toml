@@ -58,6 +58,19 @@ min = 95
 figure = "bench_lookup_latency_max"
 max = 8
 
+# The same workload with nearly every read on a line that is still buffered
+[[goal]]
+figure = "bench_hits_write_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_hits_drain_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_hits_lookup_rate_pct"
+min = 95
+
 # Outline at RTL freeze: 637.96 x 289.98 um die (2.2:1), from the partitions at 53% utilization and 12 um channels
 [[goal]]
 figure = "die_area_um2"

@@ -2520,6 +2520,37 @@ module wab_tb;
       end
     end
     $display("FIGURE read_hold_longest %0d", longest);
+
+    // workload with every read on a line just written, so nearly all reads hit
+    traffic_defaults();
+    pool_random(4096, 1 << 16);
+    read_recent_percent = 100;
+    epoch_length = 256;
+    gen_epoch = epoch;
+    auto_writes = 1'b1;
+    auto_reads = 1'b1;
+    cycles(300);
+    begin
+      longint start_cycle;
+      longint writes0;
+      longint media0;
+      longint reads0;
+      longint hits0;
+      longint window;
+      start_cycle = cycle;
+      writes0 = count_writes;
+      media0 = count_media;
+      reads0 = count_reads;
+      hits0 = count_hits;
+      cycles(2400);
+      window = cycle - start_cycle;
+      $display("FIGURE hits_write_rate_pct %0d", percent(count_writes - writes0, window));
+      $display("FIGURE hits_drain_rate_pct %0d", percent(count_media - media0, window));
+      $display("FIGURE hits_lookup_rate_pct %0d", percent(count_reads - reads0, window));
+      $display("workload with reads on recent lines, %0d cycles: %0d writes, %0d drained, %0d reads, %0d hits",
+               window, count_writes - writes0, count_media - media0, count_reads - reads0, count_hits - hits0);
+    end
+    drain(4000);
   endtask
 
   // run
