@@ -2,7 +2,7 @@
 //
 // Done slots are read ahead of the sequencer's requests, which always come in log order, and
 // land in a buffer of DRAIN_LINES lines one cycle after their macro read. A line is announced on
-// drain_ready once it is both requested and in the buffer, and a grant moves the oldest line to
+// drain_ready once it is in the buffer, and a grant moves the oldest line to
 // the drain output register. We also note the index set of every drained slot, because its
 // release may have to clear that set's way.
 module wab_bank_drain
@@ -98,17 +98,20 @@ module wab_bank_drain
 
   assign drain_lines = buffer_count + LINES_W'(fill);
 
-  // announcement of requested lines
-  // Requests not yet answered are counted in owed, and lines already announced but not yet
-  // granted in announced. One line is announced per cycle, at the earliest in the cycle in
-  // which it enters the buffer.
-  logic [OWED_W-1:0] owed;
+  // announcement of buffered lines
+  // Requests reach the bank in log order and the sequencer grants a bank's lines in that
+  // order, so a line is announced as soon as it is in the buffer, before its request if need
+  // be. One line is announced per cycle, at the earliest in the cycle in which it enters the
+  // buffer. Lines announced and not yet granted are counted in announced. owed counts requests
+  // less announcements, so it is negative while lines are announced ahead of their requests,
+  // and drain_owed means that the sequencer waits for a line that is not in the buffer yet.
+  logic signed [OWED_W-1:0] owed;
   logic [LINES_W-1:0] announced;
   logic announce;
   logic drain_ready_q;
 
-  assign drain_owed = (owed != '0) || drain_req_q;
-  assign announce = drain_owed && (drain_lines > announced);
+  assign drain_owed = (owed > 0) || ((owed == '0) && drain_req_q);
+  assign announce = (drain_lines > announced);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -226,7 +229,7 @@ module wab_bank_drain
         else $error("drain: grant with an empty drain buffer");
       assert (!(grant_q && (announced == '0)))
         else $error("drain: grant of a line that was not announced");
-      assert (!(drain_req_q && (owed == '1)))
+      assert (!(drain_req_q && (owed == {1'b0, {(OWED_W - 1){1'b1}}})))
         else $error("drain: request count overflow");
       assert (!(fill && (buffer_count == LINES_W'(DRAIN_LINES))))
         else $error("drain: line read into a full drain buffer");

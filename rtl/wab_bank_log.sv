@@ -2,10 +2,13 @@
 //
 // The log is a ring of slots written at the tail in arrival order, read for draining at the
 // drain pointer and freed at the release pointer. Every data and metadata macro cycle goes to
-// a lookup hit first, then to the log write of the write-queue head, then to a drain read.
-// When waiting work has yielded to lookups four cycles in a row, we ask the top to hold reads
-// off for long enough that every kind of waiting work gets its macro cycles once the lookups
-// already accepted have passed.
+// a lookup hit first. After that a drain read that the sequencer already waits for comes
+// before the log write of the write-queue head, and any other drain read comes after it. A hit
+// on a line that is still in the write queue reads no macro: it keeps only the log write off
+// the line port, so drain reads go on beside it.
+// When waiting work on the index macro, or on the data macros, has yielded to lookups four
+// cycles in a row, we ask the top to hold reads off for long enough that every kind of
+// waiting work gets its macro cycles once the lookups already accepted have passed.
 module wab_bank_log
   import wab_pkg::*;
 #(
@@ -99,7 +102,9 @@ module wab_bank_log
 
   assign log_full = slots_used[SLOT_W];
   assign log_ready = head_valid && !log_full && (head_kind || !work_full);
-  assign log_go = log_ready && !lk_line_claim;
+  logic drain_first;
+
+  assign log_go = log_ready && !lk_line_claim && !drain_first;
 
   // The index-work queue holds slots in log order, so the oldest undrained slot is not done
   // exactly when it is at the head of that queue.
@@ -108,7 +113,10 @@ module wab_bank_log
   // cycle leaves the buffer at the edge of the read, so it frees its place for the read.
   assign drain_room = ((drain_lines - LINES_W'(grant_q)) < LINES_W'(DRAIN_LINES)) && (drained_unreleased < PTR_W'(DRAIN_AHEAD));
   assign drain_ready_work = slot_done && drain_room;
-  assign drain_go = drain_ready_work && !lk_line_claim && !log_go;
+  // A drain read waits only for a lookup that reads the data macros, and for a log write
+  // unless the sequencer already waits for its line.
+  assign drain_first = drain_ready_work && drain_owed;
+  assign drain_go = drain_ready_work && !lk_line_read && !log_go;
 
   assign log_slot = log_tail[SLOT_W-1:0];
   assign drain_slot = drain_ptr[SLOT_W-1:0];
@@ -146,18 +154,17 @@ module wab_bank_log
   assign meta_ce = log_go || drain_go;
   assign meta_we = log_go;
 
-  // A drain read never goes with a ready log write, so log_ready can pick the address.
   always_comb begin
     if (lk_line_read) begin
       line_addr = lk_line_slot;
-    end else if (log_ready) begin
+    end else if (log_go) begin
       line_addr = log_slot;
     end else begin
       line_addr = drain_slot;
     end
   end
 
-  assign meta_addr = log_ready ? log_slot : drain_slot;
+  assign meta_addr = log_go ? log_slot : drain_slot;
 
   // write credit
   logic wr_credit_q;
@@ -176,20 +183,21 @@ module wab_bank_log
   logic log_yield;
   logic drain_yield;
   logic index_yield;
-  logic yield;
+  logic line_yield;
   logic log_waiting;
   logic drain_waiting;
   logic [1:0] line_cycles;
   logic [1:0] hold_cycles;
-  logic [1:0] yield_run;
+  logic [1:0] line_run;
+  logic [1:0] index_run;
   logic [1:0] hold_left;
   logic hold_start;
   logic rd_hold_q;
 
   assign log_yield = log_ready && lk_line_claim;
-  assign drain_yield = drain_ready_work && drain_owed && lk_line_claim;
+  assign drain_yield = drain_ready_work && drain_owed && lk_line_read;
   assign index_yield = index_waiting && lk_busy;
-  assign yield = log_yield || drain_yield || index_yield;
+  assign line_yield = log_yield || drain_yield;
 
   // The hold is sized for the work that will be waiting once the index update has run, so a
   // log write stalled on a full index-work queue and a drain read stalled on the undone head
@@ -207,18 +215,26 @@ module wab_bank_log
     end
   end
 
-  assign hold_start = yield && (yield_run == 2'd3) && !rd_hold_q;
+  // Yields are counted for each macro on its own, since work on one macro goes on while
+  // lookups hold the other.
+  assign hold_start = ((line_yield && (line_run == 2'd3)) || (index_yield && (index_run == 2'd3))) && !rd_hold_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      yield_run <= '0;
+      line_run <= '0;
+      index_run <= '0;
       hold_left <= '0;
       rd_hold_q <= 1'b0;
     end else begin
-      if (!yield || rd_hold_q || hold_start) begin
-        yield_run <= '0;
+      if (!line_yield || rd_hold_q || hold_start) begin
+        line_run <= '0;
       end else begin
-        yield_run <= yield_run + 1'b1;
+        line_run <= line_run + 1'b1;
+      end
+      if (!index_yield || rd_hold_q || hold_start) begin
+        index_run <= '0;
+      end else begin
+        index_run <= index_run + 1'b1;
       end
       if (hold_start) begin
         rd_hold_q <= 1'b1;
