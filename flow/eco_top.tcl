@@ -28,13 +28,15 @@ set moved_buses {media_wr_*}
 set host_inputs [get_ports -filter "direction == input" {host_wr_* host_rd_*}]
 set media_outputs [get_ports -filter "direction == output" $moved_buses]
 
-# Setup slack that the moved outputs must reach on the router's extraction
-# under the layout constraints, which already pad them by 30 ps for flat
-# timing. Sign-off's extraction reads the media outputs 4 to 8 ps worse
-# than the router's.
+# Setup slack at SS that the moved outputs must reach on the router's
+# extraction under the layout constraints. These pad each output's setup by
+# 12.0 ps (constraints/wab_top_flow.sdc), so the target keeps 27 ps against
+# the output budget, of which sign-off's extraction, reading the media
+# outputs 4 to 8 ps worse than the router's, leaves 19 to 23 ps.
 set output_setup_target 15
-# Hold slack that a moved output keeps at FF when its hold buffers come out,
-# on top of the layout constraints' 15 ps of padding.
+# Hold slack at FF under the layout constraints that a moved output keeps
+# when its hold buffers come out. With their 0.45 ps of hold padding, this
+# keeps 30.45 ps against the output budget.
 set output_hold_keep 30
 
 proc worst_of {delay scene args} {
