@@ -201,10 +201,17 @@ Ready may fall while valid is high. ``host_wr_ready`` falls when any bank's
 write queue, any bank's descriptor ring or the epoch table could not take one
 more write, so it can fall even for a write whose bank has room.
 ``host_rd_ready`` falls while a bank asks for cycles for its waiting write or
-drain work. A bank asks once its work has yielded to reads in four cycles in a
-row, and each request holds ``host_rd_ready`` low for one to three cycles. The
-same bank asks again only after its work has yielded in four more cycles in a
-row, but requests of different banks can follow one another.
+drain work. A bank asks once its work on the index macro, or its work on the
+data macros, has yielded to reads in four cycles in a row, and each request
+holds ``host_rd_ready`` low for one to three cycles. A read makes index work
+yield in the cycle in which it reads the bank's index. On a hit it makes a log
+write yield in the cycle in which it reads the line (two cycles for a line
+still in the write queue), and a drain read that the sequencer waits for in the
+cycle in which it reads the line from the data macros (none for a line still in
+the write queue). So reads to one bank in four cycles in a row can start a
+request, and so can hits on lines still in that bank's write queue in every
+other cycle. The same bank asks again only after its work has yielded in four
+more cycles in a row, but requests of different banks can follow one another.
 
 ``media_wr_valid`` comes from the media output register. Once a record is
 offered, it stays offered with the same payload until media accepts it.
@@ -297,11 +304,11 @@ A config packet writes one register. The registers cannot be read back.
 Value bits above those listed are ignored. A config packet takes effect for the
 writes and reads accepted after it, and after all writes accepted before it.
 
-The buffer is empty when every record accepted before the packet has been
-accepted by media and its bank has freed the record's slot. The bank frees the
-slot a few cycles after media acceptance, so the outcome of a ``HASH_SEED``
-packet depends on the edge ``A`` at which media accepted the last record that
-was accepted before the packet:
+The buffer is empty when every record accepted, and not dropped, before the
+packet has been accepted by media and its bank has freed the record's slot. The
+bank frees the slot a few cycles after media acceptance, so the outcome of a
+``HASH_SEED`` packet depends on the edge ``A`` at which media accepted the last
+record that was accepted, and not dropped, before the packet:
 
 - a packet accepted while any such record still waits for media (before ``A``)
   is dropped and sets ``stat_error[1]``,
@@ -335,9 +342,12 @@ Status
        current epoch is already closed, or the packet's epoch is not the
        current epoch
 
-The bits are sticky. They are cleared by reset and by ``ERROR_CLEAR``, and if a
-bit is set and cleared in the same cycle it ends up set. A bit is set no later
-than 2 cycles after the edge that accepted the offending transfer. A dropped
+The bits are sticky. They are cleared by reset and by ``ERROR_CLEAR``.
+Transfers act on the bits in the order in which the channel accepted them, so
+``ERROR_CLEAR`` clears the events of every transfer accepted before it and of
+none accepted after it. A bit is set, or cleared by ``ERROR_CLEAR``, no later
+than 2 cycles after the edge ``t`` that accepted the transfer, so the host sees
+it when it samples at edge ``t + 3`` at the latest. A dropped
 transfer completes its handshake and has no other effect. The top decides the
 drop before anything reaches a bank or the sequencer, so a dropped record is
 not logged, drained or returned to a read, and it does not count as held in the
@@ -569,8 +579,8 @@ follows.
    in any order.
 
 3. **Readable until accepted.** A redo record stays readable until media has
-   accepted it, so a read accepted before that edge hits. A read accepted later
-   may hit or miss. A miss is forwarded on ``media_rd`` only after media has
+   accepted it, so a read accepted before that edge hits. A read accepted at
+   that edge or later may hit or miss. A miss is forwarded on ``media_rd`` only after media has
    accepted every redo record of that line that the read must see, and media
    must order the forwarded read after every write that it accepted earlier.
 
@@ -687,10 +697,11 @@ the first bank or set that fills stops the whole write channel until media
 accepts records and frees room.
 
 With media stalled (``media_wr_ready`` low) and distinct redo lines spread at
-random, the first full set comes long before the logs fill. The write channel
-then stops at a median of about 237 of the 1,024 records that the logs could
-hold. The channel may stop for good once a fifth unaccepted redo line arrives
-for one set. Before that, with no reads offered, ``host_wr_ready`` is not low
+random, the first full set comes long before the logs fill: the first fifth
+line of a set arrives at a median of about 237 of the 1,024 records that the
+logs could hold. The write channel stops some 50 records later, once that
+bank's index-work and write queues are full behind it, and may stay stopped
+for good. Before that, with no reads offered, ``host_wr_ready`` is not low
 for more than 8 cycles in a row unless a log, a descriptor ring or the epoch
 table is full. Writes to lines that are already held (supersedes) and undo
 records take no new way.
@@ -699,9 +710,13 @@ Workload figures
 ================
 
 The sustained workload run offers a write and a read in each cycle with
-addresses spread over the banks, and keeps ``media_wr_ready`` high. Over a
-steady window of at least 2,000 cycles it prints these lines, with ``N`` an
-integer:
+addresses spread over the banks, and keeps ``media_wr_ready`` high. The rate
+goals below are sustained rates, for any mix of read hits and misses: over at
+least 20,000 cycles once the fill has settled, about 10,000 cycles after the
+start. Drains run slightly slower than the offered writes, so the fill grows
+until then, and a single window of 2,000 cycles can fall below the goals while
+a full set holds the write channel. Over a window of at least 2,000 cycles the
+run prints these lines, with ``N`` an integer:
 
 .. list-table::
    :header-rows: 1
@@ -723,6 +738,12 @@ integer:
      - largest number of edges from a read's acceptance to the edge at which
        its result is sampled, over the whole run
      - at most 8
+   * - ``FIGURE hits_write_rate_pct N``, ``FIGURE hits_drain_rate_pct N``,
+       ``FIGURE hits_lookup_rate_pct N``
+     - the first three rates in the ``read_hold`` run's last window of 2,400
+       cycles, with the same traffic but every read on one of the redo lines
+       written last, so that nearly every read hits
+     - at least 95 each
 
 Partition interfaces
 ====================
@@ -788,7 +809,7 @@ broadcasts the payload buses to all four banks.
      - pulse: the sequencer selected this bank's next record, in log order
    * - ``drain_ready``
      - out
-     - pulse: one requested line is in the drain buffer and may be granted
+     - pulse: one more line is in the drain buffer and may be granted
    * - ``drain_grant``
      - in
      - pulse: drive the oldest drain buffer line on the drain bus in the next
@@ -808,11 +829,12 @@ result. ``LK_HIT_LATENCY`` may be raised to 5 if the bank's timing needs it,
 which puts a hit at edge 8.
 
 The bank reads done slots into its drain buffer of ``DRAIN_LINES`` (4) lines
-before they are requested. It answers every ``drain_req`` with exactly one
-``drain_ready``, in log order, at most one a cycle. A ``drain_ready`` comes at
-the earliest two cycles after its ``drain_req``, when the line is already in
-the buffer. The sequencer may grant a bank only as many lines as it has
-announced and not yet had granted. The bank never holds more than
+before they are requested. It announces each line with one ``drain_ready``, in
+log order, at most one a cycle, in the cycle after the line enters the buffer
+at the earliest, and before the line's ``drain_req`` if the line is there
+first. Requests and grants both follow each bank's log order, so the ``n``-th
+grant to a bank takes its ``n``-th line. The sequencer may grant a bank only as
+many lines as it has announced and not yet had granted. The bank never holds more than
 ``DRAIN_AHEAD`` (16) drained slots that are not yet released.
 
 The log write of a redo record waits while the bank's index-work queue

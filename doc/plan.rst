@@ -108,11 +108,21 @@ is 0.75 accesses on the index (a set read and a set write for each redo write,
 one set read for each lookup), 0.75 on the data macros (log write, drain read,
 hit read) and 0.5 on the metadata macro (log write, drain read). An accepted
 lookup does not wait, so lookups have priority on all macros. After lookups,
-the log write of a queued record comes before a drain read.
+a drain read whose line the sequencer already waits for comes first, then the
+log write of a queued record, then a drain read ahead of its request. A hit on
+a line still in the write queue reads no macro: it holds off only the log
+write, whose write-queue read port it uses, and drain reads go on beside it.
+With nearly every read hitting, these orders keep writes, drains and lookups
+at 97 to 99% of cycles, where a log write first and drains held off by every
+hit gave 95% drains (``runs/read_hits.rst``).
 
-If a bank's write or drain work has yielded to lookups in four cycles in a row,
-the bank raises ``rd_hold`` and the top holds ``host_rd_ready`` low for as many
-cycles as the waiting work needs. Only yields to lookups count.
+If a bank's work on the index macro, or its work on the data macros, has
+yielded to lookups in four cycles in a row, the bank raises ``rd_hold`` and the
+top holds ``host_rd_ready`` low for as many cycles as the waiting work needs.
+Only yields to lookups count, and each macro counts its own, since work on one
+goes on while lookups hold the other. Counted in one run, the yields of two
+reads to one bank in a row made four, and reads fell to 92% of cycles with
+nearly every read hitting.
 
 The hold takes effect only after two registers (the bank's ``rd_hold`` and the
 top's ready), so the reads accepted just before it still use the macros during
@@ -229,13 +239,17 @@ their epoch number, so a retired entry can be reused at once.
 Drain requests always reach a bank in log order, so the bank need not wait for
 them. It reads done slots ahead into its drain buffer of ``DRAIN_LINES`` = 4
 lines, whenever the data and metadata macros are free of lookups and log
-writes. Its drain pointer never passes a slot that is not done, and it stops
-reading ahead once ``DRAIN_AHEAD`` = ``ROB_LINES`` + ``DRAIN_LINES`` = 16 of
-its slots are drained and not yet released. The bank counts the requests it
-owes and pulses ``drain_ready`` once for each line that is both requested and
-in the buffer, at most one a cycle and at the earliest in the cycle in which
-the line enters the buffer. Each ``drain_req`` is thus answered by exactly one
-``drain_ready``, in log order.
+writes, and ahead of a log write once the sequencer waits for the line. Its
+drain pointer never passes a slot that is not done, and it stops reading ahead
+once ``DRAIN_AHEAD`` = ``ROB_LINES`` + ``DRAIN_LINES`` = 16 of its slots are
+drained and not yet released. The bank pulses ``drain_ready`` once for each
+line in the buffer, at most one a cycle and at the earliest in the cycle in
+which the line enters the buffer, before the line's ``drain_req`` if the line
+is there first. The sequencer grants each bank's lines in log order, so the
+announcement need not wait for the request, and a buffered line is granted as
+soon as its selection reaches the reorder buffer. The bank counts the requests
+that it owes beyond its announced lines, so it knows when the sequencer waits
+for a line that is not yet buffered.
 
 The bank drives the drain bus only in a cycle that the sequencer grants, and
 the sequencer grants one bank per cycle, the one whose oldest outstanding

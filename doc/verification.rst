@@ -69,7 +69,10 @@ place of ``backpressure`` seed 2 (``runs/mutants.rst``).
        96 more writes to the bank streaming in. Every low run of
        ``host_rd_ready`` must last one to three cycles, since only that bank
        asks for holds, at least one hold must occur, and every record must
-       reach media within 3,000 cycles
+       reach media within 3,000 cycles. The run ends with the workload's
+       traffic for 2,700 cycles, every read on one of the redo lines written
+       last so that nearly every read hits, and prints the write, drain and
+       lookup rates of its last 2,400 cycles (goals of 95% each)
 
 Every run also prints ``FIGURE durable_lag_max``, the largest number of cycles
 by which the durable status lagged the later of the two edges that make an
