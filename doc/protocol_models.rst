@@ -108,7 +108,9 @@ an undo write, a lookup of any line, a drain request and a release. The
 sequencer grants every buffered line at once. Inside the cycle every register
 is computed from the state at the start of the cycle, as the RTL does.
 
-The macros are shared in this order of priority:
+The macros are shared in this order of priority. The model's bank reads a slot
+for draining only once it is requested, so every drain read in the model is
+one that the sequencer waits for, which the bank puts ahead of the log write.
 
 .. list-table:: Port priority per cycle
    :header-rows: 1
@@ -123,8 +125,8 @@ The macros are shared in this order of priority:
      - set read of the oldest waiting record
    * - data and metadata macros
      - lookup data read of a hit
-     - log write at the tail
      - drain read at the drain pointer
+     - log write at the tail
 
 A lookup moves through four stages. It is captured, reads the set, compares in
 the next cycle, and reads the slot of a hit in the cycle after that. The
@@ -200,38 +202,38 @@ minutes.
    * - ``wab_messages``
      - no error
      - 24,261,919
-     - 150 s
+     - 154 s
    * - ``wab_bank_pipeline``
      - no error
-     - 4,130,193
-     - 61 s
+     - 4,114,473
+     - 65 s
    * - ``wab_messages`` without ``EMPTY_AFTER_FREE``
      - read returns an older line (finding 1)
      - 2,241,802
-     - 37 s
+     - 34 s
    * - ``wab_bank_pipeline`` without ``DONE_GATE``
      - valid way points at a freed slot (finding 2)
      - 89
      - 0 s
    * - ``wab_bank_pipeline`` without ``SET_WRITE_SETS_VALID``
      - indexed slot without a valid way (finding 3)
-     - 415,861
+     - 413,449
      - 7 s
    * - ``wab_bank_pipeline`` without ``SKIP_RESERVED_WAYS``
      - indexed slot without a valid way (finding 4)
-     - 179,860
+     - 177,844
      - 4 s
    * - ``wab_bank_pipeline`` without ``SUPERSEDE_IN_FLIGHT``
      - two valid ways hold one line (finding 5)
-     - 179,467
-     - 3 s
+     - 177,480
+     - 4 s
    * - ``wab_bank_pipeline`` without ``CLEAR_SUPERSEDED_INDEXED``
      - indexed slot without a valid way (finding 6)
-     - 179,286
-     - 3 s
+     - 177,306
+     - 4 s
 
 We also ran the bank pipeline model once by hand with ``REUSE_GAP`` set to 0,
-on one thread. It found no error in 3,312,393 states and 173 s.
+on one thread. It found no error in 3,296,628 states and 226 s.
 
 Counterexamples and decisions
 =============================

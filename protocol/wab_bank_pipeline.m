@@ -193,16 +193,17 @@ begin
     endif;
   endfor;
 
-  -- data and metadata macros: lookups, then log write, then drain read
+  -- data and metadata macros: lookups, then a drain read that the sequencer
+  -- waits for, then log write
   tail := (head + log_count) % SLOTS;
   drain_slot := (head + drained) % SLOTS;
-  log_write := !s4.valid & wq_count > 0 & log_count < SLOTS;
-  if log_write then
-    log_write := log[tail].cooldown = 0 & (wq[0].kind = UNDO | iq_count < IQ_RECORDS);
-  endif;
-  drain_read := !s4.valid & !log_write & drain_pending > 0 & buf_count < DRAIN_LINES & drained < log_count;
+  drain_read := !s4.valid & drain_pending > 0 & buf_count < DRAIN_LINES & drained < log_count;
   if drain_read then
     drain_read := log[drain_slot].done | !DONE_GATE;
+  endif;
+  log_write := !s4.valid & !drain_read & wq_count > 0 & log_count < SLOTS;
+  if log_write then
+    log_write := log[tail].cooldown = 0 & (wq[0].kind = UNDO | iq_count < IQ_RECORDS);
   endif;
 
   -- lookup data read
