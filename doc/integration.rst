@@ -11,10 +11,10 @@ ports and their behaviour are specified in the interface specification
 (``interface.rst``). These notes tell chip integration how to use the views,
 what the chip must provide and what it gets.
 
-Figures below come from release 1.0, the ``make signoff`` run of commit
-``6c353b5`` from a clean checkout (``runs/release.rst``, and its sign-off
-excerpts in ``runs/signoff/`` at that commit), unless a run is named. Figures
-of the views come from ``make views`` on that run's build folder.
+Figures below come from the sign-off record runs of the layouts built from
+the files of commit ``1182917`` (``runs/read_hits_signoff.rst``, and the
+sign-off excerpts in ``runs/signoff/``), unless a run is named. Figures of the
+views come from ``make views`` on that build folder.
 
 Release 1.2 (commit ``1a0493a``, ``runs/release_1_2.rst``) keeps the ports
 and adds two revisions with the error mask register (config register 2,
@@ -26,9 +26,11 @@ of its own under ``build/views/``, with the file names below.
 Hand-off views
 ==============
 
-``make views`` writes the views of both revisions, ``make views-base`` and
-``make views-eco`` one each. They go to ``build/views/base/`` and
-``build/views/eco/``, with the same file names in both:
+``make views`` writes the views of all four revisions, ``make views-base``,
+``views-eco``, ``views-error_mask`` and ``views-eco_error_mask`` one each.
+They go to ``build/views/base/``, ``build/views/eco/``,
+``build/views/error_mask/`` and ``build/views/eco_error_mask/``, with the same
+file names in each:
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +45,8 @@ Hand-off views
      - abstract: outline, signal and supply pins, every layer up to M7 blocked
    * - ``wab_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of the ports at each corner, library ``wab_top_CORNER``
-       (base) or ``wab_top_eco_CORNER``
+       (base), ``wab_top_eco_CORNER``, ``wab_top_error_mask_CORNER`` or
+       ``wab_top_eco_error_mask_CORNER``
    * - ``wab_top.v``
      - final netlist of the top, followed by those of ``wab_bank`` and
        ``wab_seq``; taps and fill are left out
@@ -93,27 +96,27 @@ and its skew at most 100 ps, and the chip balances to the insertion below.
      - Typical
      - Fast
    * - Liberty views, clock tree path at zero input slew, base
-     - 402.6 to 468.3 ps
-     - 313.7 to 369.0 ps
-     - 262.1 to 312.8 ps
+     - 386.0 to 467.7 ps
+     - 307.9 to 368.1 ps
+     - 262.1 to 313.5 ps
    * - Liberty views, change order
-     - 402.6 to 468.3 ps
-     - 313.7 to 369.0 ps
-     - 262.1 to 312.8 ps
+     - 385.9 to 467.7 ps
+     - 307.9 to 368.1 ps
+     - 262.1 to 313.5 ps
    * - Flat tree, every register and macro, 5% late derate
-     - 458.6 to 512.7 ps, skew 54.2 ps
+     - 439.2 to 511.8 ps, skew 72.6 ps
      - not run
-     - 295.5 to 339.1 ps, skew 43.6 ps
+     - 294.2 to 341.4 ps, skew 47.2 ps
    * - Flat tree, change order
-     - 458.6 to 512.7 ps, skew 54.2 ps
+     - 439.1 to 511.8 ps, skew 72.7 ps
      - not run
-     - 295.5 to 339.1 ps, skew 43.6 ps
+     - 294.2 to 341.4 ps, skew 47.2 ps
 
 The flat figures are the project's own clock tree check on sign-off's
 extraction of the three levels (``make own-checks``).
 The Liberty views carry no derate on their clock tree arcs and are read with
 an ideal slew at ``clk``, while the flat figures carry the 5% derate and the
-slew of a ``BUFx2`` driving the port, so the views read 45 to 55 ps lower at
+slew of a ``BUFx2`` driving the port, so the views read 44 to 53 ps lower at
 the slow corner. The change order keeps the clock tree of the base unchanged.
 
 Port budgets
@@ -121,10 +124,10 @@ Port budgets
 
 Budgets are the share of the period that the chip takes outside the block,
 and they count from the mean clock arrival at the top's own registers. At
-the slow corner that arrival is 459.4 ps after the edge at ``clk``, and at
-the fast corner 291.1 ps (sign-off's clocks check). For example,
+the slow corner that arrival is 432.9 ps after the edge at ``clk``, and at
+the fast corner 281.3 ps (sign-off's clocks check). For example,
 a host input in the base revision, launched by a chip register on the same
-edge, must reach its pin within 459.4 + 363.6 = 823.0 ps of the edge at
+edge, must reach its pin within 432.9 + 363.6 = 796.5 ps of the edge at
 ``clk`` at the slow corner. Every input is timed with a ``BUFx2_ASAP7_75t_L``
 driving it and every output with a load of 10 fF. Minimum delays outside are
 0.
@@ -167,24 +170,24 @@ them through its configuration (``signoff/wab_top.toml``,
      - Change order
    * - host inputs at 52%, setup
      - SS
-     - +50.1
-     - +50.1
+     - +113.9
+     - +113.9
    * - media write outputs, setup
      - SS
-     - +37.0
-     - +29.7
+     - +37.3
+     - +18.8
    * - media write outputs, hold
      - FF
-     - +116.5
-     - +135.0
+     - +100.9
+     - +114.6
    * - ``media_wr_ready``, setup
      - SS
-     - +43.4
-     - +41.3
+     - +97.3
+     - +108.4
    * - all ends, setup and hold
      - SS, FF
-     - +16.9, +7.1
-     - +16.9, +7.1
+     - +35.0, +4.4
+     - +18.8, +4.4
 
 Every row comes from ``make eco-port-slack``, which times both layouts under
 the change order's constraints on sign-off's extraction of each, so the base
@@ -237,18 +240,20 @@ so the drop in the chip's grid up to the straps is the chip's own.
      - Base
      - Change order
    * - top grid, with the partitions' currents
-     - 1.67% VDD, 1.60% VSS
-     - 1.68% VDD, 1.58% VSS
+     - 1.32% VDD, 1.20% VSS
+     - 1.32% VDD, 1.20% VSS
    * - inside a bank
-     - 0.59% VDD, 0.57% VSS
+     - 0.60% VDD, 0.63% VSS
      - as the base
    * - inside the sequencer
-     - 0.87% VDD, 0.83% VSS
+     - 0.99% VDD, 0.92% VSS
      - as the base
 
-The worst path from a strap to a cell therefore drops at most 2.55% on VDD.
-The block draws 236.3 mW (base) and 237.0 mW (change order) with its
-partitions in the sustained workload (sign-off's power check).
+The worst path from a strap to a cell therefore drops at most 2.31% on VDD (1.32% in the top and 0.99% in the sequencer).
+The block draws 234.0 mW (base) and 235.0 mW (change order) with its
+partitions in the sustained workload (sign-off's power check). The power and
+the drops are estimates: the SRAM macros count only as their typical Liberty
+views state.
 
 Reset
 =====
@@ -280,13 +285,13 @@ must be 0.
      - Flops
    * - [1:0]
      - top
-     - 795 each
+     - 795 and 819
    * - [3:2], [5:4], [7:6], [9:8]
      - ``u_bank0`` to ``u_bank3``
-     - 4,412 and 4,411
+     - 4,412 and 4,419, and one flop of the top
    * - [11:10]
      - ``u_seq``
-     - 4,901 each
+     - 4,992 and 4,900, and one flop of the top
 
 Each partition chain ends on a scan flop of the top beside its ``scan_out``
 port, which drives the port from an inverting output, so a test program takes
@@ -321,6 +326,5 @@ Estimates and limits of the views
   own derates apply on top.
 - Sign-off extracts with one set of RC rules for every corner, so the three
   SPEF files of a level are the same.
-- The views have not been read into a chip-level run. The Liberty views were
-  not compared against flat timing of the block, and the change order
-  revision has not had a whole sign-off run (``runs/eco_top.rst``).
+- The views have not been read into a chip-level run, and the Liberty views
+  were not compared against flat timing of the block.

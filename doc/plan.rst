@@ -113,8 +113,8 @@ log write of a queued record, then a drain read ahead of its request. A hit on
 a line still in the write queue reads no macro: it holds off only the log
 write, whose write-queue read port it uses, and drain reads go on beside it.
 With nearly every read hitting, these orders keep writes, drains and lookups
-at 97 to 99% of cycles, where a log write first and drains held off by every
-hit gave 95% drains (``runs/read_hits.rst``).
+at 96 to 99% of cycles over five seeds, where a log write first and drains
+held off by every hit gave 92 to 96% drains (``runs/read_hits.rst``).
 
 If a bank's work on the index macro, or its work on the data macros, has
 yielded to lookups in four cycles in a row, the bank raises ``rd_hold`` and the

@@ -226,10 +226,19 @@ synthesized sequencer netlist is byte for byte the same with and without it.
 Not covered
 ===========
 
-- Sign-off's mutation checks still count seven survivors in the partitions'
-  draws: five that the project proves equivalent, one that only four-state
-  simulation kills, and the descriptor ring's arbitration flop, for which no
-  test at the ports was found.
+- Sign-off's mutation checks still count four survivors in the partitions'
+  draws: the bank's 23 and the sequencer's 29, which the project proves
+  equivalent, the sequencer's 22, which only four-state simulation kills, and
+  the descriptor ring's arbitration flop (95), for which no test at the ports
+  was found. The sequencer's 101, 103 and 104 are caught since the
+  ``read_hold`` run ends with the workload whose reads nearly all hit.
+- The top's control draw has a survivor in the bank's macro order
+  (``runs/signoff/wab_top.txt``, 98): ``drain_owed`` stuck at 1 where it puts
+  a drain read ahead of the log write, so that every ready drain read goes
+  first. Function is unchanged and only the rates move: in the simulator all
+  twelve runs pass, with ``read_hold``'s last window at 95, 95 and 96% and the
+  workload run at 99, 98 and 98%. The bench fails no run on a rate, and it is
+  held unchanged while the layouts change, so no test kills this mutant.
 - The read hold's exact length is not checked at the ports. The ``read_hold``
   run checks the bound of one to three cycles, and other runs check its effect
   on write progress and the rates, so a fault that moves a hold by one cycle

@@ -95,3 +95,8 @@ rel-12,2026-12-26,1a0493a,wab_top,signoff,38.4,,5.1,,0,3003.7,24762,"release 1.2
 rel-12,2026-12-26,1a0493a,wab_top_eco,signoff,38.4,,5.2,,0,3016.6,24761,"release 1.2; SIGNOFF PASS, 31 checks, record 43 of 43; IR 1.42%; 235.03 mW; final DEF equal to the record's"
 rel-12,2026-12-26,1a0493a,wab_top_error_mask,signoff,38.4,,5.1,,0,3003.7,24762,"release 1.2; SIGNOFF PASS, 31 checks, record 48 of 48; frozen with base_layers 0 changes; 234.22 mW; final DEF equal to the record's"
 rel-12,2026-12-26,1a0493a,wab_top_eco_error_mask,signoff,38.4,,5.2,,0,3016.6,24761,"release 1.2; SIGNOFF PASS, 31 checks, record 48 of 48; frozen with base_layers 0 changes; 235.04 mW; final DEF equal to the record's"
+rec-hits,2026-12-27,364d219,wab_bank,signoff,6.1,,4.2,,0,5077.2,27175,"layouts from the files of 1182917 (read rates mend, 8485654); make signoff-wab_bank --record on the working build; SIGNOFF PASS, 28 checks; IR 0.63%; 46.02 mW; 377 hold buffers"
+rec-hits,2026-12-27,364d219,wab_seq,signoff,2.4,,3.0,,0,5208.2,24854,"same build; SIGNOFF PASS, 28 checks; layout figures as release 1.2; IR 0.99%; 23.65 mW; 94 hold buffers"
+rec-hits,2026-12-27,a39654c,wab_top,signoff,35.2,,4.4,,0,3255.4,26582,"same build; SIGNOFF PASS, 29 checks; flat +34.7 / +4.1 ps; IR 1.32%; 234.01 mW; 4,392 hold buffers (1,830 added by the routed stage's repair at the read return and media write outputs)"
+rec-hits,2026-12-27,a39654c,wab_top_eco,signoff,35.2,,4.4,,0,3279.4,26581,"same build; SIGNOFF PASS, 30 checks; flat +15.0 / +4.1 ps; host inputs +113.9 ps at 52%; IR 1.32%; 235.02 mW; 588 of 160,167 instances changed"
+rec-hits,2026-12-27,a39654c,wab_top_error_mask,signoff,35.2,,4.4,,0,3255.4,26582,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +34.7 / +4.1 ps; IR 1.32%; 234.03 mW; 36 spares rewired, 60 nets routed again"

@@ -1,14 +1,14 @@
 name,figure,value
-wab_bank,bench_backpressure_drain_rate_pct,57
-wab_bank,bench_backpressure_write_rate_pct,61
-wab_bank,bench_bank0_reads_lookup_rate_pct,72
-wab_bank,bench_bank0_reads_write_rate_pct,53
+wab_bank,bench_backpressure_drain_rate_pct,59
+wab_bank,bench_backpressure_write_rate_pct,64
+wab_bank,bench_bank0_reads_lookup_rate_pct,74
+wab_bank,bench_bank0_reads_write_rate_pct,56
 wab_bank,bench_bank_full_lines,262
 wab_bank,bench_big_epochs_lowest_peak,280
 wab_bank,bench_capacity_first_full_set,274
 wab_bank,bench_capacity_lines,316
 wab_bank,bench_capacity_longest_ready_low,0
-wab_bank,bench_cycles,2808
+wab_bank,bench_cycles,2785
 wab_bank,bench_drain_rate_pct,98
 wab_bank,bench_durable_lag_max,3
 wab_bank,bench_epoch_full_lines,37
@@ -17,37 +17,37 @@ wab_bank,bench_epochs_accepted_media_stalled,37
 wab_bank,bench_hash_fill_longest_ready_low,1
 wab_bank,bench_hit_reads_drain_cycles,252
 wab_bank,bench_lookup_latency_max,7
-wab_bank,bench_lookup_rate_pct,97
+wab_bank,bench_lookup_rate_pct,98
 wab_bank,bench_one_record_epochs_drain_pct,100
-wab_bank,bench_queued_line_reads_cycles,2903
+wab_bank,bench_queued_line_reads_cycles,2497
 wab_bank,bench_ring_limit_bank1_records_0,256
 wab_bank,bench_ring_limit_bank1_records_1,256
 wab_bank,bench_same_cycle_write_read,134
 wab_bank,bench_seed_open_applied,6
 wab_bank,bench_seed_open_packets,8
 wab_bank,bench_write_rate_pct,100
-wab_bank,cell_area_um2,5145.66
+wab_bank,cell_area_um2,5077.22
 wab_bank,core_area_um2,24020.7
 wab_bank,die_area_um2,24736.7
 wab_bank,excepted_endpoints,0
 wab_bank,exceptions,2
-wab_bank,hold_slack_ns,0.003075
+wab_bank,hold_slack_ns,0.00421
 wab_bank,period_ns,0.909
-wab_bank,power_mw,46.1938
-wab_bank,setup_slack_ns,0.01826
-wab_bank,synth_cells,22053
-wab_bank,timed_endpoints,39150
-wab_bank,wire_length_um,248887
-wab_seq,bench_backpressure_drain_rate_pct,57
-wab_seq,bench_backpressure_write_rate_pct,61
-wab_seq,bench_bank0_reads_lookup_rate_pct,72
-wab_seq,bench_bank0_reads_write_rate_pct,53
+wab_bank,power_mw,46.0164
+wab_bank,setup_slack_ns,0.006094
+wab_bank,synth_cells,22046
+wab_bank,timed_endpoints,39158
+wab_bank,wire_length_um,242102
+wab_seq,bench_backpressure_drain_rate_pct,59
+wab_seq,bench_backpressure_write_rate_pct,64
+wab_seq,bench_bank0_reads_lookup_rate_pct,74
+wab_seq,bench_bank0_reads_write_rate_pct,56
 wab_seq,bench_bank_full_lines,262
 wab_seq,bench_big_epochs_lowest_peak,280
 wab_seq,bench_capacity_first_full_set,274
 wab_seq,bench_capacity_lines,316
 wab_seq,bench_capacity_longest_ready_low,0
-wab_seq,bench_cycles,2808
+wab_seq,bench_cycles,2785
 wab_seq,bench_drain_rate_pct,98
 wab_seq,bench_durable_lag_max,3
 wab_seq,bench_epoch_full_lines,37
@@ -56,9 +56,9 @@ wab_seq,bench_epochs_accepted_media_stalled,37
 wab_seq,bench_hash_fill_longest_ready_low,1
 wab_seq,bench_hit_reads_drain_cycles,252
 wab_seq,bench_lookup_latency_max,7
-wab_seq,bench_lookup_rate_pct,97
+wab_seq,bench_lookup_rate_pct,98
 wab_seq,bench_one_record_epochs_drain_pct,100
-wab_seq,bench_queued_line_reads_cycles,2903
+wab_seq,bench_queued_line_reads_cycles,2497
 wab_seq,bench_ring_limit_bank1_records_0,256
 wab_seq,bench_ring_limit_bank1_records_1,256
 wab_seq,bench_same_cycle_write_read,134
@@ -72,21 +72,21 @@ wab_seq,excepted_endpoints,0
 wab_seq,exceptions,2
 wab_seq,hold_slack_ns,0.003017
 wab_seq,period_ns,0.909
-wab_seq,power_mw,23.6087
+wab_seq,power_mw,23.6477
 wab_seq,setup_slack_ns,0.002411
 wab_seq,synth_cells,21270
 wab_seq,timed_endpoints,40744
 wab_seq,wire_length_um,218694
-wab_top,bench_backpressure_drain_rate_pct,57
-wab_top,bench_backpressure_write_rate_pct,61
-wab_top,bench_bank0_reads_lookup_rate_pct,72
-wab_top,bench_bank0_reads_write_rate_pct,53
+wab_top,bench_backpressure_drain_rate_pct,59
+wab_top,bench_backpressure_write_rate_pct,64
+wab_top,bench_bank0_reads_lookup_rate_pct,74
+wab_top,bench_bank0_reads_write_rate_pct,56
 wab_top,bench_bank_full_lines,262
 wab_top,bench_big_epochs_lowest_peak,280
 wab_top,bench_capacity_first_full_set,274
 wab_top,bench_capacity_lines,316
 wab_top,bench_capacity_longest_ready_low,0
-wab_top,bench_cycles,2808
+wab_top,bench_cycles,2785
 wab_top,bench_drain_rate_pct,98
 wab_top,bench_durable_lag_max,3
 wab_top,bench_epoch_full_lines,37
@@ -94,10 +94,13 @@ wab_top,bench_epoch_probe_drops,66
 wab_top,bench_epochs_accepted_media_stalled,37
 wab_top,bench_hash_fill_longest_ready_low,1
 wab_top,bench_hit_reads_drain_cycles,252
+wab_top,bench_hits_drain_rate_pct,99
+wab_top,bench_hits_lookup_rate_pct,97
+wab_top,bench_hits_write_rate_pct,99
 wab_top,bench_lookup_latency_max,7
-wab_top,bench_lookup_rate_pct,97
+wab_top,bench_lookup_rate_pct,98
 wab_top,bench_one_record_epochs_drain_pct,100
-wab_top,bench_queued_line_reads_cycles,2903
+wab_top,bench_queued_line_reads_cycles,2497
 wab_top,bench_read_hold_longest,3
 wab_top,bench_ring_limit_bank1_records_0,256
 wab_top,bench_ring_limit_bank1_records_1,256
@@ -105,29 +108,29 @@ wab_top,bench_same_cycle_write_read,134
 wab_top,bench_seed_open_applied,6
 wab_top,bench_seed_open_packets,8
 wab_top,bench_write_rate_pct,100
-wab_top,cell_area_um2,3003.65
+wab_top,cell_area_um2,3255.38
 wab_top,core_area_um2,182995
 wab_top,die_area_um2,184994
 wab_top,excepted_endpoints,14
 wab_top,exceptions,6
-wab_top,hold_slack_ns,0.005143
-wab_top,max_delays_ns,1.33406
+wab_top,hold_slack_ns,0.00441
+wab_top,max_delays_ns,1.34186
 wab_top,period_ns,0.909
-wab_top,power_mw,234.206
-wab_top,setup_slack_ns,0.038355
+wab_top,power_mw,234.014
+wab_top,setup_slack_ns,0.035224
 wab_top,synth_cells,4766
-wab_top,timed_endpoints,15083
-wab_top,wire_length_um,1.31167e+06
-wab_top_eco,bench_backpressure_drain_rate_pct,57
-wab_top_eco,bench_backpressure_write_rate_pct,61
-wab_top_eco,bench_bank0_reads_lookup_rate_pct,72
-wab_top_eco,bench_bank0_reads_write_rate_pct,53
+wab_top,timed_endpoints,15085
+wab_top,wire_length_um,1.29736e+06
+wab_top_eco,bench_backpressure_drain_rate_pct,59
+wab_top_eco,bench_backpressure_write_rate_pct,64
+wab_top_eco,bench_bank0_reads_lookup_rate_pct,74
+wab_top_eco,bench_bank0_reads_write_rate_pct,56
 wab_top_eco,bench_bank_full_lines,262
 wab_top_eco,bench_big_epochs_lowest_peak,280
 wab_top_eco,bench_capacity_first_full_set,274
 wab_top_eco,bench_capacity_lines,316
 wab_top_eco,bench_capacity_longest_ready_low,0
-wab_top_eco,bench_cycles,2808
+wab_top_eco,bench_cycles,2785
 wab_top_eco,bench_drain_rate_pct,98
 wab_top_eco,bench_durable_lag_max,3
 wab_top_eco,bench_epoch_full_lines,37
@@ -135,10 +138,13 @@ wab_top_eco,bench_epoch_probe_drops,66
 wab_top_eco,bench_epochs_accepted_media_stalled,37
 wab_top_eco,bench_hash_fill_longest_ready_low,1
 wab_top_eco,bench_hit_reads_drain_cycles,252
+wab_top_eco,bench_hits_drain_rate_pct,99
+wab_top_eco,bench_hits_lookup_rate_pct,97
+wab_top_eco,bench_hits_write_rate_pct,99
 wab_top_eco,bench_lookup_latency_max,7
-wab_top_eco,bench_lookup_rate_pct,97
+wab_top_eco,bench_lookup_rate_pct,98
 wab_top_eco,bench_one_record_epochs_drain_pct,100
-wab_top_eco,bench_queued_line_reads_cycles,2903
+wab_top_eco,bench_queued_line_reads_cycles,2497
 wab_top_eco,bench_read_hold_longest,3
 wab_top_eco,bench_ring_limit_bank1_records_0,256
 wab_top_eco,bench_ring_limit_bank1_records_1,256
@@ -146,19 +152,19 @@ wab_top_eco,bench_same_cycle_write_read,134
 wab_top_eco,bench_seed_open_applied,6
 wab_top_eco,bench_seed_open_packets,8
 wab_top_eco,bench_write_rate_pct,100
-wab_top_eco,cell_area_um2,3016.62
+wab_top_eco,cell_area_um2,3279.42
 wab_top_eco,core_area_um2,182995
 wab_top_eco,die_area_um2,184994
 wab_top_eco,excepted_endpoints,14
 wab_top_eco,exceptions,6
-wab_top_eco,hold_slack_ns,0.005223
-wab_top_eco,max_delays_ns,1.33406
+wab_top_eco,hold_slack_ns,0.004393
+wab_top_eco,max_delays_ns,1.34186
 wab_top_eco,period_ns,0.909
-wab_top_eco,power_mw,235.032
-wab_top_eco,setup_slack_ns,0.038354
+wab_top_eco,power_mw,235.018
+wab_top_eco,setup_slack_ns,0.035216
 wab_top_eco,synth_cells,4766
-wab_top_eco,timed_endpoints,15083
-wab_top_eco,wire_length_um,1.34818e+06
+wab_top_eco,timed_endpoints,15085
+wab_top_eco,wire_length_um,1.33653e+06
 wab_top_eco_error_mask,bench_backpressure_drain_rate_pct,57
 wab_top_eco_error_mask,bench_backpressure_write_rate_pct,61
 wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,72
@@ -205,16 +211,16 @@ wab_top_eco_error_mask,setup_slack_ns,0.038398
 wab_top_eco_error_mask,synth_cells,4790
 wab_top_eco_error_mask,timed_endpoints,15091
 wab_top_eco_error_mask,wire_length_um,1.34882e+06
-wab_top_error_mask,bench_backpressure_drain_rate_pct,57
-wab_top_error_mask,bench_backpressure_write_rate_pct,61
-wab_top_error_mask,bench_bank0_reads_lookup_rate_pct,72
-wab_top_error_mask,bench_bank0_reads_write_rate_pct,53
+wab_top_error_mask,bench_backpressure_drain_rate_pct,59
+wab_top_error_mask,bench_backpressure_write_rate_pct,64
+wab_top_error_mask,bench_bank0_reads_lookup_rate_pct,74
+wab_top_error_mask,bench_bank0_reads_write_rate_pct,56
 wab_top_error_mask,bench_bank_full_lines,262
 wab_top_error_mask,bench_big_epochs_lowest_peak,280
 wab_top_error_mask,bench_capacity_first_full_set,274
 wab_top_error_mask,bench_capacity_lines,316
 wab_top_error_mask,bench_capacity_longest_ready_low,0
-wab_top_error_mask,bench_cycles,2808
+wab_top_error_mask,bench_cycles,2785
 wab_top_error_mask,bench_drain_rate_pct,98
 wab_top_error_mask,bench_durable_lag_max,3
 wab_top_error_mask,bench_epoch_full_lines,37
@@ -222,15 +228,18 @@ wab_top_error_mask,bench_epoch_probe_drops,66
 wab_top_error_mask,bench_epochs_accepted_media_stalled,37
 wab_top_error_mask,bench_hash_fill_longest_ready_low,1
 wab_top_error_mask,bench_hit_reads_drain_cycles,252
+wab_top_error_mask,bench_hits_drain_rate_pct,99
+wab_top_error_mask,bench_hits_lookup_rate_pct,97
+wab_top_error_mask,bench_hits_write_rate_pct,99
 wab_top_error_mask,bench_lookup_latency_max,7
-wab_top_error_mask,bench_lookup_rate_pct,97
+wab_top_error_mask,bench_lookup_rate_pct,98
 wab_top_error_mask,bench_mask_first_after_reset,2
-wab_top_error_mask,bench_mask_masked_events,59
-wab_top_error_mask,bench_mask_offences_after,54
-wab_top_error_mask,bench_mask_offences_before,28
+wab_top_error_mask,bench_mask_masked_events,63
+wab_top_error_mask,bench_mask_offences_after,50
+wab_top_error_mask,bench_mask_offences_before,25
 wab_top_error_mask,bench_mask_packets,68
 wab_top_error_mask,bench_one_record_epochs_drain_pct,100
-wab_top_error_mask,bench_queued_line_reads_cycles,2903
+wab_top_error_mask,bench_queued_line_reads_cycles,2497
 wab_top_error_mask,bench_read_hold_longest,3
 wab_top_error_mask,bench_ring_limit_bank1_records_0,256
 wab_top_error_mask,bench_ring_limit_bank1_records_1,256
@@ -238,16 +247,16 @@ wab_top_error_mask,bench_same_cycle_write_read,134
 wab_top_error_mask,bench_seed_open_applied,6
 wab_top_error_mask,bench_seed_open_packets,8
 wab_top_error_mask,bench_write_rate_pct,100
-wab_top_error_mask,cell_area_um2,3003.65
+wab_top_error_mask,cell_area_um2,3255.38
 wab_top_error_mask,core_area_um2,182995
 wab_top_error_mask,die_area_um2,184994
 wab_top_error_mask,excepted_endpoints,14
 wab_top_error_mask,exceptions,6
-wab_top_error_mask,hold_slack_ns,0.005143
-wab_top_error_mask,max_delays_ns,1.33407
+wab_top_error_mask,hold_slack_ns,0.00441
+wab_top_error_mask,max_delays_ns,1.34186
 wab_top_error_mask,period_ns,0.909
-wab_top_error_mask,power_mw,234.216
-wab_top_error_mask,setup_slack_ns,0.03844
+wab_top_error_mask,power_mw,234.029
+wab_top_error_mask,setup_slack_ns,0.035248
 wab_top_error_mask,synth_cells,4790
-wab_top_error_mask,timed_endpoints,15091
-wab_top_error_mask,wire_length_um,1.31232e+06
+wab_top_error_mask,timed_endpoints,15093
+wab_top_error_mask,wire_length_um,1.29783e+06
