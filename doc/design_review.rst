@@ -227,9 +227,10 @@ each case. Their results are kept in ``runs/``.
        (``runs/throughput.rst``).
      - ``+test=workload`` and its goals
    * - 18
-     - With media busy and distinct redo lines, the first full index set blocks
-       its bank and, through the in-order front end, every bank, at a median of
-       237 of the 1,024 records.
+     - With media busy and distinct redo lines, the first fifth line of an
+       index set arrives at a median of 237 of the 1,024 records, and some 50
+       records later, once that bank's queues are full behind it, the full
+       set blocks its bank and, through the in-order front end, every bank.
      - minor
      - The interface specification states this effective capacity, and the set
        hash uses no bank-select bits.
