@@ -16,9 +16,7 @@ folder:
   ``a39654c``), ``wab_top_eco``, ``wab_top_error_mask`` and
   ``wab_top_eco_error_mask`` (``SIGNOFF_CORES`` 10, 12 and 12), one at a time; between these
   commits only documents and the protocol model changed;
-- ``make own-checks`` and ``make hold-buffers`` on the same build (the last
-  configuration's sign-off and own checks are still running at this
-  commit); the flat
+- ``make own-checks`` and ``make hold-buffers`` on the same build; the flat
   timing and clock tree checks of the three later revisions ran again once
   their sign-off had written the extraction that they read (their first run,
   beside the change order's sign-off, failed on the missing files).
@@ -71,12 +69,12 @@ No release run from a clean checkout has been made of this state.
      - 234.03 mW (234.22)
      - 4,392 (2,813)
    * - ``wab_top_eco_error_mask``
-     - running
-     -
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS
+     - +35.2 ps (+38.4)
+     - +4.4 ps (+5.2)
+     - 1.32%, 1.20%
+     - 235.03 mW (235.04)
+     - 4,392 (2,813)
 
 Release 1.2's figures are in brackets. The sequencer's layout is release
 1.2's: its slack is the same to the femtosecond, and its power and IR drop
@@ -131,9 +129,9 @@ their sign-off): SLVT share (bank 0.7%, sequencer 0.1%, every top revision
 0.0%); four-state reset on the RTL and on every top netlist (3,119 output
 samples, none unknown); scan flush of every chain of each level and
 revision; flat timing (base +34.7 ps setup at SS and +4.1 ps hold at FF,
-change order +15.0 and +4.1 ps; mask on the base +34.7 and +4.1 ps); the flat clock tree (base 439.2 to
+change order +15.0 and +4.1 ps; mask on the base +34.7 and +4.1 ps; mask on the change order +15.0 and +4.1 ps); the flat clock tree (base 439.2 to
 511.8 ps at SS, skew 72.6 ps; change order 439.1 to 511.8 ps, skew 72.7
-ps; mask on the base as the base); clock slew (reported as not applicable, since no constraint
+ps; mask on the base as the base; mask on the change order as the change order); clock slew (reported as not applicable, since no constraint
 sets a limit on the clock's transition); the change order's pins (593 media write pins in the north half of
 the east edge) and changes (588 of 160,167 instances, 0.37%); each mask
 revision's changes against the top it was made from (40 instances rewired,

@@ -100,3 +100,4 @@ rec-hits,2026-12-27,364d219,wab_seq,signoff,2.4,,3.0,,0,5208.2,24854,"same build
 rec-hits,2026-12-27,a39654c,wab_top,signoff,35.2,,4.4,,0,3255.4,26582,"same build; SIGNOFF PASS, 29 checks; flat +34.7 / +4.1 ps; IR 1.32%; 234.01 mW; 4,392 hold buffers (1,830 added by the routed stage's repair at the read return and media write outputs)"
 rec-hits,2026-12-27,a39654c,wab_top_eco,signoff,35.2,,4.4,,0,3279.4,26581,"same build; SIGNOFF PASS, 30 checks; flat +15.0 / +4.1 ps; host inputs +113.9 ps at 52%; IR 1.32%; 235.02 mW; 588 of 160,167 instances changed"
 rec-hits,2026-12-27,a39654c,wab_top_error_mask,signoff,35.2,,4.4,,0,3255.4,26582,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +34.7 / +4.1 ps; IR 1.32%; 234.03 mW; 36 spares rewired, 60 nets routed again"
+rec-hits,2026-12-27,a39654c,wab_top_eco_error_mask,signoff,35.2,,4.4,,0,3279.4,26581,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +15.0 / +4.1 ps; IR 1.32%; 235.03 mW; 36 spares rewired, 60 nets routed again"

@@ -165,16 +165,16 @@ wab_top_eco,setup_slack_ns,0.035216
 wab_top_eco,synth_cells,4766
 wab_top_eco,timed_endpoints,15085
 wab_top_eco,wire_length_um,1.33653e+06
-wab_top_eco_error_mask,bench_backpressure_drain_rate_pct,57
-wab_top_eco_error_mask,bench_backpressure_write_rate_pct,61
-wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,72
-wab_top_eco_error_mask,bench_bank0_reads_write_rate_pct,53
+wab_top_eco_error_mask,bench_backpressure_drain_rate_pct,59
+wab_top_eco_error_mask,bench_backpressure_write_rate_pct,64
+wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,74
+wab_top_eco_error_mask,bench_bank0_reads_write_rate_pct,56
 wab_top_eco_error_mask,bench_bank_full_lines,262
 wab_top_eco_error_mask,bench_big_epochs_lowest_peak,280
 wab_top_eco_error_mask,bench_capacity_first_full_set,274
 wab_top_eco_error_mask,bench_capacity_lines,316
 wab_top_eco_error_mask,bench_capacity_longest_ready_low,0
-wab_top_eco_error_mask,bench_cycles,2808
+wab_top_eco_error_mask,bench_cycles,2785
 wab_top_eco_error_mask,bench_drain_rate_pct,98
 wab_top_eco_error_mask,bench_durable_lag_max,3
 wab_top_eco_error_mask,bench_epoch_full_lines,37
@@ -182,15 +182,18 @@ wab_top_eco_error_mask,bench_epoch_probe_drops,66
 wab_top_eco_error_mask,bench_epochs_accepted_media_stalled,37
 wab_top_eco_error_mask,bench_hash_fill_longest_ready_low,1
 wab_top_eco_error_mask,bench_hit_reads_drain_cycles,252
+wab_top_eco_error_mask,bench_hits_drain_rate_pct,99
+wab_top_eco_error_mask,bench_hits_lookup_rate_pct,97
+wab_top_eco_error_mask,bench_hits_write_rate_pct,99
 wab_top_eco_error_mask,bench_lookup_latency_max,7
-wab_top_eco_error_mask,bench_lookup_rate_pct,97
+wab_top_eco_error_mask,bench_lookup_rate_pct,98
 wab_top_eco_error_mask,bench_mask_first_after_reset,2
-wab_top_eco_error_mask,bench_mask_masked_events,59
-wab_top_eco_error_mask,bench_mask_offences_after,54
-wab_top_eco_error_mask,bench_mask_offences_before,28
+wab_top_eco_error_mask,bench_mask_masked_events,63
+wab_top_eco_error_mask,bench_mask_offences_after,50
+wab_top_eco_error_mask,bench_mask_offences_before,25
 wab_top_eco_error_mask,bench_mask_packets,68
 wab_top_eco_error_mask,bench_one_record_epochs_drain_pct,100
-wab_top_eco_error_mask,bench_queued_line_reads_cycles,2903
+wab_top_eco_error_mask,bench_queued_line_reads_cycles,2497
 wab_top_eco_error_mask,bench_read_hold_longest,3
 wab_top_eco_error_mask,bench_ring_limit_bank1_records_0,256
 wab_top_eco_error_mask,bench_ring_limit_bank1_records_1,256
@@ -198,19 +201,19 @@ wab_top_eco_error_mask,bench_same_cycle_write_read,134
 wab_top_eco_error_mask,bench_seed_open_applied,6
 wab_top_eco_error_mask,bench_seed_open_packets,8
 wab_top_eco_error_mask,bench_write_rate_pct,100
-wab_top_eco_error_mask,cell_area_um2,3016.62
+wab_top_eco_error_mask,cell_area_um2,3279.42
 wab_top_eco_error_mask,core_area_um2,182995
 wab_top_eco_error_mask,die_area_um2,184994
 wab_top_eco_error_mask,excepted_endpoints,14
 wab_top_eco_error_mask,exceptions,6
-wab_top_eco_error_mask,hold_slack_ns,0.005223
-wab_top_eco_error_mask,max_delays_ns,1.33407
+wab_top_eco_error_mask,hold_slack_ns,0.004393
+wab_top_eco_error_mask,max_delays_ns,1.34186
 wab_top_eco_error_mask,period_ns,0.909
-wab_top_eco_error_mask,power_mw,235.041
-wab_top_eco_error_mask,setup_slack_ns,0.038398
+wab_top_eco_error_mask,power_mw,235.032
+wab_top_eco_error_mask,setup_slack_ns,0.035239
 wab_top_eco_error_mask,synth_cells,4790
-wab_top_eco_error_mask,timed_endpoints,15091
-wab_top_eco_error_mask,wire_length_um,1.34882e+06
+wab_top_eco_error_mask,timed_endpoints,15093
+wab_top_eco_error_mask,wire_length_um,1.337e+06
 wab_top_error_mask,bench_backpressure_drain_rate_pct,59
 wab_top_error_mask,bench_backpressure_write_rate_pct,64
 wab_top_error_mask,bench_bank0_reads_lookup_rate_pct,74

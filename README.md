@@ -54,8 +54,8 @@ release run from a clean checkout yet. Release 1.2
 level and all four top revisions were rebuilt from the files of `1182917`
 (`make -j2 rebuild-levels NUM_THREADS=4`, in an empty build folder), and
 each of the six configurations passed the sign-off command with `--record`
-(`make signoff-NAME SIGNOFF_OPTIONS=--record`, one top at a time; the last,
-`wab_top_eco_error_mask`, is still running) and every own check (`runs/read_hits_signoff.rst`, `runs/signoff/`). The table under
+(`make signoff-NAME SIGNOFF_OPTIONS=--record`, one top at a time) and every
+own check (`runs/read_hits_signoff.rst`, `runs/signoff/`). The table under
 "Targets and results" gives these runs' figures; release 1.2's excerpts are
 in `runs/signoff/release_1_2/`.
 
@@ -192,13 +192,13 @@ mask register, on the base and on the change order.
 
 | Target | Limit | Base | Change order | Error mask (base, change order) | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | PASS, running | `runs/signoff/*.txt` |
-| Clock `clk`, setup at SS (estimate) | 909 ps, 27 ps uncertainty | bank +6.1 ps, sequencer +2.4 ps, top +35.2 ps; flat +34.7 ps | top +35.2 ps; flat +15.0 ps | top +35.2 ps, running; flat +34.7 ps, running | sign-off slack; own flat timing |
-| Hold, SS and FF (estimate) | 0 ps, 8 ps uncertainty | bank +4.2 ps, sequencer +3.0 ps, top +4.4 ps; flat +4.1 ps | top +4.4 ps; flat +4.1 ps | top +4.4 ps, running; flat +4.1 ps, running | same |
-| Scan shift | 10 ns | met at every level | met | met, running | same |
+| Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | PASS, PASS | `runs/signoff/*.txt` |
+| Clock `clk`, setup at SS (estimate) | 909 ps, 27 ps uncertainty | bank +6.1 ps, sequencer +2.4 ps, top +35.2 ps; flat +34.7 ps | top +35.2 ps; flat +15.0 ps | top +35.2 ps, +35.2 ps; flat +34.7 ps, +15.0 ps | sign-off slack; own flat timing |
+| Hold, SS and FF (estimate) | 0 ps, 8 ps uncertainty | bank +4.2 ps, sequencer +3.0 ps, top +4.4 ps; flat +4.1 ps | top +4.4 ps; flat +4.1 ps | top +4.4 ps, +4.4 ps; flat +4.1 ps, +4.1 ps | same |
+| Scan shift | 10 ns | met at every level | met | met | same |
 | Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +113.9 ps (release 1.2: +129.9 ps) at SS | 40%, 52%; sdc check passes | sign-off sdc; `make eco-port-slack` |
 | Read response and media outputs | 45% | sdc check passes | sdc check passes | sdc check passes | sign-off sdc |
-| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 439.2 to 511.8 ps, skew 72.6 ps; at FF 294.2 to 341.4 ps, skew 47.2 ps | unchanged tree: flat at SS 439.1 to 511.8 ps, skew 72.7 ps; at FF the base's figures | the base's tree and figures on the mask with the base | own clock tree check |
+| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 439.2 to 511.8 ps, skew 72.6 ps; at FF 294.2 to 341.4 ps, skew 47.2 ps | unchanged tree: flat at SS 439.1 to 511.8 ps, skew 72.7 ps; at FF the base's figures | the base's and the change order's figures | own clock tree check |
 | SLVT share | 28% per level | final netlists: bank 0.7%, sequencer 0.1%, top 0.0% | top 0.0% | 0.0%, 0.0% | own check |
 | Utilization | 53% per partition, spares included | placed 53.00% / 52.60%; routed 53.93% / 54.11% | unchanged partitions | unchanged partitions | place and final stages of each partition |
 | Outline | 2.2:1, die area goals | 637.96 x 289.98 um; bank 24,737, sequencer 11,379, top 184,994 um2 | same | same | sign-off goals |
@@ -206,15 +206,15 @@ mask register, on the base and on the change order.
 | Changed instances | 2% of the chip | | 588 of 160,167 (0.37%) | 40 each against its top without the mask (0.02%) | own `eco-changes` |
 | Clock tree frozen, logic equivalent | unchanged tree, RTL equivalence | | frozen check passes (clock tree, ports, outline, logic, pin order: 0 changes); equivalent to the unchanged RTL | `frozen` with `base_layers`, `clock_tree`, `ports`, `pins`, `outline`: 0 changes; `equiv`, `rtl` pass against the patched synthesis and RTL | sign-off frozen, equiv, rtl; `make equiv-top-eco` |
 | Spare cells | clusters within about 50 um; 53% placed per partition | bank 8 clusters, 104 cells, 9.80 um2; sequencer 4, 208, 44.96 um2; top 23, 391, 39.91 um2 | the base's | 36 of the top's spares used | `make spare-report` |
-| Routing layers | M1-M6 partitions, M1-M7 top | pass | pass | pass, running | sign-off routing |
-| Static IR drop (estimate) | 3% per rail: 1% partition, 2% top | bank 0.60% (VDD), 0.63% (VSS), sequencer 0.99%, 0.92%, top 1.32%, 1.20% | top 1.32%, 1.20% | top 1.32%, 1.20%; running | sign-off ir |
-| Power (TT, workload; estimate) | lower than release 1.0 | bank 46.02 mW (1.0: 46.16), sequencer **23.65 mW (23.43): missed**, top 234.01 mW (236.31) | 235.02 mW (237.02) | 234.03 mW, running | sign-off power |
+| Routing layers | M1-M6 partitions, M1-M7 top | pass | pass | pass | sign-off routing |
+| Static IR drop (estimate) | 3% per rail: 1% partition, 2% top | bank 0.60% (VDD), 0.63% (VSS), sequencer 0.99%, 0.92%, top 1.32%, 1.20% | top 1.32%, 1.20% | top 1.32%, 1.20%; 1.32%, 1.20% | sign-off ir |
+| Power (TT, workload; estimate) | lower than release 1.0 | bank 46.02 mW (1.0: 46.16), sequencer **23.65 mW (23.43): missed**, top 234.01 mW (236.31) | 235.02 mW (237.02) | 234.03 mW, 235.03 mW | sign-off power |
 | Hold buffers | half of release 1.0 | bank 377 (limit 2,152), sequencer 94 (1,921), **top 4,392 (4,345): missed** | 4,392 | 4,392 each: the ECO adds no cell | `make hold-buffers` |
 | Throughput | 95% write, drain, lookup | workload 100 / 98 / 98%; with nearly every read hitting (`read_hold`'s last 2,400 cycles) 99 / 99 / 97% | same RTL | the same figures on the patched RTL | sign-off bench and goals |
 | Read latency | 8 cycles | 7 | same RTL | 7 | bench `+test=workload` |
 | Cells | about 117,000 | 114,220 after synthesis (bank 22,046 x 4, sequencer 21,270, top 4,766); 160,167 instances after layout | same | the patched top's synthesis 4,790; 160,167 after layout | sign-off size; own `eco-changes` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 and 19 of 20 in control logic at the top (survivors `seed_q[6]` and a rates-only change of the macro order), bank 29 of 30, sequencer 28 of 30 | same | patched bench: every run passes on the patched RTL and the final netlist; 96.7% / 95.1%; 29 of 30 and 19 of 20 (the same survivors); own mask mutants 14 of 14 killed | sign-off; own `error-mask-mutants` |
-| DRC, LVS | no class beyond a stock block's | pass at every level | pass | pass, running | sign-off |
+| DRC, LVS | no class beyond a stock block's | pass at every level | pass | pass | sign-off |
 | Scan flush, four-state reset | every chain, no unknown control output | twelve chains of the top and two of each partition flush; four-state reset with no unknown output on the RTL and the netlists | pass | pass on both | own checks |
 
 Figures marked as estimates rest on the SRAM macros' typical-only Liberty
