@@ -14,14 +14,19 @@ folder:
   SIGNOFF_CORES=5`` at ``364d219``, then ``make signoff-NAME
   SIGNOFF_OPTIONS=--record`` for ``wab_top`` (``SIGNOFF_CORES=7``, at
   ``a39654c``), ``wab_top_eco``, ``wab_top_error_mask`` and
-  ``wab_top_eco_error_mask`` (``SIGNOFF_CORES`` 10, 12 and 12), one at a time; between these
-  commits only documents and the protocol model changed;
+  ``wab_top_eco_error_mask`` (``SIGNOFF_CORES`` 10, 12 and 12), one at a
+  time; between these commits only documents and the protocol model
+  changed;
 - ``make own-checks`` and ``make hold-buffers`` on the same build; the flat
   timing and clock tree checks of the three later revisions ran again once
   their sign-off had written the extraction that they read (their first run,
   beside the change order's sign-off, failed on the missing files).
 
-No release run from a clean checkout has been made of this state.
+``make views-base views-eco`` ran on the same build for the integration
+notes' view figures; the two mask revisions' views were not built from it.
+``bash .ci/run`` with an empty home passed 8 of 8 in a clean clone of
+``a39654c``. No release run from a clean checkout has been made of this
+state.
 
 .. list-table:: Sign-off (``runs/signoff/``)
    :header-rows: 1
