@@ -71,6 +71,19 @@ min = 95
 figure = "bench_hits_lookup_rate_pct"
 min = 95
 
+# The same workload with every read on one of the four redo lines written last
+[[goal]]
+figure = "bench_newest_write_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_newest_drain_rate_pct"
+min = 95
+
+[[goal]]
+figure = "bench_newest_lookup_rate_pct"
+min = 95
+
 # Outline at RTL freeze: 637.96 x 289.98 um die (2.2:1), from the partitions at 53% utilization and 12 um channels
 [[goal]]
 figure = "die_area_um2"

@@ -297,6 +297,7 @@ module wab_tb;
   int epoch_length = 64;
   int close_percent = 0;
   int read_recent_percent = 50;
+  int recent_depth = 32;
   logic [15:0] gen_epoch = 16'h0001;
   int gen_count = 0;
   logic [39:0] line_pool [$];
@@ -909,7 +910,7 @@ module wab_tb;
     write_queue.push_back(item);
     if (item.kind == REDO) begin
       recent_lines.push_back(item.line);
-      if (recent_lines.size() > 32) begin
+      while (recent_lines.size() > recent_depth) begin
         void'(recent_lines.pop_front());
       end
     end
@@ -1162,6 +1163,7 @@ module wab_tb;
     epoch_length = 64;
     close_percent = 0;
     read_recent_percent = 50;
+    recent_depth = 32;
     line_pool.delete();
     recent_lines.delete();
     media_mode = MEDIA_ON;
@@ -2548,6 +2550,30 @@ module wab_tb;
       $display("FIGURE hits_drain_rate_pct %0d", percent(count_media - media0, window));
       $display("FIGURE hits_lookup_rate_pct %0d", percent(count_reads - reads0, window));
       $display("workload with reads on recent lines, %0d cycles: %0d writes, %0d drained, %0d reads, %0d hits",
+               window, count_writes - writes0, count_media - media0, count_reads - reads0, count_hits - hits0);
+    end
+
+    // the same workload with every read on one of the four redo lines written last
+    recent_depth = 4;
+    cycles(300);
+    begin
+      longint start_cycle;
+      longint writes0;
+      longint media0;
+      longint reads0;
+      longint hits0;
+      longint window;
+      start_cycle = cycle;
+      writes0 = count_writes;
+      media0 = count_media;
+      reads0 = count_reads;
+      hits0 = count_hits;
+      cycles(2400);
+      window = cycle - start_cycle;
+      $display("FIGURE newest_write_rate_pct %0d", percent(count_writes - writes0, window));
+      $display("FIGURE newest_drain_rate_pct %0d", percent(count_media - media0, window));
+      $display("FIGURE newest_lookup_rate_pct %0d", percent(count_reads - reads0, window));
+      $display("workload with reads on the newest lines, %0d cycles: %0d writes, %0d drained, %0d reads, %0d hits",
                window, count_writes - writes0, count_media - media0, count_reads - reads0, count_hits - hits0);
     end
     drain(4000);
