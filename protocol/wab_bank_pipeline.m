@@ -117,6 +117,21 @@ begin
        & !s1.valid & !s2.valid & !s3.valid & !s4.valid;
 end;
 
+-- A lookup takes the index port only if no queued record matches its line:
+-- the newest queued record wins over the index, so the set read is not needed.
+function lookup_reads_index(): boolean;
+begin
+  if !s2.valid then
+    return false;
+  endif;
+  return !(exists i: 0..WQ_LINES-1 do
+             i < wq_count & wq[i].kind = REDO & wq[i].line = s2.line
+           endexists)
+       & !(exists i: 0..IQ_RECORDS-1 do
+             i < iq_count & iq[i].line = s2.line
+           endexists);
+end;
+
 startstate "reset"
 begin
   wq_count := 0;
@@ -178,8 +193,8 @@ var set_write: boolean;
     w: way_t;
     released: maybe_slot_t;
 begin
-  -- index port: lookups, then set writes, then set reads
-  set_write := !s2.valid & iq_count > 0 & iq[0].stage = WRITING;
+  -- index port: lookups that need the set, then set writes, then set reads
+  set_write := !lookup_reads_index() & iq_count > 0 & iq[0].stage = WRITING;
   set_read := -1;
   deciding := -1;
   for i: 0..IQ_RECORDS-1 do
@@ -187,7 +202,7 @@ begin
       if iq[i].stage = READING then
         deciding := i;
       endif;
-      if set_read = -1 & iq[i].stage = WAITING & !s2.valid & !set_write then
+      if set_read = -1 & iq[i].stage = WAITING & !lookup_reads_index() & !set_write then
         set_read := i;
       endif;
     endif;

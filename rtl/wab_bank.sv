@@ -103,6 +103,7 @@ module wab_bank
   logic [SLOT_W-1:0] lk2_pick_slot;
   logic [WAYS-1:0] lk_way_valid;
   logic [SET_W-1:0] lk_set;
+  logic lk_index;
   logic index_waiting;
   logic [1:0] index_cycles;
 
@@ -164,6 +165,10 @@ module wab_bank
     .lk_match_entry(queue_match_entry)
   );
 
+  // A lookup that matches a queued record takes that record, the newest for its line, so it
+  // reads no index set and leaves the index macro to the index work.
+  assign lk_index = lk_valid_q && !queue_match && !work_match;
+
   // index
   wab_bank_index u_index_unit (
     .clk(clk),
@@ -175,7 +180,7 @@ module wab_bank
     .queue_full(work_full),
     .head_valid(work_head_valid),
     .head_slot(work_head_slot),
-    .lk_busy(lk_valid_q),
+    .lk_busy(lk_index),
     .lk_line_addr(lk_addr_q),
     .lk_set(lk_set),
     .lk_match(work_match),
@@ -239,7 +244,7 @@ module wab_bank
     .work_full(work_full),
     .work_head_valid(work_head_valid),
     .work_head_slot(work_head_slot),
-    .lk_busy(lk_valid_q),
+    .lk_busy(lk_index),
     .lk_line_read(lk_line_read),
     .lk_line_slot(lk_line_slot),
     .lk_line_claim(lk_line_claim),
@@ -338,9 +343,9 @@ module wab_bank
     .rdata(meta_rdata)
   );
 
-  // index macro, the lookup's set read comes first
-  assign index_ce = lk_valid_q || unit_index_ce;
-  assign index_addr = lk_valid_q ? lk_set : unit_index_addr;
+  // index macro, the set read of a lookup that needs it comes first
+  assign index_ce = lk_index || unit_index_ce;
+  assign index_addr = lk_index ? lk_set : unit_index_addr;
 
   wab_sram_index u_index (
     .clk(clk),

@@ -4,8 +4,8 @@
 // drain pointer and freed at the release pointer. Every data and metadata macro cycle goes to
 // a lookup hit first. After that a drain read that the sequencer already waits for comes
 // before the log write of the write-queue head, and any other drain read comes after it. A hit
-// on a line that is still in the write queue reads no macro: it keeps only the log write off
-// the line port, so drain reads go on beside it.
+// on a line that is still in the write queue reads no macro: for one cycle it takes the write
+// queue's read port, which a log write of another entry needs, so drain reads go on beside it.
 // When waiting work on the index macro, or on the data macros, has yielded to lookups four
 // cycles in a row, we ask the top to hold reads off for long enough that every kind of
 // waiting work gets its macro cycles once the lookups already accepted have passed.
@@ -201,9 +201,9 @@ module wab_bank_log
 
   // The hold is sized for the work that will be waiting once the index update has run, so a
   // log write stalled on a full index-work queue and a drain read stalled on the undone head
-  // slot both count. A hit on a queued line claims the line port for two cycles, so while such
-  // hits are in the pipeline we add a cycle for one that may be accepted just before the hold
-  // takes effect.
+  // slot both count. A hit on a queued line claims the port a cycle later than a hit in the
+  // log, so while such hits are in the pipeline we add a cycle for one that may be accepted
+  // just before the hold takes effect.
   assign log_waiting = head_valid && !log_full;
   assign drain_waiting = drain_owed && (drain_ptr != log_tail) && drain_room;
   assign line_cycles = lk_line_claim ? 2'(log_waiting) + 2'(drain_waiting) : 2'd0;

@@ -1,10 +1,10 @@
 // Lookup pipeline of a log bank
 //
-// A lookup reads its index set one cycle after capture while the write queue and the
-// index-work queue are compared against it. The tags are compared in the next cycle and the
-// newest match wins: any queued record beats the index. A miss leaves at the third edge, and a
-// hit reads its slot from the data macros, or takes the line from the write queue if it is not
-// logged yet, and leaves at the fifth edge.
+// A lookup reads its index set one cycle after capture, unless a queued record matches it,
+// while the write queue and the index-work queue are compared against it. The tags are
+// compared in the next cycle and the newest match wins: any queued record beats the index. A
+// miss leaves at the third edge, and a hit reads its slot from the data macros, or takes the
+// line from the write queue if it is not logged yet, and leaves at the fifth edge.
 module wab_bank_lookup
   import wab_pkg::*;
 #(
@@ -149,15 +149,17 @@ module wab_bank_lookup
   end
 
   // stage 4, line read
-  // A hit on a queued line keeps the log write off the data macros for two cycles, so its
-  // entry is neither logged nor refilled before the line is taken.
+  // A hit on a queued line takes its line through the write queue's read port in this stage.
+  // The log write reads the same port, so it waits for that cycle unless it logs the same
+  // entry. The entry may be logged before the line is taken: a popped entry is loaded again
+  // at the earliest at the edge that takes the line, and so still holds it.
   logic lk4_hit;
   logic lk4_in_queue;
   logic [ENTRY_W-1:0] lk4_entry;
 
   assign line_read = lk3_hit && !lk3_in_queue;
   assign line_slot = lk3_slot;
-  assign line_claim = lk3_hit || lk4_in_queue;
+  assign line_claim = line_read || (lk4_in_queue && (log_entry != lk4_entry));
   assign queue_select = lk4_in_queue;
   assign queue_entry = lk4_entry;
   assign queued_hit = lk2_in_queue || lk3_in_queue || lk4_in_queue;
