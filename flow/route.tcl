@@ -18,6 +18,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_kit_parasitics
 set_wire_rc -clock -layer M5
+# A level's backend hooks may have the estimates on global routes follow the
+# extraction rules, where the router can foretell extraction from them.
+if {[llength [info commands route_estimate_settings]] > 0} {
+  route_estimate_settings $platform/rcx_patterns.rules
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* SDF* ICG*}
 
 # The top routes M7 and above, so every net of the partition stays on M6
