@@ -203,14 +203,14 @@ more write, so it can fall even for a write whose bank has room.
 ``host_rd_ready`` falls while a bank asks for cycles for its waiting write or
 drain work. A bank asks once its work on the index macro, or its work on the
 data macros, has yielded to reads in four cycles in a row, and each request
-holds ``host_rd_ready`` low for one to three cycles. A read makes index work
-yield in the cycle in which it reads the bank's index. On a hit it makes a log
-write yield in the cycle in which it reads the line (two cycles for a line
-still in the write queue), and a drain read that the sequencer waits for in the
-cycle in which it reads the line from the data macros (none for a line still in
-the write queue). So reads to one bank in four cycles in a row can start a
-request, and so can hits on lines still in that bank's write queue in every
-other cycle. The same bank asks again only after its work has yielded in four
+holds ``host_rd_ready`` low for one to three cycles. A read that matches no
+record still queued in its bank makes index work yield in the cycle in which it
+reads the bank's index. On a hit it makes a log write yield in the cycle in
+which it reads the line (for a line still in the write queue, in the cycle in
+which it takes the line, unless the log write is of that same record), and a
+drain read that the sequencer waits for in the cycle in which it reads the line
+from the data macros (none for a line still in the write queue). So reads to
+one bank in four cycles in a row can start a request. The same bank asks again only after its work has yielded in four
 more cycles in a row, but requests of different banks can follow one another.
 
 ``media_wr_valid`` comes from the media output register. Once a record is
@@ -740,9 +740,16 @@ run prints these lines, with ``N`` an integer:
      - at most 8
    * - ``FIGURE hits_write_rate_pct N``, ``FIGURE hits_drain_rate_pct N``,
        ``FIGURE hits_lookup_rate_pct N``
-     - the first three rates in the ``read_hold`` run's last window of 2,400
-       cycles, with the same traffic but every read on one of the redo lines
+     - the first three rates in a window of 2,400 cycles of the ``read_hold``
+       run, with the same traffic but every read on one of the 32 redo lines
        written last, so that nearly every read hits
+     - at least 95 each
+   * - ``FIGURE newest_write_rate_pct N``, ``FIGURE newest_drain_rate_pct N``,
+       ``FIGURE newest_lookup_rate_pct N``
+     - the same three rates in the ``read_hold`` run's last window of 2,400
+       cycles, after 300 cycles more, with every read on one of the four redo
+       lines written last, so that each read reaches its line's bank with that
+       line's write or a few cycles after it
      - at least 95 each
 
 Partition interfaces

@@ -104,17 +104,24 @@ index macro. Undo records are logged and drained, but they are not indexed and
 not returned to a read.
 
 At full load each bank sees a quarter of the traffic. Per bank and cycle that
-is 0.75 accesses on the index (a set read and a set write for each redo write,
-one set read for each lookup), 0.75 on the data macros (log write, drain read,
+is at most 0.75 accesses on the index (a set read and a set write for each redo
+write, one set read for each lookup), 0.75 on the data macros (log write, drain read,
 hit read) and 0.5 on the metadata macro (log write, drain read). An accepted
 lookup does not wait, so lookups have priority on all macros. After lookups,
 a drain read whose line the sequencer already waits for comes first, then the
 log write of a queued record, then a drain read ahead of its request. A hit on
-a line still in the write queue reads no macro: it holds off only the log
-write, whose write-queue read port it uses, and drain reads go on beside it.
-With nearly every read hitting, these orders keep writes, drains and lookups
-at 96 to 99% of cycles over five seeds, where a log write first and drains
-held off by every hit gave 92 to 96% drains (``runs/read_hits.rst``).
+a line still in the write queue reads no macro: in the one cycle in which it
+takes the line through the write queue's read port it holds off a log write of
+another entry, and drain reads go on beside it. A lookup that matches a record
+still in the write queue or the index-work queue takes that record, the newest
+for its line, and reads no set, so reads of lines just written leave the index
+macro to the index work. With nearly every read hitting, these orders keep
+writes, drains and lookups at 96 to 99% of cycles over five seeds, where a log
+write first and drains held off by every hit gave 92 to 96% drains
+(``runs/read_hits.rst``). With every read on one of the four lines written
+last, they keep writes at 99%, drains at 98 to 99% and lookups at 99% over eight
+seeds, where a set read for every lookup and a queued-line hit that held the
+log write for two cycles gave 89% lookups (``runs/newest_reads.rst``).
 
 If a bank's work on the index macro, or its work on the data macros, has
 yielded to lookups in four cycles in a row, the bank raises ``rd_hold`` and the
@@ -131,8 +138,8 @@ reads have passed. While a lookup claims the line port, the bank counts one
 cycle for a waiting log write and one for a waiting drain read, including a log
 write held by a full index-work queue and a drain read held by the undone slot
 at the head of that queue, since the index update that the hold lets through
-frees both. A hit on a queued line claims the line port in two cycles rather
-than one, so while such a hit is anywhere in the lookup pipeline one more cycle
+frees both. A hit on a queued line claims the port a cycle later than a hit in
+the log, so while such a hit is anywhere in the lookup pipeline one more cycle
 is added. Index work that yielded needs two cycles for a set read
 and write, or one for a set write alone, and the hold is the larger of the two
 counts. It is never longer than three cycles. For example, a bank with a record
@@ -303,9 +310,9 @@ Reads
 -----
 
 A read is accepted at edge 0 into the top's input register and goes to one
-bank, chosen by the same hash as the writes. The bank reads the set, compares
-the tags and checks the writes that are queued or between set read and set
-write. The newest match wins. A hit reads the slot (or takes the queued line)
+bank, chosen by the same hash as the writes. The bank checks the writes that
+are queued or between set read and set write, and reads the set and compares
+its tags unless one of them matches. The newest match wins. A hit reads the slot (or takes the queued line)
 and returns it on ``host_rsp``. A miss goes out on ``media_rd``. The top keeps
 the read's ID and address in a delay line and ORs the four banks' results into
 the ``host_rsp`` and ``media_rd`` output registers. The latencies are in the

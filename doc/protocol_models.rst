@@ -120,7 +120,7 @@ one that the sequencer waits for, which the bank puts ahead of the log write.
      - Second
      - Third
    * - index macro
-     - lookup set read
+     - lookup set read, unless a queued record matches
      - set write of the oldest decided record
      - set read of the oldest waiting record
    * - data and metadata macros

@@ -69,10 +69,12 @@ place of ``backpressure`` seed 2 (``runs/mutants.rst``).
        96 more writes to the bank streaming in. Every low run of
        ``host_rd_ready`` must last one to three cycles, since only that bank
        asks for holds, at least one hold must occur, and every record must
-       reach media within 3,000 cycles. The run ends with the workload's
-       traffic for 2,700 cycles, every read on one of the redo lines written
-       last so that nearly every read hits, and prints the write, drain and
-       lookup rates of its last 2,400 cycles (goals of 95% each)
+       reach media within 3,000 cycles. The run then has the workload's
+       traffic for 2,700 cycles with every read on one of the 32 redo lines
+       written last, so that nearly every read hits, and ends with 2,700 more
+       cycles with every read on one of the four written last. It prints the
+       write, drain and lookup rates of the last 2,400 cycles of each window
+       (goals of 95% each)
 
 Every run also prints ``FIGURE durable_lag_max``, the largest number of cycles
 by which the durable status lagged the later of the two edges that make an
@@ -235,9 +237,10 @@ Not covered
 - The top's control draw has a survivor in the bank's macro order
   (``runs/signoff/wab_top.txt``, 98): ``drain_owed`` stuck at 1 where it puts
   a drain read ahead of the log write, so that every ready drain read goes
-  first. Function is unchanged and only the rates move: in the simulator all
-  twelve runs pass, with ``read_hold``'s last window at 95, 95 and 96% and the
-  workload run at 99, 98 and 98%. The bench fails no run on a rate, and it is
+  first. Function is unchanged and only the rates move: in the simulator, on
+  the RTL of ``351ddaf``, all twelve runs pass, with ``read_hold``'s two
+  windows at 98, 98 and 99% and at 98, 98 and 98%, and the workload run at
+  100, 98 and 99%. The bench fails no run on a rate, and it is
   held unchanged while the layouts change, so no test kills this mutant.
 - The read hold's exact length is not checked at the ports. The ``read_hold``
   run checks the bound of one to three cycles, and other runs check its effect
