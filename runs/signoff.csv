@@ -1,14 +1,14 @@
 name,figure,value
 wab_bank,bench_backpressure_drain_rate_pct,59
 wab_bank,bench_backpressure_write_rate_pct,64
-wab_bank,bench_bank0_reads_lookup_rate_pct,74
-wab_bank,bench_bank0_reads_write_rate_pct,56
+wab_bank,bench_bank0_reads_lookup_rate_pct,88
+wab_bank,bench_bank0_reads_write_rate_pct,66
 wab_bank,bench_bank_full_lines,262
 wab_bank,bench_big_epochs_lowest_peak,280
 wab_bank,bench_capacity_first_full_set,274
 wab_bank,bench_capacity_lines,316
 wab_bank,bench_capacity_longest_ready_low,0
-wab_bank,bench_cycles,2785
+wab_bank,bench_cycles,2784
 wab_bank,bench_drain_rate_pct,98
 wab_bank,bench_durable_lag_max,3
 wab_bank,bench_epoch_full_lines,37
@@ -17,37 +17,37 @@ wab_bank,bench_epochs_accepted_media_stalled,37
 wab_bank,bench_hash_fill_longest_ready_low,1
 wab_bank,bench_hit_reads_drain_cycles,252
 wab_bank,bench_lookup_latency_max,7
-wab_bank,bench_lookup_rate_pct,98
+wab_bank,bench_lookup_rate_pct,99
 wab_bank,bench_one_record_epochs_drain_pct,100
-wab_bank,bench_queued_line_reads_cycles,2497
+wab_bank,bench_queued_line_reads_cycles,1644
 wab_bank,bench_ring_limit_bank1_records_0,256
 wab_bank,bench_ring_limit_bank1_records_1,256
 wab_bank,bench_same_cycle_write_read,134
 wab_bank,bench_seed_open_applied,6
 wab_bank,bench_seed_open_packets,8
 wab_bank,bench_write_rate_pct,100
-wab_bank,cell_area_um2,5077.22
+wab_bank,cell_area_um2,5098.84
 wab_bank,core_area_um2,24020.7
 wab_bank,die_area_um2,24736.7
 wab_bank,excepted_endpoints,0
 wab_bank,exceptions,2
-wab_bank,hold_slack_ns,0.00421
+wab_bank,hold_slack_ns,0.002981
 wab_bank,period_ns,0.909
-wab_bank,power_mw,46.0164
-wab_bank,setup_slack_ns,0.006094
-wab_bank,synth_cells,22046
+wab_bank,power_mw,46.3967
+wab_bank,setup_slack_ns,0.011069
+wab_bank,synth_cells,21984
 wab_bank,timed_endpoints,39158
-wab_bank,wire_length_um,242102
+wab_bank,wire_length_um,245097
 wab_seq,bench_backpressure_drain_rate_pct,59
 wab_seq,bench_backpressure_write_rate_pct,64
-wab_seq,bench_bank0_reads_lookup_rate_pct,74
-wab_seq,bench_bank0_reads_write_rate_pct,56
+wab_seq,bench_bank0_reads_lookup_rate_pct,88
+wab_seq,bench_bank0_reads_write_rate_pct,66
 wab_seq,bench_bank_full_lines,262
 wab_seq,bench_big_epochs_lowest_peak,280
 wab_seq,bench_capacity_first_full_set,274
 wab_seq,bench_capacity_lines,316
 wab_seq,bench_capacity_longest_ready_low,0
-wab_seq,bench_cycles,2785
+wab_seq,bench_cycles,2784
 wab_seq,bench_drain_rate_pct,98
 wab_seq,bench_durable_lag_max,3
 wab_seq,bench_epoch_full_lines,37
@@ -56,9 +56,9 @@ wab_seq,bench_epochs_accepted_media_stalled,37
 wab_seq,bench_hash_fill_longest_ready_low,1
 wab_seq,bench_hit_reads_drain_cycles,252
 wab_seq,bench_lookup_latency_max,7
-wab_seq,bench_lookup_rate_pct,98
+wab_seq,bench_lookup_rate_pct,99
 wab_seq,bench_one_record_epochs_drain_pct,100
-wab_seq,bench_queued_line_reads_cycles,2497
+wab_seq,bench_queued_line_reads_cycles,1644
 wab_seq,bench_ring_limit_bank1_records_0,256
 wab_seq,bench_ring_limit_bank1_records_1,256
 wab_seq,bench_same_cycle_write_read,134
@@ -72,21 +72,21 @@ wab_seq,excepted_endpoints,0
 wab_seq,exceptions,2
 wab_seq,hold_slack_ns,0.003017
 wab_seq,period_ns,0.909
-wab_seq,power_mw,23.6477
+wab_seq,power_mw,23.6449
 wab_seq,setup_slack_ns,0.002411
 wab_seq,synth_cells,21270
 wab_seq,timed_endpoints,40744
 wab_seq,wire_length_um,218694
 wab_top,bench_backpressure_drain_rate_pct,59
 wab_top,bench_backpressure_write_rate_pct,64
-wab_top,bench_bank0_reads_lookup_rate_pct,74
-wab_top,bench_bank0_reads_write_rate_pct,56
+wab_top,bench_bank0_reads_lookup_rate_pct,88
+wab_top,bench_bank0_reads_write_rate_pct,66
 wab_top,bench_bank_full_lines,262
 wab_top,bench_big_epochs_lowest_peak,280
 wab_top,bench_capacity_first_full_set,274
 wab_top,bench_capacity_lines,316
 wab_top,bench_capacity_longest_ready_low,0
-wab_top,bench_cycles,2785
+wab_top,bench_cycles,2784
 wab_top,bench_drain_rate_pct,98
 wab_top,bench_durable_lag_max,3
 wab_top,bench_epoch_full_lines,37
@@ -95,12 +95,15 @@ wab_top,bench_epochs_accepted_media_stalled,37
 wab_top,bench_hash_fill_longest_ready_low,1
 wab_top,bench_hit_reads_drain_cycles,252
 wab_top,bench_hits_drain_rate_pct,99
-wab_top,bench_hits_lookup_rate_pct,97
+wab_top,bench_hits_lookup_rate_pct,98
 wab_top,bench_hits_write_rate_pct,99
 wab_top,bench_lookup_latency_max,7
-wab_top,bench_lookup_rate_pct,98
+wab_top,bench_lookup_rate_pct,99
+wab_top,bench_newest_drain_rate_pct,98
+wab_top,bench_newest_lookup_rate_pct,99
+wab_top,bench_newest_write_rate_pct,99
 wab_top,bench_one_record_epochs_drain_pct,100
-wab_top,bench_queued_line_reads_cycles,2497
+wab_top,bench_queued_line_reads_cycles,1644
 wab_top,bench_read_hold_longest,3
 wab_top,bench_ring_limit_bank1_records_0,256
 wab_top,bench_ring_limit_bank1_records_1,256
@@ -108,19 +111,19 @@ wab_top,bench_same_cycle_write_read,134
 wab_top,bench_seed_open_applied,6
 wab_top,bench_seed_open_packets,8
 wab_top,bench_write_rate_pct,100
-wab_top,cell_area_um2,3255.38
+wab_top,cell_area_um2,2488.82
 wab_top,core_area_um2,182995
 wab_top,die_area_um2,184994
 wab_top,excepted_endpoints,14
 wab_top,exceptions,6
-wab_top,hold_slack_ns,0.00441
-wab_top,max_delays_ns,1.34186
+wab_top,hold_slack_ns,0.006079
+wab_top,max_delays_ns,1.35087
 wab_top,period_ns,0.909
-wab_top,power_mw,234.014
-wab_top,setup_slack_ns,0.035224
+wab_top,power_mw,231.814
+wab_top,setup_slack_ns,0.079869
 wab_top,synth_cells,4766
 wab_top,timed_endpoints,15085
-wab_top,wire_length_um,1.29736e+06
+wab_top,wire_length_um,1.29765e+06
 wab_top_eco,bench_backpressure_drain_rate_pct,59
 wab_top_eco,bench_backpressure_write_rate_pct,64
 wab_top_eco,bench_bank0_reads_lookup_rate_pct,74
