@@ -12,7 +12,7 @@ ports and their behaviour are specified in the interface specification
 what the chip must provide and what it gets.
 
 Figures below come from the sign-off record runs of the layouts built from
-the files of commit ``1182917`` (``runs/read_hits_signoff.rst``, and the
+the files of commit ``65109e3`` (``runs/newest_reads_signoff.rst``, and the
 sign-off excerpts in ``runs/signoff/``), unless a run is named. Figures of the
 views come from ``make views`` on that build folder.
 
@@ -96,27 +96,27 @@ and its skew at most 100 ps, and the chip balances to the insertion below.
      - Typical
      - Fast
    * - Liberty views, clock tree path at zero input slew, base
-     - 386.0 to 467.7 ps
-     - 307.9 to 368.1 ps
-     - 262.1 to 313.5 ps
+     - 400.1 to 465.7 ps
+     - 308.8 to 363.7 ps
+     - 255.1 to 307.7 ps
    * - Liberty views, change order
-     - 385.9 to 467.7 ps
-     - 307.9 to 368.1 ps
-     - 262.1 to 313.5 ps
+     - 400.2 to 465.5 ps
+     - 308.8 to 363.6 ps
+     - 255.1 to 307.6 ps
    * - Flat tree, every register and macro, 5% late derate
-     - 439.2 to 511.8 ps, skew 72.6 ps
+     - 453.9 to 510.2 ps, skew 56.4 ps
      - not run
-     - 294.2 to 341.4 ps, skew 47.2 ps
+     - 286.2 to 335.3 ps, skew 49.1 ps
    * - Flat tree, change order
-     - 439.1 to 511.8 ps, skew 72.7 ps
+     - 454.0 to 510.1 ps, skew 56.1 ps
      - not run
-     - 294.2 to 341.4 ps, skew 47.2 ps
+     - 286.2 to 335.2 ps, skew 49.0 ps
 
 The flat figures are the project's own clock tree check on sign-off's
 extraction of the three levels (``make own-checks``).
 The Liberty views carry no derate on their clock tree arcs and are read with
 an ideal slew at ``clk``, while the flat figures carry the 5% derate and the
-slew of a ``BUFx2`` driving the port, so the views read 44 to 53 ps lower at
+slew of a ``BUFx2`` driving the port, so the views read 44 to 54 ps lower at
 the slow corner. The change order keeps the clock tree of the base unchanged.
 
 Port budgets
@@ -124,10 +124,10 @@ Port budgets
 
 Budgets are the share of the period that the chip takes outside the block,
 and they count from the mean clock arrival at the top's own registers. At
-the slow corner that arrival is 432.9 ps after the edge at ``clk``, and at
-the fast corner 281.3 ps (sign-off's clocks check). For example,
+the slow corner that arrival is 441.9 ps after the edge at ``clk``, and at
+the fast corner 279.3 ps (sign-off's clocks check). For example,
 a host input in the base revision, launched by a chip register on the same
-edge, must reach its pin within 432.9 + 363.6 = 796.5 ps of the edge at
+edge, must reach its pin within 441.9 + 363.6 = 805.5 ps of the edge at
 ``clk`` at the slow corner. Every input is timed with a ``BUFx2_ASAP7_75t_L``
 driving it and every output with a load of 10 fF. Minimum delays outside are
 0.
@@ -170,24 +170,24 @@ them through its configuration (``signoff/wab_top.toml``,
      - Change order
    * - host inputs at 52%, setup
      - SS
-     - +113.9
-     - +113.9
+     - +126.4
+     - +126.4
    * - media write outputs, setup
      - SS
-     - +37.3
-     - +18.8
+     - +66.3
+     - +23.2
    * - media write outputs, hold
      - FF
-     - +100.9
-     - +114.6
+     - +85.1
+     - +109.5
    * - ``media_wr_ready``, setup
      - SS
-     - +97.3
-     - +108.4
+     - +84.5
+     - +76.6
    * - all ends, setup and hold
      - SS, FF
-     - +35.0, +4.4
-     - +18.8, +4.4
+     - +66.3, +6.1
+     - +23.2, +6.1
 
 Every row comes from ``make eco-port-slack``, which times both layouts under
 the change order's constraints on sign-off's extraction of each, so the base
@@ -240,17 +240,17 @@ so the drop in the chip's grid up to the straps is the chip's own.
      - Base
      - Change order
    * - top grid, with the partitions' currents
-     - 1.32% VDD, 1.20% VSS
-     - 1.32% VDD, 1.20% VSS
+     - 1.19% VDD, 1.21% VSS
+     - 1.19% VDD, 1.21% VSS
    * - inside a bank
-     - 0.60% VDD, 0.63% VSS
+     - 0.62% VDD, 0.64% VSS
      - as the base
    * - inside the sequencer
-     - 0.99% VDD, 0.92% VSS
+     - 0.99% VDD, 0.91% VSS
      - as the base
 
-The worst path from a strap to a cell therefore drops at most 2.31% on VDD (1.32% in the top and 0.99% in the sequencer).
-The block draws 234.0 mW (base) and 235.0 mW (change order) with its
+The worst path from a strap to a cell therefore drops at most 2.18% on VDD (1.19% in the top and 0.99% in the sequencer), and 2.12% on VSS (1.21% and 0.91%).
+The block draws 231.8 mW (base) and 232.6 mW (change order) with its
 partitions in the sustained workload (sign-off's power check). The power and
 the drops are estimates: the SRAM macros count only as their typical Liberty
 views state.

@@ -228,12 +228,16 @@ synthesized sequencer netlist is byte for byte the same with and without it.
 Not covered
 ===========
 
-- Sign-off's mutation checks still count four survivors in the partitions'
+- Sign-off's mutation checks count seven survivors in the partitions'
   draws: the bank's 23 and the sequencer's 29, which the project proves
-  equivalent, the sequencer's 22, which only four-state simulation kills, and
-  the descriptor ring's arbitration flop (95), for which no test at the ports
-  was found. The sequencer's 101, 103 and 104 are caught since the
-  ``read_hold`` run ends with the workload whose reads nearly all hit.
+  equivalent, the sequencer's 22, which only four-state simulation kills, the
+  descriptor ring's arbitration flop (95), for which no test at the ports was
+  found, and the sequencer's control mutants 101, 103 and 104, which
+  ``runs/mutants.rst`` proves equivalent at the reorder buffer and media port
+  (103 for resets of at least 8 edges) and at the epoch table's ports under
+  its input rules (104). The records of ``runs/read_hits_signoff.rst`` and
+  ``runs/newest_reads_signoff.rst`` both list 101, 103 and 104 among the
+  sequencer's survivors (``runs/signoff/wab_seq.txt``).
 - The top's control draw has a survivor in the bank's macro order
   (``runs/signoff/wab_top.txt``, 98): ``drain_owed`` stuck at 1 where it puts
   a drain read ahead of the log write, so that every ready drain read goes

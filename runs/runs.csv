@@ -101,3 +101,9 @@ rec-hits,2026-12-27,a39654c,wab_top,signoff,35.2,,4.4,,0,3255.4,26582,"same buil
 rec-hits,2026-12-27,a39654c,wab_top_eco,signoff,35.2,,4.4,,0,3279.4,26581,"same build; SIGNOFF PASS, 30 checks; flat +15.0 / +4.1 ps; host inputs +113.9 ps at 52%; IR 1.32%; 235.02 mW; 588 of 160,167 instances changed"
 rec-hits,2026-12-27,a39654c,wab_top_error_mask,signoff,35.2,,4.4,,0,3255.4,26582,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +34.7 / +4.1 ps; IR 1.32%; 234.03 mW; 36 spares rewired, 60 nets routed again"
 rec-hits,2026-12-27,a39654c,wab_top_eco_error_mask,signoff,35.2,,4.4,,0,3279.4,26581,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +15.0 / +4.1 ps; IR 1.32%; 235.03 mW; 36 spares rewired, 60 nets routed again"
+rec-newest,2026-12-27,2867fa0,wab_bank,signoff,11.1,,3.0,,0,5098.8,27118,"layouts from the files of 65109e3 (newest-lines mend, 351ddaf; top routing estimates from the extraction rules); make signoff-wab_bank --record on the working build; SIGNOFF PASS, 28 checks; IR 0.64%; 46.40 mW (over 46.16); 703 hold buffers"
+rec-newest,2026-12-27,2867fa0,wab_seq,signoff,2.4,,3.0,,0,5208.2,24854,"same build; final DEF equal to the last record's; SIGNOFF PASS, 28 checks; IR 0.99%; 23.64 mW; 94 hold buffers"
+rec-newest,2026-12-27,2867fa0,wab_top,signoff,79.9,,6.1,,0,2488.8,22076,"same build; SIGNOFF PASS, 29 checks; flat +36.4 / +4.1 ps; IR 1.21%; 231.81 mW; 2,376 hold buffers (4,392 in the last record)"
+rec-newest,2026-12-27,6a32de0,wab_top_eco,signoff,72.0,,6.1,,0,2495.4,22075,"same build; SIGNOFF PASS, 30 checks; flat +19.8 / +4.1 ps; host inputs +126.4 ps at 52%; IR 1.21%; 232.59 mW; 588 of 155,433 instances changed"
+rec-newest,2026-12-27,f4ff3d4,wab_top_error_mask,signoff,69.9,,6.1,,0,2488.8,22076,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +36.4 / +4.1 ps; IR 1.21%; 231.83 mW; 34 spares rewired, 57 nets routed again"
+rec-newest,2026-12-27,f4ff3d4,wab_top_eco_error_mask,signoff,69.9,,6.1,,0,2495.4,22075,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +20.0 / +4.1 ps; IR 1.21%; 232.61 mW; 34 spares rewired, 57 nets routed again"

@@ -126,14 +126,14 @@ wab_top,timed_endpoints,15085
 wab_top,wire_length_um,1.29765e+06
 wab_top_eco,bench_backpressure_drain_rate_pct,59
 wab_top_eco,bench_backpressure_write_rate_pct,64
-wab_top_eco,bench_bank0_reads_lookup_rate_pct,74
-wab_top_eco,bench_bank0_reads_write_rate_pct,56
+wab_top_eco,bench_bank0_reads_lookup_rate_pct,88
+wab_top_eco,bench_bank0_reads_write_rate_pct,66
 wab_top_eco,bench_bank_full_lines,262
 wab_top_eco,bench_big_epochs_lowest_peak,280
 wab_top_eco,bench_capacity_first_full_set,274
 wab_top_eco,bench_capacity_lines,316
 wab_top_eco,bench_capacity_longest_ready_low,0
-wab_top_eco,bench_cycles,2785
+wab_top_eco,bench_cycles,2784
 wab_top_eco,bench_drain_rate_pct,98
 wab_top_eco,bench_durable_lag_max,3
 wab_top_eco,bench_epoch_full_lines,37
@@ -142,12 +142,15 @@ wab_top_eco,bench_epochs_accepted_media_stalled,37
 wab_top_eco,bench_hash_fill_longest_ready_low,1
 wab_top_eco,bench_hit_reads_drain_cycles,252
 wab_top_eco,bench_hits_drain_rate_pct,99
-wab_top_eco,bench_hits_lookup_rate_pct,97
+wab_top_eco,bench_hits_lookup_rate_pct,98
 wab_top_eco,bench_hits_write_rate_pct,99
 wab_top_eco,bench_lookup_latency_max,7
-wab_top_eco,bench_lookup_rate_pct,98
+wab_top_eco,bench_lookup_rate_pct,99
+wab_top_eco,bench_newest_drain_rate_pct,98
+wab_top_eco,bench_newest_lookup_rate_pct,99
+wab_top_eco,bench_newest_write_rate_pct,99
 wab_top_eco,bench_one_record_epochs_drain_pct,100
-wab_top_eco,bench_queued_line_reads_cycles,2497
+wab_top_eco,bench_queued_line_reads_cycles,1644
 wab_top_eco,bench_read_hold_longest,3
 wab_top_eco,bench_ring_limit_bank1_records_0,256
 wab_top_eco,bench_ring_limit_bank1_records_1,256
@@ -155,29 +158,29 @@ wab_top_eco,bench_same_cycle_write_read,134
 wab_top_eco,bench_seed_open_applied,6
 wab_top_eco,bench_seed_open_packets,8
 wab_top_eco,bench_write_rate_pct,100
-wab_top_eco,cell_area_um2,3279.42
+wab_top_eco,cell_area_um2,2495.38
 wab_top_eco,core_area_um2,182995
 wab_top_eco,die_area_um2,184994
 wab_top_eco,excepted_endpoints,14
 wab_top_eco,exceptions,6
-wab_top_eco,hold_slack_ns,0.004393
-wab_top_eco,max_delays_ns,1.34186
+wab_top_eco,hold_slack_ns,0.006077
+wab_top_eco,max_delays_ns,1.35088
 wab_top_eco,period_ns,0.909
-wab_top_eco,power_mw,235.018
-wab_top_eco,setup_slack_ns,0.035216
+wab_top_eco,power_mw,232.594
+wab_top_eco,setup_slack_ns,0.072044
 wab_top_eco,synth_cells,4766
 wab_top_eco,timed_endpoints,15085
-wab_top_eco,wire_length_um,1.33653e+06
+wab_top_eco,wire_length_um,1.33411e+06
 wab_top_eco_error_mask,bench_backpressure_drain_rate_pct,59
 wab_top_eco_error_mask,bench_backpressure_write_rate_pct,64
-wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,74
-wab_top_eco_error_mask,bench_bank0_reads_write_rate_pct,56
+wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,88
+wab_top_eco_error_mask,bench_bank0_reads_write_rate_pct,66
 wab_top_eco_error_mask,bench_bank_full_lines,262
 wab_top_eco_error_mask,bench_big_epochs_lowest_peak,280
 wab_top_eco_error_mask,bench_capacity_first_full_set,274
 wab_top_eco_error_mask,bench_capacity_lines,316
 wab_top_eco_error_mask,bench_capacity_longest_ready_low,0
-wab_top_eco_error_mask,bench_cycles,2785
+wab_top_eco_error_mask,bench_cycles,2784
 wab_top_eco_error_mask,bench_drain_rate_pct,98
 wab_top_eco_error_mask,bench_durable_lag_max,3
 wab_top_eco_error_mask,bench_epoch_full_lines,37
@@ -186,17 +189,20 @@ wab_top_eco_error_mask,bench_epochs_accepted_media_stalled,37
 wab_top_eco_error_mask,bench_hash_fill_longest_ready_low,1
 wab_top_eco_error_mask,bench_hit_reads_drain_cycles,252
 wab_top_eco_error_mask,bench_hits_drain_rate_pct,99
-wab_top_eco_error_mask,bench_hits_lookup_rate_pct,97
+wab_top_eco_error_mask,bench_hits_lookup_rate_pct,98
 wab_top_eco_error_mask,bench_hits_write_rate_pct,99
 wab_top_eco_error_mask,bench_lookup_latency_max,7
-wab_top_eco_error_mask,bench_lookup_rate_pct,98
+wab_top_eco_error_mask,bench_lookup_rate_pct,99
 wab_top_eco_error_mask,bench_mask_first_after_reset,2
-wab_top_eco_error_mask,bench_mask_masked_events,63
-wab_top_eco_error_mask,bench_mask_offences_after,50
-wab_top_eco_error_mask,bench_mask_offences_before,25
+wab_top_eco_error_mask,bench_mask_masked_events,60
+wab_top_eco_error_mask,bench_mask_offences_after,52
+wab_top_eco_error_mask,bench_mask_offences_before,26
 wab_top_eco_error_mask,bench_mask_packets,68
+wab_top_eco_error_mask,bench_newest_drain_rate_pct,98
+wab_top_eco_error_mask,bench_newest_lookup_rate_pct,99
+wab_top_eco_error_mask,bench_newest_write_rate_pct,99
 wab_top_eco_error_mask,bench_one_record_epochs_drain_pct,100
-wab_top_eco_error_mask,bench_queued_line_reads_cycles,2497
+wab_top_eco_error_mask,bench_queued_line_reads_cycles,1644
 wab_top_eco_error_mask,bench_read_hold_longest,3
 wab_top_eco_error_mask,bench_ring_limit_bank1_records_0,256
 wab_top_eco_error_mask,bench_ring_limit_bank1_records_1,256
@@ -204,29 +210,29 @@ wab_top_eco_error_mask,bench_same_cycle_write_read,134
 wab_top_eco_error_mask,bench_seed_open_applied,6
 wab_top_eco_error_mask,bench_seed_open_packets,8
 wab_top_eco_error_mask,bench_write_rate_pct,100
-wab_top_eco_error_mask,cell_area_um2,3279.42
+wab_top_eco_error_mask,cell_area_um2,2495.38
 wab_top_eco_error_mask,core_area_um2,182995
 wab_top_eco_error_mask,die_area_um2,184994
 wab_top_eco_error_mask,excepted_endpoints,14
 wab_top_eco_error_mask,exceptions,6
-wab_top_eco_error_mask,hold_slack_ns,0.004393
-wab_top_eco_error_mask,max_delays_ns,1.34186
+wab_top_eco_error_mask,hold_slack_ns,0.006062
+wab_top_eco_error_mask,max_delays_ns,1.3512
 wab_top_eco_error_mask,period_ns,0.909
-wab_top_eco_error_mask,power_mw,235.032
-wab_top_eco_error_mask,setup_slack_ns,0.035239
+wab_top_eco_error_mask,power_mw,232.608
+wab_top_eco_error_mask,setup_slack_ns,0.069861
 wab_top_eco_error_mask,synth_cells,4790
 wab_top_eco_error_mask,timed_endpoints,15093
-wab_top_eco_error_mask,wire_length_um,1.337e+06
+wab_top_eco_error_mask,wire_length_um,1.33457e+06
 wab_top_error_mask,bench_backpressure_drain_rate_pct,59
 wab_top_error_mask,bench_backpressure_write_rate_pct,64
-wab_top_error_mask,bench_bank0_reads_lookup_rate_pct,74
-wab_top_error_mask,bench_bank0_reads_write_rate_pct,56
+wab_top_error_mask,bench_bank0_reads_lookup_rate_pct,88
+wab_top_error_mask,bench_bank0_reads_write_rate_pct,66
 wab_top_error_mask,bench_bank_full_lines,262
 wab_top_error_mask,bench_big_epochs_lowest_peak,280
 wab_top_error_mask,bench_capacity_first_full_set,274
 wab_top_error_mask,bench_capacity_lines,316
 wab_top_error_mask,bench_capacity_longest_ready_low,0
-wab_top_error_mask,bench_cycles,2785
+wab_top_error_mask,bench_cycles,2784
 wab_top_error_mask,bench_drain_rate_pct,98
 wab_top_error_mask,bench_durable_lag_max,3
 wab_top_error_mask,bench_epoch_full_lines,37
@@ -235,17 +241,20 @@ wab_top_error_mask,bench_epochs_accepted_media_stalled,37
 wab_top_error_mask,bench_hash_fill_longest_ready_low,1
 wab_top_error_mask,bench_hit_reads_drain_cycles,252
 wab_top_error_mask,bench_hits_drain_rate_pct,99
-wab_top_error_mask,bench_hits_lookup_rate_pct,97
+wab_top_error_mask,bench_hits_lookup_rate_pct,98
 wab_top_error_mask,bench_hits_write_rate_pct,99
 wab_top_error_mask,bench_lookup_latency_max,7
-wab_top_error_mask,bench_lookup_rate_pct,98
+wab_top_error_mask,bench_lookup_rate_pct,99
 wab_top_error_mask,bench_mask_first_after_reset,2
-wab_top_error_mask,bench_mask_masked_events,63
-wab_top_error_mask,bench_mask_offences_after,50
-wab_top_error_mask,bench_mask_offences_before,25
+wab_top_error_mask,bench_mask_masked_events,60
+wab_top_error_mask,bench_mask_offences_after,52
+wab_top_error_mask,bench_mask_offences_before,26
 wab_top_error_mask,bench_mask_packets,68
+wab_top_error_mask,bench_newest_drain_rate_pct,98
+wab_top_error_mask,bench_newest_lookup_rate_pct,99
+wab_top_error_mask,bench_newest_write_rate_pct,99
 wab_top_error_mask,bench_one_record_epochs_drain_pct,100
-wab_top_error_mask,bench_queued_line_reads_cycles,2497
+wab_top_error_mask,bench_queued_line_reads_cycles,1644
 wab_top_error_mask,bench_read_hold_longest,3
 wab_top_error_mask,bench_ring_limit_bank1_records_0,256
 wab_top_error_mask,bench_ring_limit_bank1_records_1,256
@@ -253,16 +262,16 @@ wab_top_error_mask,bench_same_cycle_write_read,134
 wab_top_error_mask,bench_seed_open_applied,6
 wab_top_error_mask,bench_seed_open_packets,8
 wab_top_error_mask,bench_write_rate_pct,100
-wab_top_error_mask,cell_area_um2,3255.38
+wab_top_error_mask,cell_area_um2,2488.82
 wab_top_error_mask,core_area_um2,182995
 wab_top_error_mask,die_area_um2,184994
 wab_top_error_mask,excepted_endpoints,14
 wab_top_error_mask,exceptions,6
-wab_top_error_mask,hold_slack_ns,0.00441
-wab_top_error_mask,max_delays_ns,1.34186
+wab_top_error_mask,hold_slack_ns,0.006063
+wab_top_error_mask,max_delays_ns,1.35119
 wab_top_error_mask,period_ns,0.909
-wab_top_error_mask,power_mw,234.029
-wab_top_error_mask,setup_slack_ns,0.035248
+wab_top_error_mask,power_mw,231.828
+wab_top_error_mask,setup_slack_ns,0.06986
 wab_top_error_mask,synth_cells,4790
 wab_top_error_mask,timed_endpoints,15093
-wab_top_error_mask,wire_length_um,1.29783e+06
+wab_top_error_mask,wire_length_um,1.29811e+06

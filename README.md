@@ -20,7 +20,7 @@ the routed change order.
 | <img src="doc/images/wab_top_routed.png" alt="Routed base top: four banks around the spine, the sequencer east of them, media write pins on the south half of the east edge" width="100%"> | <img src="doc/images/wab_top_eco_routed.png" alt="Routed change order top: the same layout with the media write pins on the north half of the east edge" width="100%"> |
 
 The pictures show the routed tops of the current base and change order
-(`make picture-routed` on the working build of the files of `1182917`).
+(`make picture-routed` on the working build of the files of `65109e3`).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); [doc/index.rst](doc/index.rst) lists the
@@ -35,7 +35,7 @@ are in [tools/README.rst](tools/README.rst).
 | 1.0 | `6c353b5` | base and change order | signed off (`runs/release.rst`) |
 | 1.1 | `7b8f968` | 1.0's function, hold fixing recovered | signed off (`runs/release_1_1.rst`) |
 | 1.2 | `1a0493a` | spare cells in every level; the error mask register in two more revisions of the top, by metal-only ECO | signed off (`runs/release_1_2.rst`) |
-| main | `a39654c` | 1.2 with the bank's macro order and read hold mended for reads that nearly all hit; every level rebuilt | signed off by record runs on the working build (`runs/read_hits_signoff.rst`); no release run yet |
+| main | `f4ff3d4` | 1.2 with the bank's macro order and read hold mended for reads that nearly all hit and for reads of the lines just written; the top's routing stage estimates from the extraction rules; every level rebuilt | signed off by record runs on the working build (`runs/newest_reads_signoff.rst`); no release run yet |
 
 A release is built from a clean clone checked out at its commit (`git
 checkout 1a0493a`, say), with an empty build folder. For 1.0 and 1.1: `make
@@ -47,72 +47,76 @@ default from `d68fb0c` on). The command rebuilds every level and revision to
 GDS, runs the sign-off command with `--release` on each configuration
 against the record committed with it, and then every own check.
 
-**Main is signed off at commit `a39654c`** by record runs on the working
+**Main is signed off at commit `f4ff3d4`** by record runs on the working
 build (later commits add only these records and documents), and has had no
-release run from a clean checkout yet. Release 1.2
-(`1a0493a`) is the last release. Since then the bank's RTL changed, so every
-level and all four top revisions were rebuilt from the files of `1182917`
-(`make -j2 rebuild-levels NUM_THREADS=4`, in an empty build folder), and
-each of the six configurations passed the sign-off command with `--record`
-(`make signoff-NAME SIGNOFF_OPTIONS=--record`, one top at a time) and every
-own check (`runs/read_hits_signoff.rst`, `runs/signoff/`). The table under
-"Targets and results" gives these runs' figures; release 1.2's excerpts are
-in `runs/signoff/release_1_2/`.
+release run from a clean checkout yet. Release 1.2 (`1a0493a`) is the last
+release. Since then the bank's RTL changed twice and the top's routing stage
+once, so every level and all four top revisions were rebuilt from the files
+of `65109e3` (`make -j2 rebuild-levels NUM_THREADS=4`), and each of the six
+configurations passed the sign-off command with `--record` (`make
+signoff-NAME SIGNOFF_OPTIONS=--record`) and every own check
+(`runs/newest_reads_signoff.rst`, `runs/signoff/`). The table under "Targets
+and results" gives these runs' figures; the record before them is
+`runs/read_hits_signoff.rst`, and release 1.2's excerpts are in
+`runs/signoff/release_1_2/`.
 
 ### Since release 1.2
 
 - **Rates with nearly every read hitting** (`runs/read_hits.rst`). The
   workload goals hold for any mix of hits and misses. In release 1.2, with
-  every read on a line written shortly before, lookups fell to 92% and
-  drains to 92 to 96%. In each bank, a drain read that the sequencer waits for now goes
-  ahead of the log write, a hit on a line still in the write queue no longer
-  keeps drain reads off, buffered lines are announced to the sequencer
-  before their requests, and the read hold counts the yields of the index
-  and of the data macros apart. The `read_hold` run's last 2,400 cycles of
-  that traffic give writes, drains and lookups 99, 99 and 97% (goals 95);
-  the workload run gives 100, 98 and 98%. Only `wab_bank`'s RTL changed,
-  and no port: the interface specification gives the read hold's new rule,
-  under which `host_rd_ready` falls less often, and the plan says how the
-  macros are shared now.
-- **Layouts**: the bank's worst setup at SS fell from +18.3 to +6.1 ps, on
-  the path from `scan_in[1]` through two hold buffers to its chain's first
-  flop; the sequencer's layout gives release 1.2's figures again.
-  The top holds 4,392 hold buffers, 1,579 more than in release 1.2 (see
-  Open).
-- **The change order script's output targets** keep 27 ps of setup and
-  30.45 ps of hold against the output budgets under today's padding, as
-  their comments now say; the values are unchanged.
-- **Documents**: the interface specification's status bits (clears act in
-  channel order, seen at `t + 3` at the latest), read hold, ordering rule 3,
-  empty buffer, capacity stop and sustained-rate wording; estimates marked
-  in the table below; the integration notes take every figure from these
-  runs and list all four view folders.
+  every read on one of the 32 lines written last, lookups fell to 92% and
+  drains to 92 to 96%. In each bank, a drain read that the sequencer waits
+  for now goes ahead of the log write, a hit on a line still in the write
+  queue no longer keeps drain reads off, buffered lines are announced to the
+  sequencer before their requests, and the read hold counts the yields of
+  the index and of the data macros apart.
+- **Rates with every read on a line just written** (`runs/newest_reads.rst`).
+  With every read on one of the four lines written last, lookups still fell
+  to 87 to 90%: such reads nearly all match a record still queued in their
+  bank, yet each read that bank's index set, and a hit on a queued line held
+  the log write off for two cycles, so the bank's waiting work yielded in
+  runs that started read holds. A lookup that matches a queued record now
+  reads no set, and a hit on a queued line claims the write queue's read
+  port for its one cycle, and not against a log write of its own entry.
+  `read_hold` now ends with a window of that traffic. Its two windows give
+  writes, drains and lookups 99 / 99 / 98% and 99 / 98 / 99% (goals 95), the
+  workload run 100 / 98 / 99%. Only `wab_bank`'s RTL changed, and no port:
+  the interface specification gives the read hold's rule, and the plan says
+  how the macros are shared.
+- **Hold buffers at the top** (`runs/newest_reads_signoff.rst`). The top's
+  routing stage timed its clock tree on global routes with the kit's layer
+  values, which put the register tree's upper nets at about twice their
+  extracted delay: the read return's registers seemed clocked 72 ps late at
+  FF, and the stage padded lookup data and media write outputs that met hold
+  by up to 76 ps once extracted (1,866 buffers). The stage now takes its
+  estimates from the extraction rules (`tools/README.rst`): it inserts 7 hold
+  buffers, and the top holds 2,376 in every revision against the 4,392 of
+  the last record and the target of 4,345. Its setup at sign-off rose from
+  +35.2 to +79.9 ps and its cell area fell by a quarter.
+- **Layouts**: the bank's worst setup at SS is +11.1 ps, again on the path
+  from `scan_in[1]` to its chain's first flop; the sequencer's final DEF
+  is that of the last record.
+- **Documents**: the interface specification's workload table has the
+  newest-lines window, its read hold rule and the plan follow the new
+  macro use, and the integration notes take every figure from these runs.
 
 Open:
 
-- **Hold buffers at the top.** Release 1.1's target asks for half of release
-  1.0's count at every level. The bank (377, limit 2,152) and the sequencer
-  (94, limit 1,921) meet it; the top has 4,392 against 4,345. 2,562 sit
-  behind the host inputs, as before; the other 1,830 appeared in this
-  rebuild, on the read return registers' inputs and the media write outputs.
-  After the routed stage's setup repair, the lookup data into the read
-  return registers missed hold by up to 45.6 ps, and the stage's hold repair
-  inserted 1,866 buffers, most of them there and at the media write outputs;
-  on release 1.2's files, rebuilt for comparison, the same stage inserted 6.
-  The top's own files are the same in both runs, and only the bank's views
-  differ: its lookup data now leaves its pins about 10 ps earlier at FF,
-  which explains part of the miss; how the rest follows was not traced
-  (`runs/read_hits_signoff.rst`). Mending it needs a new top layout and the
-  sign-off of all four top revisions again.
-- **Power of the sequencer.** Release 1.1's target asks for less power than
-  release 1.0 at every level. The bank (46.02 mW against 46.16) and the tops
-  (234.01 and 235.02 mW against 236.31 and 237.02) meet it; the
-  sequencer draws 23.65 mW against 23.43, with its 92 spare flops taking
-  0.128 mW. The partition flow has no power recovery step.
-- **Mutant survivors**: the top's new control survivor in the bank's macro
-  order changes only rates, which the unchanged bench does not fail on
+- **Power of the bank and the sequencer.** Release 1.1's target asks for
+  less power than release 1.0 at every level. The tops meet it (231.81 and
+  232.59 mW against 236.31 and 237.02, and 231.83 and 232.61 mW with the
+  mask); the bank draws 46.40 mW against 46.16 (46.02 in the last record), and the
+  sequencer 23.64 mW against 23.43, with its 92 spare flops taking 0.128 mW.
+  The bank's new layout has 703 hold buffers (377 before; limit 2,152), 656
+  of them at the data macros' write data pins, which account for about
+  0.16 mW of its rise; the rest was not traced. The partition flow has no
+  power recovery step.
+- **Mutant survivors**: the top's control survivor in the bank's macro
+  order changes only rates, which the locked bench does not fail on
   (`doc/verification.rst`, "Not covered"); the seed mutant at the top and
-  the partitions' four, as before (`runs/mutants.rst`).
+  the partitions' seven (bank 23; sequencer 22, 29, 95, 101, 103 and 104),
+  as in the last record, of which 23, 29, 101, 103 and 104 are proved
+  equivalent and 22 fails only in four-state simulation (`runs/mutants.rst`).
 - From release 1.1, still open: the routed repair's margin, the derate on
   scan hops between gated branches.
 
@@ -183,37 +187,38 @@ tops run one at a time in `make signoff` by default.
 
 ## Targets and results
 
-This table gives the record runs of `a39654c` on the working build, whose
-layouts were built from the files of `1182917` (`runs/signoff/`,
-`runs/read_hits_signoff.rst`); own checks and `make hold-buffers` ran on the
-same build. "Base" covers the three levels, "change order" the revision of
-the top on the same partitions, and "error mask" the two revisions with the
-mask register, on the base and on the change order.
+This table gives the record runs on the working build whose layouts were
+built from the files of `65109e3` (`runs/signoff/`,
+`runs/newest_reads_signoff.rst`): the partitions and the top at `2867fa0`,
+the change order at `6a32de0`, the mask revisions at `f4ff3d4`; own checks and `make hold-buffers`
+ran on the same build. "Base" covers the three levels, "change order" the
+revision of the top on the same partitions, and "error mask" the two
+revisions with the mask register, on the base and on the change order.
 
 | Target | Limit | Base | Change order | Error mask (base, change order) | Run |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | bank PASS, sequencer PASS, top PASS | PASS | PASS, PASS | `runs/signoff/*.txt` |
-| Clock `clk`, setup at SS (estimate) | 909 ps, 27 ps uncertainty | bank +6.1 ps, sequencer +2.4 ps, top +35.2 ps; flat +34.7 ps | top +35.2 ps; flat +15.0 ps | top +35.2 ps, +35.2 ps; flat +34.7 ps, +15.0 ps | sign-off slack; own flat timing |
-| Hold, SS and FF (estimate) | 0 ps, 8 ps uncertainty | bank +4.2 ps, sequencer +3.0 ps, top +4.4 ps; flat +4.1 ps | top +4.4 ps; flat +4.1 ps | top +4.4 ps, +4.4 ps; flat +4.1 ps, +4.1 ps | same |
+| Clock `clk`, setup at SS (estimate) | 909 ps, 27 ps uncertainty | bank +11.1 ps, sequencer +2.4 ps, top +79.9 ps; flat +36.4 ps | top +72.0 ps; flat +19.8 ps | top +69.9 ps, +69.9 ps; flat +36.4 ps, +20.0 ps | sign-off slack; own flat timing |
+| Hold, SS and FF (estimate) | 0 ps, 8 ps uncertainty | bank +3.0 ps, sequencer +3.0 ps, top +6.1 ps; flat +4.1 ps | top +6.1 ps; flat +4.1 ps | top +6.1 ps, +6.1 ps; flat +4.1 ps, +4.1 ps | same |
 | Scan shift | 10 ns | met at every level | met | met | same |
-| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +113.9 ps (release 1.2: +129.9 ps) at SS | 40%, 52%; sdc check passes | sign-off sdc; `make eco-port-slack` |
+| Host inputs | 40% (base), 52% (change order) of the period | in the SDC, sdc check passes | 52% entry, sdc check passes; host input slack +126.4 ps at SS (last record +113.9 ps) | 40%, 52%; sdc check passes | sign-off sdc; `make eco-port-slack` |
 | Read response and media outputs | 45% | sdc check passes | sdc check passes | sdc check passes | sign-off sdc |
-| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 439.2 to 511.8 ps, skew 72.6 ps; at FF 294.2 to 341.4 ps, skew 47.2 ps | unchanged tree: flat at SS 439.1 to 511.8 ps, skew 72.7 ps; at FF the base's figures | the base's and the change order's figures | own clock tree check |
+| Insertion delay, skew | 595 ps, 100 ps flat | flat at SS: 453.9 to 510.2 ps, skew 56.4 ps; at FF 286.2 to 335.3 ps, skew 49.1 ps | unchanged tree: flat at SS 454.0 to 510.1 ps, skew 56.1 ps; at FF 286.2 to 335.2 ps, skew 49.0 ps | the base's and the change order's figures | own clock tree check |
 | SLVT share | 28% per level | final netlists: bank 0.7%, sequencer 0.1%, top 0.0% | top 0.0% | 0.0%, 0.0% | own check |
-| Utilization | 53% per partition, spares included | placed 53.00% / 52.60%; routed 53.93% / 54.11% | unchanged partitions | unchanged partitions | place and final stages of each partition |
+| Utilization | 53% per partition, spares included | placed 52.98% / 52.60%; routed 54.02% / 54.11% | unchanged partitions | unchanged partitions | place and final stages of each partition |
 | Outline | 2.2:1, die area goals | 637.96 x 289.98 um; bank 24,737, sequencer 11,379, top 184,994 um2 | same | same | sign-off goals |
 | Pin sides | host west; media south half of east (base), media write north half (change order) | pass | pass | pass; the change order's with the mask | `make check-floorplan-top`; own `eco-pins` |
-| Changed instances | 2% of the chip | | 588 of 160,167 (0.37%) | 40 each against its top without the mask (0.02%) | own `eco-changes` |
+| Changed instances | 2% of the chip | | 588 of 155,433 (0.38%) | 38 each against its top without the mask (0.02%) | own `eco-changes` |
 | Clock tree frozen, logic equivalent | unchanged tree, RTL equivalence | | frozen check passes (clock tree, ports, outline, logic, pin order: 0 changes); equivalent to the unchanged RTL | `frozen` with `base_layers`, `clock_tree`, `ports`, `pins`, `outline`: 0 changes; `equiv`, `rtl` pass against the patched synthesis and RTL | sign-off frozen, equiv, rtl; `make equiv-top-eco` |
-| Spare cells | clusters within about 50 um; 53% placed per partition | bank 8 clusters, 104 cells, 9.80 um2; sequencer 4, 208, 44.96 um2; top 23, 391, 39.91 um2 | the base's | 36 of the top's spares used | `make spare-report` |
+| Spare cells | clusters within about 50 um; 53% placed per partition | bank 8 clusters, 104 cells, 9.80 um2; sequencer 4, 208, 44.96 um2; top 24, 384, 39.54 um2 | the base's | 34 of the top's spares used | `make spare-report` |
 | Routing layers | M1-M6 partitions, M1-M7 top | pass | pass | pass | sign-off routing |
-| Static IR drop (estimate) | 3% per rail: 1% partition, 2% top | bank 0.60% (VDD), 0.63% (VSS), sequencer 0.99%, 0.92%, top 1.32%, 1.20% | top 1.32%, 1.20% | top 1.32%, 1.20%; 1.32%, 1.20% | sign-off ir |
-| Power (TT, workload; estimate) | lower than release 1.0 | bank 46.02 mW (1.0: 46.16), sequencer **23.65 mW (23.43): missed**, top 234.01 mW (236.31) | 235.02 mW (237.02) | 234.03 mW, 235.03 mW | sign-off power |
-| Hold buffers | half of release 1.0 | bank 377 (limit 2,152), sequencer 94 (1,921), **top 4,392 (4,345): missed** | 4,392 | 4,392 each: the ECO adds no cell | `make hold-buffers` |
-| Throughput | 95% write, drain, lookup | workload 100 / 98 / 98%; with nearly every read hitting (`read_hold`'s last 2,400 cycles) 99 / 99 / 97% | same RTL | the same figures on the patched RTL | sign-off bench and goals |
+| Static IR drop (estimate) | 3% per rail: 1% partition, 2% top | bank 0.62% (VDD), 0.64% (VSS), sequencer 0.99%, 0.91%, top 1.19%, 1.21% | top 1.19%, 1.21% | top 1.19%, 1.21%; 1.19%, 1.21% | sign-off ir |
+| Power (TT, workload; estimate) | lower than release 1.0 | **bank 46.40 mW (1.0: 46.16): missed**, **sequencer 23.64 mW (23.43): missed**, top 231.81 mW (236.31) | 232.59 mW (237.02) | 231.83 mW, 232.61 mW | sign-off power |
+| Hold buffers | half of release 1.0 | bank 703 (limit 2,152), sequencer 94 (1,921), top 2,376 (4,345) | 2,376 | 2,376 each: the ECO adds no cell | `make hold-buffers` |
+| Throughput | 95% write, drain, lookup | workload 100 / 98 / 99%; `read_hold`'s windows with nearly every read hitting 99 / 99 / 98% and with every read on the four lines written last 99 / 98 / 99% | same RTL | the same figures on the patched RTL | sign-off bench and goals |
 | Read latency | 8 cycles | 7 | same RTL | 7 | bench `+test=workload` |
-| Cells | about 117,000 | 114,220 after synthesis (bank 22,046 x 4, sequencer 21,270, top 4,766); 160,167 instances after layout | same | the patched top's synthesis 4,790; 160,167 after layout | sign-off size; own `eco-changes` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 and 19 of 20 in control logic at the top (survivors `seed_q[6]` and a rates-only change of the macro order), bank 29 of 30, sequencer 28 of 30 | same | patched bench: every run passes on the patched RTL and the final netlist; 96.7% / 95.1%; 29 of 30 and 19 of 20 (the same survivors); own mask mutants 14 of 14 killed | sign-off; own `error-mask-mutants` |
+| Cells | about 117,000 | 113,998 after synthesis (bank 21,990 x 4, sequencer 21,272, top 4,766); 155,433 instances after layout | same synthesis; 155,432 after layout | the patched top's synthesis 4,790; 155,433 and 155,432 after layout | sign-off size; own `eco-changes` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | every run passes on RTL and netlists; 96.7% / 95.1% lines / branches at the top; mutants 29 of 30 and 19 of 20 in control logic at the top (survivors `seed_q[6]` and a rates-only change of the macro order), bank 29 of 30 and 20 of 20, sequencer 28 of 30 and 16 of 20 | same | patched bench: every run passes on the patched RTL and the final netlist; 96.7% / 95.1%; 29 of 30 and 19 of 20 (the same survivors); own mask mutants 14 of 14 killed | sign-off; own `error-mask-mutants` |
 | DRC, LVS | no class beyond a stock block's | pass at every level | pass | pass | sign-off |
 | Scan flush, four-state reset | every chain, no unknown control output | twelve chains of the top and two of each partition flush; four-state reset with no unknown output on the RTL and the netlists | pass | pass on both | own checks |
 
@@ -225,8 +230,8 @@ lookup, index and drain registers; in the sequencer, the two descriptor
 macros' ports), and the power and IR drop, which count the macros only as
 their Liberty views state. The worst setup path of each level touches no
 macro: in the bank and the sequencer it runs from `scan_in[1]` to its
-chain's first flop, and at the top from a bank's lookup data output to the
-read return registers. The top's sign-off figures read the partitions
+chain's first flop, and at the top inside the write front, from a host
+epoch input register to the next epoch index register. The top's sign-off figures read the partitions
 through their Liberty views; the flat figures read every level's netlist
 and extraction.
 
