@@ -25,8 +25,8 @@ working build:
   extraction that they read;
 - ``make views`` on the same build for the integration notes' figures.
 
-``bash .ci/run`` with an empty home passed 8 of 8 in a clean clone of
-``6a32de0`` (23 minutes). No release run from a clean checkout has been made
+``bash .ci/run`` with an empty home passed 8 of 8 in clean clones of
+``6a32de0`` (23 minutes) and ``3b6a4f4`` (18 minutes). No release run from a clean checkout has been made
 of this state.
 
 .. list-table:: Sign-off (``runs/signoff/``)
@@ -121,7 +121,10 @@ Fix. The top's backend hooks have the router foretell extraction from the
 kit's rules (``rcx_patterns.rules``) in the routing stage. On the same
 clock-tree database, the stage then started at -26.7 ps (12 ends), inserted 8
 hold buffers and ended at +5.9 ps on global routes, against -60.1 ps and
-1,866 before. The partitions' routing stages keep the kit's layer values.
+1,866 before. The partitions' routing stages keep the kit's layer values:
+on the bank's clock tree database of this build, a scratch run of its
+routing stage with the rules inserted 850 hold buffers up to global route,
+against 575 with the kit's values, and met setup by 2.5 ps instead of 3.7 ps.
 
 Result. On the new layouts the top's clock tree stage inserted 2,364 hold
 buffers (behind the host inputs, as before), the routing stage 7, its
@@ -143,7 +146,10 @@ follow at +21.8 ps; the final stage had read those outputs
 the port budgets count from. Its hold buffers rose from 377 to 703, 656 of
 them before the data macros' write data pins, and its power from 46.02 to
 46.40 mW, over release 1.0's 46.16 mW. The hold buffers account for about
-0.16 mW of the rise (0.345 mW for 703); the rest was not traced. The workload
+0.16 mW of the rise (0.345 mW for 703); the rest was not traced. The
+routing stage inserted 575 of them (450 in the hold pass that its setup
+repair runs), and estimates from the extraction rules would have inserted
+more, so they are not an artefact of the global routes' estimates. The workload
 run, whose activity the power figure reads, gives lookups in 99% of cycles
 (98% before). The clock arrives at the write queue's entry registers at 121.6
 to 131.2 ps and at the data macros at 125.5 to 130.8 ps at FF, so the padding
