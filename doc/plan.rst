@@ -103,6 +103,15 @@ slot's way number and indexed bit, are flops, so a release does not touch the
 index macro. Undo records are logged and drained, but they are not indexed and
 not returned to a read.
 
+The index unit's load-enabled flops sit behind clock gates: one gate for each
+record of the index-work queue, which opens when a record is queued there, one
+for the set words held from a set read, and four for the slots' way numbers,
+one for each quarter of the slots by the slot's upper two bits. A slot's way
+number is written only by a set write, which comes only in a set step, so the
+gate of the work slot's quarter is open for the whole step and its enable comes
+from flops. The way valid and slot indexed bits are valid bits and stay on the
+ungated clock.
+
 At full load each bank sees a quarter of the traffic. Per bank and cycle that
 is at most 0.75 accesses on the index (a set read and a set write for each redo
 write, one set read for each lookup), 0.75 on the data macros (log write, drain read,
@@ -727,8 +736,9 @@ next, 396 to 471 ps from the port; with it the depth stayed at 10 to 11.
 The two parts leave 55 ps of margin. The registers of the top itself are
 balanced to the partitions' registers, not to the partition pins. Clock gates
 (``wab_clock_gate``) sit on the wide load-enabled register groups (write queue,
-drain buffer, reorder buffer, input and output data registers), one gate per
-group, and count in the budget of their level. Insertion delay and skew are
+drain buffer, reorder buffer, input and output data registers, and the bank's
+index-work queue, held set words and slot way numbers), one gate per group,
+and count in the budget of their level. Insertion delay and skew are
 measured on the flat design by the project's scripts.
 
 The macros' clock pins stay on the clock net while a partition's tree is built,

@@ -173,6 +173,7 @@ module wab_bank
   wab_bank_index u_index_unit (
     .clk(clk),
     .rst_q(rst_q),
+    .scan_en(scan_en),
     .seed(seed_q),
     .push(log_go && !head_kind),
     .push_line_addr(head_line_addr),

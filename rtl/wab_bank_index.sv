@@ -15,6 +15,7 @@ module wab_bank_index
 ) (
   input  logic               clk,
   input  logic               rst_q,
+  input  logic               scan_en,
   input  logic [SEED_W-1:0]  seed,
 
   // records entering the index-work queue
@@ -105,11 +106,29 @@ module wab_bank_index
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_addr[queue_tail] <= push_line_addr;
-      queue_slot[queue_tail] <= push_slot;
+  // queued records, one clock gate per record
+  for (genvar i = 0; i < IQ_RECORDS; i++) begin : g_queue
+    logic load;
+    logic gated_clk;
+    logic [LADDR_W-1:0] addr_q;
+    logic [SLOT_W-1:0] slot_q;
+
+    assign load = push && (queue_tail == IQ_W'(i));
+
+    wab_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      addr_q <= push_line_addr;
+      slot_q <= push_slot;
     end
+
+    assign queue_addr[i] = addr_q;
+    assign queue_slot[i] = slot_q;
   end
 
   // The head's slot and set are kept in their own flops, off the queue read muxes, because
@@ -237,11 +256,19 @@ module wab_bank_index
   assign write_go = can_write && !lk_busy;
   assign pop = write_go;
 
-  always_ff @(posedge clk) begin
-    if (step_read) begin
-      for (int w = 0; w < WAYS; w++) begin
-        held_way[w] <= word_way[w];
-      end
+  // The set words are held from the read step, behind a clock gate of their own.
+  logic held_clk;
+
+  wab_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(step_read),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      held_way[w] <= word_way[w];
     end
   end
 
@@ -285,9 +312,41 @@ module wab_bank_index
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_go) begin
-      slot_way[work_slot] <= chosen_way;
+  // Slot ways in four groups by the slot's upper bits, each behind a clock gate. A set write
+  // comes only in a set step, so the gate of the work slot's group is open for the whole
+  // step, from flops, and write_go picks the edge.
+  localparam int WAY_GROUPS = 4;
+  localparam int GROUP_W = $clog2(WAY_GROUPS);
+  localparam int GROUP_SLOTS = SLOTS / WAY_GROUPS;
+
+  logic [GROUP_W-1:0] work_group;
+  logic [SLOT_W-GROUP_W-1:0] work_member;
+
+  assign work_group = work_slot[SLOT_W-1 -: GROUP_W];
+  assign work_member = work_slot[SLOT_W-GROUP_W-1:0];
+
+  for (genvar g = 0; g < WAY_GROUPS; g++) begin : g_slot_way
+    logic step_here;
+    logic gated_clk;
+    logic [WAY_W-1:0] way_q [GROUP_SLOTS];
+
+    assign step_here = (step_read || step_held) && (work_group == GROUP_W'(g));
+
+    wab_clock_gate u_gate (
+      .clk(clk),
+      .enable(step_here),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (write_go && (work_group == GROUP_W'(g))) begin
+        way_q[work_member] <= chosen_way;
+      end
+    end
+
+    for (genvar m = 0; m < GROUP_SLOTS; m++) begin : g_member
+      assign slot_way[g * GROUP_SLOTS + m] = way_q[m];
     end
   end
 
