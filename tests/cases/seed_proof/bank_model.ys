@@ -9,7 +9,11 @@ memory_map
 opt_clean
 
 # macro pins become ports, compared and fed alike in both copies
-expose -evert t:fakeram_256x128 t:fakeram_256x64
+expose -evert wab_bank/u_data0.u_ram
+expose -evert wab_bank/u_data1.u_ram
+expose -evert wab_bank/u_data2.u_ram
+expose -evert wab_bank/u_data3.u_ram
+expose -evert wab_bank/u_meta.u_ram
 
 # clock gates become enables on the bank clock
 formalff -declockgate
