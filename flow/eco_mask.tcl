@@ -750,12 +750,20 @@ set mux_recipes {
 }
 
 # The other polarity of a term: the input of the inverter that drives it,
-# a strong copy, or the decode's own; {} if none
+# a strong copy, or the decode's own; {} if none. The inverter's input
+# serves only where its own driver is stronger than 2 or stands within
+# 25 um of the cluster: an AND5x2 112 um away, tapped so, reached its new
+# spare gate with a slew of 354 ps at SS against the limit of 320.
 proc complement_source {net table near} {
-  global built_terms
+  global built_terms dbu
   set driver [logic::driver $net]
   if {$driver ne "" && [string match INV* [[[lindex $driver 0] getMaster] getName]]} {
-    return [[[[lindex $driver 0] findITerm A] getNet] getName]
+    set input [[[lindex $driver 0] findITerm A] getNet]
+    set source [logic::driver $input]
+    if {$source ne "" && ([drive_strength [lindex $source 0]] > 2
+        || [distance [location [lindex $source 0]] $near] <= 25 * $dbu)} {
+      return [$input getName]
+    }
   }
   if {$table eq ""} {
     return {}

@@ -91,3 +91,14 @@ foreach {label slow fast} [list flow $::env(FLOW_SPEF) $::env(FLOW_SPEF) \
     hold [format %.1f [worst_slack -min -scene slow]] ps at SS and [format %.1f [worst_slack -min -scene fast]] ps at FF"
 }
 close $report
+
+# Sign-off judges the slew and load of every pin. The patch's new wires and
+# taps are the only change, so on sign-off's extraction (loaded last above)
+# no pin may be over its limit.
+set slew_over [sta::max_slew_violation_count]
+set capacitance_over [sta::max_capacitance_violation_count]
+puts "eco mask timing: signoff extraction, $slew_over pins over their slew limit, $capacitance_over over their capacitance limit"
+if {$slew_over > 0 || $capacitance_over > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "eco mask timing: the patch leaves pins over their slew or capacitance limit"
+}
