@@ -80,6 +80,21 @@ tests/cases/mutant_seed_bit6.sed renamed``, one thread) took 21 minutes::
    Networks are equivalent.  Time =  1269.08 sec
    prove: equivalent
 
+On the RTL of ``351f12a``, whose index unit has clock gates of its own, the
+script first stopped before the proof: the two models exposed the macros'
+pins as ports in different orders, and the ports are matched by order. The
+model now exposes the five macros one at a time by instance name, so both
+copies list their ports alike. The run then took 18 minutes::
+
+   K-step (K= 1,I=246):  Latches =     0. Nodes =      0. Time =  1020.22 sec
+   Networks are equivalent.  Time =  1062.68 sec
+   prove: equivalent
+
+and the read hold mutant, as the bad input, again ends apart::
+
+   Networks are NOT EQUIVALENT.  Time =  1188.54 sec
+   prove: not proved equivalent
+
 The same script on the read hold mutant, as the bad input
 (``/var/cache/wab/mutwork/prove_drain_room``), reports a difference and exits 1::
 
@@ -403,6 +418,13 @@ rules.
 
      Output 0 of miter ".../bank23_match/..._miter" was asserted in frame 4. Time =     1.00 sec
      prove: the mutant differs
+
+  From ``351f12a`` on, which puts clock gates on the bank's index unit, the
+  bank's draw numbers the same mutant (bit 3 of ``eidx_q`` in write queue
+  entry 4, ``rtl/wab_bank_write_queue.sv:133``) 25. Both runs above were
+  repeated on the RTL of ``351f12a``: the mutant is proved equivalent (no
+  output asserted in 8 frames in 87 s, then "Networks are equivalent"), and
+  the bad input differs in frame 4.
 
 Descriptor read arbitration (seq 95, left)
 ------------------------------------------

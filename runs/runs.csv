@@ -107,3 +107,11 @@ rec-newest,2026-12-27,2867fa0,wab_top,signoff,79.9,,6.1,,0,2488.8,22076,"same bu
 rec-newest,2026-12-27,6a32de0,wab_top_eco,signoff,72.0,,6.1,,0,2495.4,22075,"same build; SIGNOFF PASS, 30 checks; flat +19.8 / +4.1 ps; host inputs +126.4 ps at 52%; IR 1.21%; 232.59 mW; 588 of 155,433 instances changed"
 rec-newest,2026-12-27,f4ff3d4,wab_top_error_mask,signoff,69.9,,6.1,,0,2488.8,22076,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +36.4 / +4.1 ps; IR 1.21%; 231.83 mW; 34 spares rewired, 57 nets routed again"
 rec-newest,2026-12-27,f4ff3d4,wab_top_eco_error_mask,signoff,69.9,,6.1,,0,2495.4,22075,"same build; SIGNOFF PASS, 30 checks; frozen with base_layers 0 changes; flat +20.0 / +4.1 ps; IR 1.21%; 232.61 mW; 34 spares rewired, 57 nets routed again"
+clean-gates,2026-12-27,351f12a,wab_bank,signoff,6.8,,4.4,,0,5084.2,27060,"clean make signoff at 351f12a (index unit clock gates); SIGNOFF PASS, 28 checks; IR 0.45%; 44.67 mW (46.40 before, release 1.0 46.16); 708 hold buffers; 21,415 cells after synthesis, 25 clock gates"
+clean-gates,2026-12-27,351f12a,wab_seq,signoff,2.4,,3.0,,0,5208.2,24854,"same run; SIGNOFF PASS, 28 checks; final DEF equal to the last records'; IR 0.99%; 23.64 mW; 94 hold buffers"
+clean-gates,2026-12-27,351f12a,wab_top,signoff,66.8,,5.0,,0,2455.7,22701,"same run; SIGNOFF PASS, 29 checks; flat +36.4 / +4.1 ps; IR 1.28%; 224.99 mW; 2,749 hold buffers"
+clean-gates,2026-12-27,351f12a,wab_top_eco,signoff,66.8,,5.0,,0,2458.3,22700,"same run; SIGNOFF PASS, 30 checks; flat +29.6 / +4.1 ps; host inputs +135.4 ps at 52%; IR 1.28%; 225.76 mW; 588 of 155,826 instances changed"
+clean-gates,2026-12-27,351f12a,wab_top_error_mask,signoff,,,,,0,2455.7,22701,"same run; SIGNOFF FAIL on electrical: spare_c1_aoi21_0/A1 and A2 at 354.3 ps of slew at SS (limit 320); mended at bcc7dbc"
+clean-gates,2026-12-27,351f12a,wab_top_eco_error_mask,signoff,,,,,0,2458.3,22700,"same run; SIGNOFF FAIL on electrical, the same two pins; mended at bcc7dbc"
+rec-mask-mend,2026-12-27,bcc7dbc,wab_top_error_mask,signoff,66.7,,5.0,,0,2455.7,22701,"mask ECO mended (no tap from a weak driver far from the cluster; slew and load checked at the mask stage); layouts of the clean run at 351f12a, mask revisions built again; make signoff-wab_top_error_mask --record; SIGNOFF PASS, 30 checks; frozen 0 changes; flat +36.4 / +4.1 ps; IR 1.28%; 225.00 mW; 32 spares rewired, 53 nets routed again"
+rec-mask-mend,2026-12-27,bcc7dbc,wab_top_eco_error_mask,signoff,66.6,,5.0,,0,2458.3,22700,"same build; SIGNOFF PASS, 30 checks; frozen 0 changes; flat +29.5 / +4.1 ps; IR 1.28%; 225.77 mW; 32 spares rewired, 53 nets routed again"

@@ -26,18 +26,18 @@ wab_bank,bench_same_cycle_write_read,134
 wab_bank,bench_seed_open_applied,6
 wab_bank,bench_seed_open_packets,8
 wab_bank,bench_write_rate_pct,100
-wab_bank,cell_area_um2,5098.84
+wab_bank,cell_area_um2,5084.18
 wab_bank,core_area_um2,24020.7
 wab_bank,die_area_um2,24736.7
 wab_bank,excepted_endpoints,0
 wab_bank,exceptions,2
-wab_bank,hold_slack_ns,0.002981
+wab_bank,hold_slack_ns,0.004384
 wab_bank,period_ns,0.909
-wab_bank,power_mw,46.3967
-wab_bank,setup_slack_ns,0.011069
-wab_bank,synth_cells,21984
-wab_bank,timed_endpoints,39158
-wab_bank,wire_length_um,245097
+wab_bank,power_mw,44.6658
+wab_bank,setup_slack_ns,0.006809
+wab_bank,synth_cells,21415
+wab_bank,timed_endpoints,39184
+wab_bank,wire_length_um,244827
 wab_seq,bench_backpressure_drain_rate_pct,59
 wab_seq,bench_backpressure_write_rate_pct,64
 wab_seq,bench_bank0_reads_lookup_rate_pct,88
@@ -111,19 +111,19 @@ wab_top,bench_same_cycle_write_read,134
 wab_top,bench_seed_open_applied,6
 wab_top,bench_seed_open_packets,8
 wab_top,bench_write_rate_pct,100
-wab_top,cell_area_um2,2488.82
+wab_top,cell_area_um2,2455.69
 wab_top,core_area_um2,182995
 wab_top,die_area_um2,184994
 wab_top,excepted_endpoints,14
 wab_top,exceptions,6
-wab_top,hold_slack_ns,0.006079
-wab_top,max_delays_ns,1.35087
+wab_top,hold_slack_ns,0.004953
+wab_top,max_delays_ns,1.34899
 wab_top,period_ns,0.909
-wab_top,power_mw,231.814
-wab_top,setup_slack_ns,0.079869
+wab_top,power_mw,224.992
+wab_top,setup_slack_ns,0.066816
 wab_top,synth_cells,4766
-wab_top,timed_endpoints,15085
-wab_top,wire_length_um,1.29765e+06
+wab_top,timed_endpoints,15083
+wab_top,wire_length_um,1.29812e+06
 wab_top_eco,bench_backpressure_drain_rate_pct,59
 wab_top_eco,bench_backpressure_write_rate_pct,64
 wab_top_eco,bench_bank0_reads_lookup_rate_pct,88
@@ -158,19 +158,19 @@ wab_top_eco,bench_same_cycle_write_read,134
 wab_top_eco,bench_seed_open_applied,6
 wab_top_eco,bench_seed_open_packets,8
 wab_top_eco,bench_write_rate_pct,100
-wab_top_eco,cell_area_um2,2495.38
+wab_top_eco,cell_area_um2,2458.32
 wab_top_eco,core_area_um2,182995
 wab_top_eco,die_area_um2,184994
 wab_top_eco,excepted_endpoints,14
 wab_top_eco,exceptions,6
-wab_top_eco,hold_slack_ns,0.006077
-wab_top_eco,max_delays_ns,1.35088
+wab_top_eco,hold_slack_ns,0.004952
+wab_top_eco,max_delays_ns,1.34899
 wab_top_eco,period_ns,0.909
-wab_top_eco,power_mw,232.594
-wab_top_eco,setup_slack_ns,0.072044
+wab_top_eco,power_mw,225.755
+wab_top_eco,setup_slack_ns,0.066796
 wab_top_eco,synth_cells,4766
-wab_top_eco,timed_endpoints,15085
-wab_top_eco,wire_length_um,1.33411e+06
+wab_top_eco,timed_endpoints,15083
+wab_top_eco,wire_length_um,1.33452e+06
 wab_top_eco_error_mask,bench_backpressure_drain_rate_pct,59
 wab_top_eco_error_mask,bench_backpressure_write_rate_pct,64
 wab_top_eco_error_mask,bench_bank0_reads_lookup_rate_pct,88
@@ -210,19 +210,19 @@ wab_top_eco_error_mask,bench_same_cycle_write_read,134
 wab_top_eco_error_mask,bench_seed_open_applied,6
 wab_top_eco_error_mask,bench_seed_open_packets,8
 wab_top_eco_error_mask,bench_write_rate_pct,100
-wab_top_eco_error_mask,cell_area_um2,2495.38
+wab_top_eco_error_mask,cell_area_um2,2458.32
 wab_top_eco_error_mask,core_area_um2,182995
 wab_top_eco_error_mask,die_area_um2,184994
 wab_top_eco_error_mask,excepted_endpoints,14
 wab_top_eco_error_mask,exceptions,6
-wab_top_eco_error_mask,hold_slack_ns,0.006062
-wab_top_eco_error_mask,max_delays_ns,1.3512
+wab_top_eco_error_mask,hold_slack_ns,0.004952
+wab_top_eco_error_mask,max_delays_ns,1.34901
 wab_top_eco_error_mask,period_ns,0.909
-wab_top_eco_error_mask,power_mw,232.608
-wab_top_eco_error_mask,setup_slack_ns,0.069861
+wab_top_eco_error_mask,power_mw,225.768
+wab_top_eco_error_mask,setup_slack_ns,0.066635
 wab_top_eco_error_mask,synth_cells,4790
-wab_top_eco_error_mask,timed_endpoints,15093
-wab_top_eco_error_mask,wire_length_um,1.33457e+06
+wab_top_eco_error_mask,timed_endpoints,15091
+wab_top_eco_error_mask,wire_length_um,1.33495e+06
 wab_top_error_mask,bench_backpressure_drain_rate_pct,59
 wab_top_error_mask,bench_backpressure_write_rate_pct,64
 wab_top_error_mask,bench_bank0_reads_lookup_rate_pct,88
@@ -262,16 +262,16 @@ wab_top_error_mask,bench_same_cycle_write_read,134
 wab_top_error_mask,bench_seed_open_applied,6
 wab_top_error_mask,bench_seed_open_packets,8
 wab_top_error_mask,bench_write_rate_pct,100
-wab_top_error_mask,cell_area_um2,2488.82
+wab_top_error_mask,cell_area_um2,2455.69
 wab_top_error_mask,core_area_um2,182995
 wab_top_error_mask,die_area_um2,184994
 wab_top_error_mask,excepted_endpoints,14
 wab_top_error_mask,exceptions,6
-wab_top_error_mask,hold_slack_ns,0.006063
-wab_top_error_mask,max_delays_ns,1.35119
+wab_top_error_mask,hold_slack_ns,0.004953
+wab_top_error_mask,max_delays_ns,1.34901
 wab_top_error_mask,period_ns,0.909
-wab_top_error_mask,power_mw,231.828
-wab_top_error_mask,setup_slack_ns,0.06986
+wab_top_error_mask,power_mw,225.005
+wab_top_error_mask,setup_slack_ns,0.066656
 wab_top_error_mask,synth_cells,4790
-wab_top_error_mask,timed_endpoints,15093
-wab_top_error_mask,wire_length_um,1.29811e+06
+wab_top_error_mask,timed_endpoints,15091
+wab_top_error_mask,wire_length_um,1.29855e+06
