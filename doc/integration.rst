@@ -11,10 +11,10 @@ ports and their behaviour are specified in the interface specification
 (``interface.rst``). These notes tell chip integration how to use the views,
 what the chip must provide and what it gets.
 
-Figures below come from the sign-off record runs of the layouts built from
-the files of commit ``65109e3`` (``runs/newest_reads_signoff.rst``, and the
-sign-off excerpts in ``runs/signoff/``), unless a run is named. Figures of the
-views come from ``make views`` on that build folder.
+Figures below come from ``make signoff`` run from a clean checkout of commit
+``351f12a`` (``runs/bank_power_signoff.rst``, and the sign-off excerpts in
+``runs/signoff/``), unless a run is named. Figures of the views come from
+``make views`` on that run's build folder.
 
 Release 1.2 (commit ``1a0493a``, ``runs/release_1_2.rst``) keeps the ports
 and adds two revisions with the error mask register (config register 2,
@@ -96,27 +96,28 @@ and its skew at most 100 ps, and the chip balances to the insertion below.
      - Typical
      - Fast
    * - Liberty views, clock tree path at zero input slew, base
-     - 400.1 to 465.7 ps
-     - 308.8 to 363.7 ps
-     - 255.1 to 307.7 ps
+     - 402.8 to 467.3 ps
+     - 306.6 to 363.9 ps
+     - 252.2 to 307.0 ps
    * - Liberty views, change order
-     - 400.2 to 465.5 ps
-     - 308.8 to 363.6 ps
-     - 255.1 to 307.6 ps
+     - 402.4 to 467.4 ps
+     - 306.3 to 364.0 ps
+     - 251.9 to 307.1 ps
    * - Flat tree, every register and macro, 5% late derate
-     - 453.9 to 510.2 ps, skew 56.4 ps
+     - 455.2 to 509.9 ps, skew 54.7 ps
      - not run
-     - 286.2 to 335.3 ps, skew 49.1 ps
+     - 281.6 to 334.9 ps, skew 53.3 ps
    * - Flat tree, change order
-     - 454.0 to 510.1 ps, skew 56.1 ps
+     - 454.8 to 509.9 ps, skew 55.1 ps
      - not run
-     - 286.2 to 335.2 ps, skew 49.0 ps
+     - 281.4 to 334.9 ps, skew 53.5 ps
 
 The flat figures are the project's own clock tree check on sign-off's
-extraction of the three levels (``make own-checks``).
+extraction of the three levels (the own checks of the clean ``make signoff``
+run).
 The Liberty views carry no derate on their clock tree arcs and are read with
 an ideal slew at ``clk``, while the flat figures carry the 5% derate and the
-slew of a ``BUFx2`` driving the port, so the views read 44 to 54 ps lower at
+slew of a ``BUFx2`` driving the port, so the views read 42 to 53 ps lower at
 the slow corner. The change order keeps the clock tree of the base unchanged.
 
 Port budgets
@@ -124,10 +125,10 @@ Port budgets
 
 Budgets are the share of the period that the chip takes outside the block,
 and they count from the mean clock arrival at the top's own registers. At
-the slow corner that arrival is 441.9 ps after the edge at ``clk``, and at
-the fast corner 279.3 ps (sign-off's clocks check). For example,
+the slow corner that arrival is 440.0 ps after the edge at ``clk``, and at
+the fast corner 277.3 ps (sign-off's clocks check). For example,
 a host input in the base revision, launched by a chip register on the same
-edge, must reach its pin within 441.9 + 363.6 = 805.5 ps of the edge at
+edge, must reach its pin within 440.0 + 363.6 = 803.6 ps of the edge at
 ``clk`` at the slow corner. Every input is timed with a ``BUFx2_ASAP7_75t_L``
 driving it and every output with a load of 10 fF. Minimum delays outside are
 0.
@@ -170,24 +171,24 @@ them through its configuration (``signoff/wab_top.toml``,
      - Change order
    * - host inputs at 52%, setup
      - SS
-     - +126.4
-     - +126.4
+     - +135.2
+     - +135.4
    * - media write outputs, setup
      - SS
-     - +66.3
-     - +23.2
+     - +79.6
+     - +35.4
    * - media write outputs, hold
      - FF
-     - +85.1
+     - +83.0
      - +109.5
    * - ``media_wr_ready``, setup
      - SS
-     - +84.5
-     - +76.6
+     - +103.8
+     - +82.8
    * - all ends, setup and hold
      - SS, FF
-     - +66.3, +6.1
-     - +23.2, +6.1
+     - +66.6, +5.0
+     - +35.4, +5.0
 
 Every row comes from ``make eco-port-slack``, which times both layouts under
 the change order's constraints on sign-off's extraction of each, so the base
@@ -240,17 +241,17 @@ so the drop in the chip's grid up to the straps is the chip's own.
      - Base
      - Change order
    * - top grid, with the partitions' currents
-     - 1.19% VDD, 1.21% VSS
-     - 1.19% VDD, 1.21% VSS
+     - 1.22% VDD, 1.28% VSS
+     - 1.22% VDD, 1.28% VSS
    * - inside a bank
-     - 0.62% VDD, 0.64% VSS
+     - 0.44% VDD, 0.45% VSS
      - as the base
    * - inside the sequencer
      - 0.99% VDD, 0.91% VSS
      - as the base
 
-The worst path from a strap to a cell therefore drops at most 2.18% on VDD (1.19% in the top and 0.99% in the sequencer), and 2.12% on VSS (1.21% and 0.91%).
-The block draws 231.8 mW (base) and 232.6 mW (change order) with its
+The worst path from a strap to a cell therefore drops at most 2.21% on VDD (1.22% in the top and 0.99% in the sequencer), and 2.19% on VSS (1.28% and 0.91%).
+The block draws 225.0 mW (base) and 225.8 mW (change order) with its
 partitions in the sustained workload (sign-off's power check). The power and
 the drops are estimates: the SRAM macros count only as their typical Liberty
 views state.
@@ -285,7 +286,7 @@ must be 0.
      - Flops
    * - [1:0]
      - top
-     - 795 and 819
+     - 795 and 818
    * - [3:2], [5:4], [7:6], [9:8]
      - ``u_bank0`` to ``u_bank3``
      - 4,412 and 4,419, and one flop of the top

@@ -1402,6 +1402,10 @@ strongest and nearest that keep 40 ps of setup slack after the new load.
 The config logic's own decode of ``cfg_valid`` is a chain of
 single-strength gates, and the patch never loads it from another cluster.
 A new net longer than 50 um gets the spare buffer of its driver's cluster.
+Where a gate needs the other polarity of a masked term, the input of the
+inverter that drives the term serves only if its own driver is stronger
+than 2 or stands within 25 um of the cluster; else the patch gates the term
+itself, with a NAND2 on the mask flop and an inverter.
 
 Only the changed nets are routed again, and no other wire moves. The
 router rips up neighbouring signal nets whatever their wire type, so the
@@ -1415,12 +1419,16 @@ is left out, and the stage starts again.
 
 ``make error-mask-layouts`` builds both revisions: the reference synthesis,
 the stage, the base's final stage, the merged GDS, the error bits' timing on
-both extractions and the equivalence with the patched RTL. The stage's
+both extractions, with no pin over its slew or capacitance limit on
+sign-off's extraction, and the equivalence with the patched RTL. The stage's
 folder holds the change list (``changes.txt``: each spare with its master
 and function, each pin with the net that it now takes, each net whose pins
 changed) and the rerouted nets with their layers (``rerouted.txt``).
 
-On the base of release 1.2 both revisions take the same patch: 34 spares in
+On the layouts of ``bcc7dbc`` both revisions take a patch of 32 spares in
+the three clusters at the config registers, with 53 nets rerouted on M2 to
+M7 (1,398.4 um of wire; ``runs/bank_power_signoff.rst``).
+On the base of release 1.2 both revisions took the same patch: 34 spares in
 the four clusters at the config registers (``spare_c0`` and ``spare_c1``
 with 15 cells each, 3 to 12 um from the config logic, ``spare_c2`` and
 ``spare_c3`` with two each, about 20 um away), 58 nets rerouted on M2 to M7

@@ -229,7 +229,7 @@ Not covered
 ===========
 
 - Sign-off's mutation checks count seven survivors in the partitions'
-  draws: the bank's 23 and the sequencer's 29, which the project proves
+  draws: the bank's 25 (23 before ``351f12a``) and the sequencer's 29, which the project proves
   equivalent, the sequencer's 22, which only four-state simulation kills, the
   descriptor ring's arbitration flop (95), for which no test at the ports was
   found, and the sequencer's control mutants 101, 103 and 104, which
@@ -239,7 +239,7 @@ Not covered
   ``runs/newest_reads_signoff.rst`` both list 101, 103 and 104 among the
   sequencer's survivors (``runs/signoff/wab_seq.txt``).
 - The top's control draw has a survivor in the bank's macro order
-  (``runs/signoff/wab_top.txt``, 98): ``drain_owed`` stuck at 1 where it puts
+  (``runs/signoff/wab_top.txt``, 99; 98 before ``351f12a``): ``drain_owed`` stuck at 1 where it puts
   a drain read ahead of the log write, so that every ready drain read goes
   first. Function is unchanged and only the rates move: in the simulator, on
   the RTL of ``351ddaf``, all twelve runs pass, with ``read_hold``'s two
